@@ -1,0 +1,93 @@
+# Hulun-XMV build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := place
+
+include flow/config.mk
+include $(wildcard mk/*.mk)
+
+B := $(BUILD_DIR)
+R := $(RESULTS_DIR)
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+export DESIGN_NAME BUILD_DIR RESULTS_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_NAMES SLOW_LIB_FILES FAST_LIB_FILES DRIVER_LIB_SLOW DRIVER_LIB_FAST DONT_USE_CELLS SYNTH_LIB_FILES DFF_LIB_FILE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA PRIMARY_VT_TAG TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_IN_FF SDC_FUNC SDC_SHIFT RTL_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_HALO TAP_CELL_NAME TAP_DISTANCE PIN_ORDER_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY PLACE_PAD SCAN_FLOP_PATTERN
+
+.PHONY: FORCE platform synth floorplan place check-withdrawn check-withdrawn-selftest \
+        check-floorplan check-floorplan-selftest early
+FORCE:
+
+# A stage reruns when the content of its inputs or its settings change, never on dates.
+# Its stamp holds their hash and is rewritten only when the hash differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),"$(v)=$($(v))"); } \
+	  | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+# platform copy without the withdrawn macro
+PLATFORM_STAMP = $(PLATFORM_DIR)/.content-hash
+platform:
+	flow/setup_platform.sh $(PLATFORM_DIR)
+$(PLATFORM_STAMP): FORCE
+	@flow/setup_platform.sh $(PLATFORM_DIR)
+
+# synthesis
+SYNTH_SETTINGS = RTL_FILES ASAP7_USE_VT CORNER DONT_USE_CELLS ADDER_MAP_FILE SYNTH_ARGS ABC_AREA \
+                 TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_IN_FF
+$(B)/synth.stamp: $(RTL_FILES) flow/synth.tcl $(SDC_FUNC) $(PLATFORM_STAMP) FORCE
+	$(call content_stamp,$(SYNTH_SETTINGS))
+$(R)/synth.v: $(B)/synth.stamp
+	@mkdir -p $(R)
+	yosys -q -l $(B)/synth.log -c flow/synth.tcl
+	flow/check_withdrawn.sh $@
+	flow/cell_count.sh $(B)/synth_stat.rpt > $(B)/synth_cells.rpt
+	cat $(B)/synth_cells.rpt
+synth: $(R)/synth.v
+
+# floorplan, pins, taps, power grid and scan flops
+FLOORPLAN_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO \
+                     TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+FLOORPLAN_SCRIPTS = flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl $(PIN_ORDER_FILE)
+$(B)/floorplan.stamp: $(R)/synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FUNC) $(PLATFORM_STAMP) FORCE
+	$(call content_stamp,$(FLOORPLAN_SETTINGS))
+$(R)/floorplan.odb: $(B)/floorplan.stamp
+	$(OPENROAD) -log $(B)/floorplan.log flow/floorplan.tcl
+	flow/check_withdrawn.sh $(R)/floorplan.v
+floorplan: $(R)/floorplan.odb
+
+# global and detailed placement
+PLACE_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_DENSITY PLACE_PAD NUM_CORES PLACE_IMAGE
+$(B)/place.stamp: $(R)/floorplan.odb flow/load.tcl flow/place.tcl flow/layout_image.py $(SDC_FUNC) FORCE
+	$(call content_stamp,$(PLACE_SETTINGS))
+$(R)/place.odb: $(B)/place.stamp
+	$(OPENROAD) -log $(B)/place.log flow/place.tcl
+	flow/check_withdrawn.sh $(R)/place.v
+	$(PYTHON_EXE) flow/layout_image.py $(R)/place.def $(PLACE_IMAGE) $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/place_image.log
+place: $(R)/place.odb
+
+# checks
+NETLISTS = $(wildcard $(R)/*.v)
+check-withdrawn: $(R)/synth.v
+	flow/check_withdrawn.sh $(NETLISTS)
+
+check-withdrawn-selftest:
+	@if flow/check_withdrawn.sh tests/cases/withdrawn_macro.v; then \
+	  echo "check_withdrawn passed a netlist that names the withdrawn macro"; exit 1; \
+	else echo "check_withdrawn failed on tests/cases/withdrawn_macro.v, as it must"; fi
+
+check-floorplan: $(R)/place.odb
+	$(OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan-selftest: $(R)/place.odb
+	$(OPENROAD) -log $(B)/floorplan_faults.log tests/cases/floorplan_faults.tcl
+	@if CHECK_PLACED_DB=$(B)/floorplan_faults.odb MAX_ROUTING_LAYER=M9 $(OPENROAD) flow/check_floorplan.tcl; then \
+	  echo "check_floorplan passed the damaged floorplan"; exit 1; \
+	else echo "check_floorplan failed on the damaged floorplan, as it must"; fi
+
+early: $(R)/place.odb
+	signoff run signoff/xmv.toml --early $(R)/place.odb

@@ -1,0 +1,998 @@
+Hulun-XMV specification
+=======================
+
+Hulun-XMV is the move engine that each of the chip's eight processor cores carries. It
+executes cross-space keyed moves. An operation names a source and a destination, each a
+64-bit virtual address with its own 16-bit space ID and 4-bit access key, and a length of
+0 to 4096 bytes. The engine translates both operands, checks their storage keys, fetches
+the source in 256-byte lines from the cache fabric into a line buffer, rotates and merges
+the bytes into masked 32-byte destination beats, and sends them to the store port. Every
+operation is reported on the completion port, in the order in which it was accepted.
+
+The block is one flat level, ``xmv``, on ASAP7, closed at 1.0 GHz with about 48,000 cells
+and 20 SRAM macros. The memory release withdrew the 64x256 macro on which the line buffer's
+four banks were built, so the buffer is rebanked on sixteen ``fakeram7_128x64`` macros at the
+same capacity, beat rate and latency.
+
+What the ports and registers show is specified in Hulun-XMV interface. This document gives
+the design behind it, and the derivation of its sizes and margins.
+
+
+Function
+--------
+
+Operations arrive on the north edge over valid/ready into a queue of ``QUEUE_DEPTH`` entries
+(8 by default, 4 to 12 accepted). Pages are 4 KB. An operand touches its first page, and a
+second page when its page offset plus the length exceeds 4096. A real address is 48 bits,
+the 36-bit frame followed by the 12-bit page offset.
+
+Two translation units, one per operand, look up both operands in the same cycle. Each unit
+is a 2-way, 256-set cache with one ``fakeram_256x128`` per way, indexed by
+``va[19:12] ^ space[7:0]`` and tagged with the space ID and ``va[63:20]``. A miss goes to the
+core's table walker. A walker answer that is not a fault is written into the cache, and the
+lookup is replayed. A fault answer is not cached.
+
+The key checker applies the storage-key rules to every page an operation touches, and the
+fault priority unit picks at most one exception per operation and the byte offset at which
+it takes effect. The fetch unit requests the source lines into slots of the line buffer,
+the byte crossbar rotates a 64-byte source window into each destination beat, and the merger
+masks the partial first and last beats. The store port sends the beats in order, and the
+completion unit reports each operation after its last beat has been accepted.
+
+Registers sit behind a 32-bit AHB-Lite slave on its own clock, ``hclk``. They hold an ID,
+the configuration, status, the PURGE, RESUME and CLEAR_COUNTERS controls, five event
+counters and a scratch word.
+
+As an example, take a 512-byte move whose source starts at page offset 0xF80 and whose
+destination starts at page offset 0x100, with both translations cached. The source touches
+two pages, the second entered at operation offset 0x80. The destination stays in one page.
+The engine fetches three source lines (0xF00, the next page's 0x000 and 0x100), sends sixteen
+full store beats, and completes with status 0 and a remaining length of 0.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``xmv_op_queue``
+     - ``QUEUE_DEPTH`` entries, the sizing parameter in ``xmv_pkg``. Holds each operation from
+       acceptance until its last beat leaves the merger, with its translations, boundary,
+       progress and fault. ``op_ready`` is registered from the next-state free count.
+   * - ``xmv_xlate`` (two)
+     - Cache of two ``fakeram_256x128`` ways, tag compare, LRU in flops, miss request, refill,
+       replay and the invalidate sweep.
+   * - ``xmv_walk_port``
+     - One walker request in flight per unit. Source before destination when both have a
+       request to send.
+   * - ``xmv_key_check``
+     - Storage-key rules for each operand page.
+   * - ``xmv_fault_priority``
+     - Picks the one exception of an operation and its boundary offset.
+   * - ``xmv_fetch``
+     - Line slot allocation (32 slots of 256 bytes, in operation order), request issue,
+       per-slot beat counts and the line hold.
+   * - ``xmv_line_buffer``
+     - Sixteen ``fakeram7_128x64``, bank scheduling, the fabric write skid and per-beat written
+       flags.
+   * - ``xmv_byte_xbar``
+     - 32-by-32 byte crossbar in two stages that rotates a 64-byte source window into one
+       destination beat.
+   * - ``xmv_merger``
+     - Byte masks of partial first and last beats, the cut at the boundary after an exception,
+       store beat formation.
+   * - ``xmv_store_port``
+     - Store address generation, output skid, last-beat detection, and the destination line
+       ranges of operations whose beats are not yet accepted.
+   * - ``xmv_completion``
+     - Four completion records and the output register. An operation's last beat waits until a
+       record is free.
+   * - ``xmv_ahb_slave``, ``xmv_regs``
+     - AHB-Lite slave (``hclk``) and the register file and counters (``clk``), joined by a
+       four-phase request and acknowledge handshake.
+   * - wrappers
+     - ``xmv_sram_256x128``, ``xmv_sram_128x64``, ``xmv_clock_gate`` (ICG with its test enable on
+       ``scan_en``), ``xmv_sync`` and ``xmv_reset_sync``.
+
+
+Pipelines
+---------
+
+Cycle numbers count rising edges of ``clk``, and cycle n names the register that is loaded at
+edge n. An output register loaded at edge n is seen by a partner at edge n+1. The latencies
+that the testbench measures count from the edge at which one event is sampled at the pins to
+the edge at which the other is sampled.
+
+Every port is registered next to its pin, and no input reaches an output through logic.
+The ready inputs (``fab_req_ready``, ``st_ready``, ``cpl_ready``, ``walk_req_ready``) are
+registered before any logic uses them, and each of these ports has a skid buffer that
+absorbs what is already in flight when ready falls.
+
+Issue path
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Cycle
+     - Work
+     - Unit
+   * - 0
+     - The operation is captured at the north pins (the ``op_valid`` and ``op_ready`` handshake).
+     - ``xmv_op_queue``
+   * - 1
+     - The first page of both operands reads the four translation macros at index
+       ``va[19:12] ^ space[7:0]``.
+     - ``xmv_xlate``
+   * - 2
+     - The 512 bits read are registered below the macros.
+     - ``xmv_xlate``
+   * - 3
+     - The tags (``space``, ``va[63:20]``) are compared in both ways of both units.
+     - ``xmv_xlate``
+   * - 4
+     - The key rules are applied to each operand page.
+     - ``xmv_key_check``
+   * - 5
+     - The priority decision gives the exception, if any, and the boundary offset.
+     - ``xmv_fault_priority``
+   * - 6
+     - The first fetch request is formed and its line slot allocated. An operation that makes
+       no access writes its completion record instead.
+     - ``xmv_fetch``, ``xmv_completion``
+   * - 7
+     - The request is at ``fab_req_*`` (or the completion at ``cpl_*``).
+     - port registers
+
+The fabric samples the request at edge 8, so an operation that hits on both sides issues its
+first fetch, or reports its exception, within the 8 cycles that the requirements allow. The
+second page of each operand goes through the same stages one cycle behind the first. The
+first page can be fetched before the second is checked, because a fault on the second page
+only cuts the operation at the boundary. No line of a page is fetched, and no byte of a page
+is stored, before that page has passed its checks.
+
+Beat path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Cycle
+     - Work
+     - Unit
+   * - 0
+     - The fabric beat is captured at the west pins.
+     - ``xmv_line_buffer``
+   * - 1
+     - The beat is written into its bank (bank = beat index mod 4), or waits in the write skid.
+     - ``xmv_line_buffer``
+   * - 2
+     - The beat is read, together with its neighbour for the first destination beat of an
+       operation.
+     - ``xmv_line_buffer``
+   * - 3
+     - The read is registered. The read register keeps the previous beat, so it holds a 64-byte
+       window.
+     - ``xmv_line_buffer``
+   * - 4
+     - First crossbar stage.
+     - ``xmv_byte_xbar``
+   * - 5
+     - Second crossbar stage.
+     - ``xmv_byte_xbar``
+   * - 6
+     - Merge and mask. The beat enters the store port.
+     - ``xmv_merger``
+   * - 7
+     - The store beat is at ``st_*``.
+     - ``xmv_store_port``
+
+The stage count is fixed. A store beat is presented 7 cycles after the capture of the last
+fabric beat that it needs, and sampled 8 cycles after that beat was sampled. A destination
+beat that needs two source beats is 9 cycles behind the earlier one when the fabric sends them
+in consecutive cycles. Both are within the 9 cycles that the requirements allow.
+
+Because the read register keeps the last beat read, a stream reads one new beat a cycle and
+only the first destination beat of an operation reads two adjacent beats, which lie in
+different banks. Fabric beats enter a write skid of four entries that drains up to two beats
+a cycle into banks that the reads leave free. Reads take priority until the skid holds three
+beats. From then on the oldest beat in the skid is given its bank, so in every cycle at most
+one beat arrives and at least one leaves, and the skid never holds more than four. A read sees
+a beat only once it has been written (the per-beat written flags). Beats bunched on one bank,
+as when the fabric interleaves lines beat by beat, therefore cost read cycles and never data.
+
+
+Exceptions
+----------
+
+Each page that an operand touches has an entry offset, the byte offset in the operation at
+which the operand enters it. The first page is entered at 0 and the second at
+``4096 - va[11:0]``. A page has a translation exception when the walker answers with a fault,
+and otherwise a protection exception when its key rule fails. With operand key K, storage key
+S and fetch-protect bit FP:
+
+* A source page may be fetched when K is 0, or K equals S, or FP is 0.
+* A destination page may be stored when K is 0, or K equals S.
+
+The winner among the faulting pages has the lowest entry offset, then source before
+destination, then translation before protection. Let b be the winner's offset, or the length
+when nothing faults.
+
+* b = 0 nullifies the operation. Nothing is fetched or stored.
+* b > 0 stores bytes 0 to b-1, and fetches only the lines that hold source bytes 0 to b-1.
+  The completion reports the addresses plus b and the length minus b.
+* A length above 4096 is a length error. It ranks before any page exception, needs no lookup,
+  and nullifies the operation.
+* A length of 0 makes no lookup and no access, and completes with status 0.
+
+A page entered above the winner's offset may or may not have been looked up and walked.
+Because the exception is final only when every page below it has passed, a line that holds
+source bytes from offset o upward is requested only after every page entered at or below o,
+on either operand, has passed its checks.
+
+For example, a 512-byte move with its source at page offset 0xF80 enters its second source
+page at offset 0x80. If that page's walk returns a fault, the first 128 bytes are stored and
+the operation completes with status 1, the addresses plus 0x80 and a remaining length of 384.
+
+Halt after an exception
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation's exception takes effect only when every older operation has completed its
+checks without one. The engine then enters the halted state, and every younger operation,
+whether already accepted or accepted while halted, completes with status 8 (not executed)
+without fetching or storing. Such an operation may already have looked up and walked its
+pages. Operations still complete in order.
+
+Writing RESUME ends the halt once the engine holds no operation, which means the queue, the
+store port and the completion unit are empty and the last completion has been accepted at
+``cpl_*``. Software then reissues from the failed operation. We stop younger moves because
+they may depend on the failed one. If operation A copies X to Y and faults, and operation B
+copies Z to X, letting B run would make the reissued A copy Z's data.
+
+
+Ordering
+--------
+
+Fetches and line slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+Fetches are issued in operation order, and within an operation in order of offset, one
+request for each line that holds source bytes 0 to b-1. Each operation fetches its own lines,
+so two operations that read one line fetch it twice. Line slots are used as a
+ring of 32, allocated strictly in operation order. An operation gets its first slot only
+after every older operation has all the lines it needs allocated, or has been nullified, cut
+or not executed. Without this, younger moves could take all 32 slots while an older move waits
+on its walk, and neither could finish. The fetch unit never has more lines outstanding than
+the buffer has free slots. A slot is free again once all eight beats of its line have arrived
+and the beats that its operation needs have been read.
+
+Line hold
+~~~~~~~~~
+
+A fetch of a 256-byte real line waits while an older operation still has store beats for that
+line that ``st_ready`` has not accepted. The comparison uses each older operation's remaining
+destination line range on each of its pages, so moves within one page that touch different
+lines do not wait for each other. A destination page of an older operation that has not yet
+passed its checks matches every line, because its frame may not be known yet and the page may
+still fault.
+
+Together with the slot order, this means that no operation fetches before every older
+operation has passed the checks of all the pages it enters or has taken its exception. A
+younger operation that will complete with status 8 therefore never fetches.
+
+Stores and completions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stores leave in operation order, and within an operation in order of offset. The completion
+of an operation follows its last accepted store beat, and completions leave in operation
+order. Operations that make no access complete in their turn.
+
+Overlap within one operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is stated by operation offset. The byte stored at destination offset o is
+unpredictable when the source byte at offset o is a real byte that the same operation stores
+at a lower offset. Every other stored byte equals the value its source byte had before the
+operation started. A model can copy from a snapshot taken before the operation and leave the
+unpredictable bytes unchecked.
+
+Two examples follow.
+
+* A 64-byte move from real 0x1000 to real 0x1010 (destination 16 bytes above the source). The
+  source byte at offset 16 is real 0x1010, which the operation stores at offset 0, so
+  destination offsets 16 to 63 are unpredictable and offsets 0 to 15 hold the old bytes at
+  0x1000 to 0x100F. A move to real 0x0FF0 (destination below the source) is fully defined.
+* A 512-byte move with its source at page offset 0xF00, whose second source page maps to the
+  destination's frame, with the destination at page offset 0. Source offsets 256 to 511 are
+  the real bytes that the operation stores at offsets 0 to 255, so destination offsets 256 to
+  511 are unpredictable. Their value would otherwise depend on whether the second source page
+  hit (fetched before the stores) or missed (fetched after them).
+
+Between operations
+~~~~~~~~~~~~~~~~~~
+
+Fetches and stores of different operations behave as if the operations ran one after another
+in order. An older operation's stores reach the fabric before a younger operation fetches the
+line (the line hold), and a younger operation's stores start only after the older one's last
+store, which needs all of its fetched data.
+
+Translations are cached. After a change of a mapping, a storage key or a fetch-protect bit,
+an operation may use the old or the new value until software writes PURGE. PURGE lowers
+``op_ready``, waits until every accepted operation has had its last store beat accepted, sweeps
+both caches invalid in 256 cycles, and then sets ``purge_done`` and raises ``op_ready`` again.
+The sweep never meets a lookup or a refill, because no operation is in the queue while it
+runs. A translation fault is not cached, so mapping a page that faulted needs no purge.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - translation
+     - ``fakeram_256x128``
+     - 4
+     - 2 units by 2 ways, 256 sets.
+   * - line buffer
+     - ``fakeram7_128x64``
+     - 16
+     - 4 banks by 4 lanes of 64 bits. Words 0 to 63 are used.
+
+A translation word holds 102 of its 128 bits, and bits 127 to 102 are written 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [101]
+     - valid
+     - entry holds a translation
+   * - [100:85]
+     - space
+     - space ID
+   * - [84:41]
+     - tag
+     - ``va[63:20]``
+   * - [40:5]
+     - frame
+     - real frame
+   * - [4:1]
+     - key
+     - storage key
+   * - [0]
+     - fp
+     - fetch-protect bit
+
+Replacement is least recently used per set, and a hit or a refill makes its way the most
+recent. A translation stays cached at least until another page is refilled into the same set
+of the same unit, a purge or a reset.
+
+In the line buffer, beat j of slot s lies in bank ``j mod 4`` at word ``{1'b0, s[4:0], j[2]}``,
+and lane l of the bank holds bits ``64l+63`` to ``64l`` of the beat. The four lanes of a bank share
+address, chip enable and write enable, so a bank moves one 256-bit beat per access, as the
+64x256 bank did. Address bit 6 of every macro is tied low.
+
+The rebank keeps the 8 KB of the old buffer (32 slots of eight 32-byte beats) with four banks,
+one access per bank per cycle and the same write, read and register stages, so the beat rate
+and the beat path are unchanged. 128 words is the shortest single-port 64-bit shape that the
+kit lists. The two-port ``fakeregfile_64x64`` is not a single-port SRAM. The technology setup
+copies the ASAP7 platform outside the repository without the ``fakeram7_64x256`` views, and the
+build fails if any netlist names that macro.
+
+The kit ships a behavioural model of ``fakeram_256x128`` but none of ``fakeram7_128x64``. The
+project's model is a plain synchronous single-port RAM. On a rising clock with ``ce_in`` high,
+it writes when ``we_in`` is high and otherwise reads into ``rd_out``. ``rd_out`` holds while
+``ce_in`` is low and is undefined after a write. The kit's Liberty for both macros is a single
+typical model (tt, 25 C) with a clock-to-output of 218 ps, so every slow-corner timing figure
+through a macro is an estimate.
+
+
+Sizes and margins
+-----------------
+
+Core area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - 16 ``fakeram7_128x64`` (16.72 by 21.6 um)
+     - 5,778
+     - kit LEF
+   * - 4 ``fakeram_256x128`` (16.72 by 84.0 um)
+     - 5,618
+     - kit LEF
+   * - logic, about 48,000 cells
+     - 5,500
+     - plan estimate
+   * - total placed
+     - 16,900
+     -
+   * - core at 46% utilization
+     - 36,700
+     -
+
+The logic area is the plan's estimate, 48,000 cells at about 0.11 um2 (5,280 um2) rounded up.
+The first synthesis count replaces it, and the outline is fixed at RTL freeze. At 2.5 to 1 the
+core is about 303 by 121 um, long axis west to east, or 448 rows of 0.27 um. The four withdrawn
+64x256 banks covered 6,224 um2, so the rebank saves about 450 um2 of macro area but adds twelve
+macros, with their halos and channels.
+
+Line buffer capacity and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capacity is the old buffer's, 8 KB in 32 slots. A slot is busy from its allocation in
+cycle 6 of the issue path to the read of its last beat, about 51 cycles for a line-aligned
+stream (one cycle to the pins, 40 of fabric latency, 8 beats, then the write and the read).
+At one beat a cycle the fabric delivers one line per 8 cycles, so about 7 slots cover the
+latency. The other 25 let fetches run ahead through store stalls and give an unaligned
+source the second line it needs.
+
+Four banks are needed for bandwidth rather than capacity. In one cycle a bank makes one
+access. The worst cycle reads two adjacent source beats for the first destination beat of an
+operation while the write skid drains two beats, which takes four banks. With bank = beat
+index mod 4, adjacent beats never share a bank.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+An aligned 256-byte move with both translations hitting, a 40-cycle fabric (first beat
+presented 40 cycles after the request is presented) and ``st_ready`` high runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 0
+     - operation accepted into a queue entry
+   * - 7
+     - the only line request at ``fab_req_*``, sampled by the fabric at edge 8
+   * - 48
+     - first beat captured (presented in cycle 47)
+   * - 55
+     - last beat captured
+   * - 61
+     - last beat leaves the merger, the entry is released, and ``op_ready`` is high in cycle 61
+   * - 62
+     - earliest next acceptance into the entry, and last store beat at ``st_*``
+   * - 63
+     - last store beat accepted
+
+The entry is held for 61 cycles and takes its next operation at edge 62, 2 cycles inside the
+64 that eight entries allow for one move per 8 cycles. The destination range (for the line
+hold) and the completion record stay in the store and completion units until the beats are
+accepted, which is why the entry can be released early.
+
+The ``move256_cycles`` figure is measured with at most 8 operations outstanding, counted from
+the operation handshake to the acceptance of the last store beat. That is 63 cycles, and the
+next operation is presented and accepted at edge 64, so eight operations take exactly 64
+cycles and the figure is 8.0 only if neither path loses a cycle. The fabric and the store port
+are then busy in every cycle, and any bubble shows in the figure.
+
+Every fetch returns a whole 256-byte line, and each operation fetches its own lines, so the
+fabric's one beat per cycle sets further limits. The stated targets apply to line-aligned
+sources, and the table gives the fabric-bound rates for the other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 12 14 20
+
+   * - Move
+     - Fabric beats
+     - Store beats
+     - Cycles per move at best
+     - Bound by
+   * - 256 bytes, line-aligned source, 32-byte-aligned destination
+     - 8
+     - 8
+     - 8
+     - fabric, store port and queue together
+   * - 256 bytes, source not line-aligned (for example at offset 0x80)
+     - 16
+     - 8 or 9
+     - 16
+     - fabric
+   * - a line or less, within one source line (for example 32 bytes)
+     - 8
+     - 1 to 8
+     - 8
+     - fabric
+   * - 256 bytes, line-aligned source, destination not 32-byte aligned
+     - 8
+     - 9
+     - 9
+     - store port
+   * - long moves, line-aligned source
+     - one per beat
+     - one per beat
+     - one beat per cycle
+     - fabric and store port
+
+A 32-byte move holds its entry for about 54 cycles and can be followed in it at edge 55, so
+the short-move rate is one per ``55 / QUEUE_DEPTH`` cycles (13.8 at 4 entries, 9.2 at 6) until
+the fabric binds at one per 8 cycles, from 7 entries upward. A 256-byte move reaches the
+fabric bound at 8 entries.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget is an external delay against the mean clock arrival at the block's registers,
+given per port in Hulun-XMV interface. What is left inside the block is the period less the
+budget and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Period (ps)
+     - External (ps)
+     - Inside (ps)
+   * - ``op_*``, ``cpl_*``, ``walk_*``
+     - 1,000
+     - 450
+     - 520
+   * - ``fab_req_*``
+     - 1,000
+     - 500
+     - 470
+   * - ``fab_rd_*``, ``st_*``
+     - 1,000
+     - 550
+     - 420
+   * - AHB-Lite
+     - 4,000
+     - 1,600
+     - 2,370
+   * - every port in ``shift``
+     - 10,000
+     - 4,000
+     - 5,970
+
+Inside 420 to 520 ps there is room for one flop's clock-to-output or setup and the wire to the
+pin, and nothing else. That is why every port is registered next to its pin and the ready
+inputs are registered before use. With a minimum external delay of 0, each input needs a path
+at least as long as the flop's hold time plus the 8 ps hold uncertainty, which the hold repair
+at the fast corner provides.
+
+IR budget
+~~~~~~~~~
+
+Static IR drop must stay within 3% per rail at the typical corner, 21 mV at 0.70 V on VDD and
+on VSS each. The macros are taken at 2 mW for each 128x64 and 5 mW for each 256x128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Load
+     - Power (mW)
+     - Where
+   * - 16 ``fakeram7_128x64``
+     - 32
+     - west third, about 120 by 121 um
+   * - 4 ``fakeram_256x128``
+     - 20
+     - middle third, north of the 35 um strip
+   * - logic
+     - 20 to 40
+     - whole core, plan estimate
+   * - total
+     - 72 to 92
+     - 103 to 131 mA at 0.70 V
+
+The west third carries the densest load, about 2.2 mW per 1,000 um2 from its macros alone. The
+full M8 and M9 mesh therefore covers the macros as well as the logic.
+
+
+Floorplan
+---------
+
+The floorplan runs from west to east in the order of the data. The positions below are for
+the 303 by 121 um core. The floorplan script sizes the core from the synthesized area, finds
+every macro by query on its instance name (bank and lane, unit and way), and places it on the
+placement grid at these offsets from the west edge, so only the east region grows or shrinks
+with the synthesis count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - west, x 0 to about 122
+     - The line buffer in four columns of four macros. A column is one 64-bit lane and holds its
+       four banks (bank 0 at the south), so each lane's write and read data stay in its own
+       channel. Columns 0 and 1, and 2 and 3, face each other across channels of about 20 um
+       that hold the lane write registers, the skid and the read multiplexers. The fabric read
+       data registers sit in a 9 um strip along the west edge, and the fetch unit with the
+       ``fab_req_*`` registers in the strip north of the array.
+   * - middle, x about 122 to 221
+     - The four translation macros against the north edge, in two facing pairs (source unit,
+       then destination unit), with the tag compares and key checks in their channels of about
+       12 um. The translation read registers, the first crossbar stage and the walker port sit
+       in the 35 um strip below the macros.
+   * - east, x about 221 to 303
+     - North half, under the ``op_*`` and ``cpl_*`` pins: operation queue, fault priority and
+       completion unit. South half: second crossbar stage, merger, store skid and output
+       registers along the east edge, and the AHB-Lite slave and register file at the east end
+       of the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Macros
+     - x (um)
+     - Orientation
+     - Pins face
+   * - line buffer column 0 (lane 0)
+     - 9 to 26
+     - MY
+     - east, channel 0-1
+   * - line buffer column 1 (lane 1)
+     - 46 to 62
+     - R0
+     - west, channel 0-1
+   * - line buffer column 2 (lane 2)
+     - 66 to 83
+     - MY
+     - east, channel 2-3
+   * - line buffer column 3 (lane 3)
+     - 103 to 120
+     - R0
+     - west, channel 2-3
+   * - source unit way 0
+     - 124 to 141
+     - MY
+     - east, source channel
+   * - source unit way 1
+     - 153 to 169
+     - R0
+     - west, source channel
+   * - destination unit way 0
+     - 173 to 190
+     - MY
+     - east, destination channel
+   * - destination unit way 1
+     - 202 to 219
+     - R0
+     - west, destination channel
+
+The macros of a column abut, so a column is 86.4 um tall and is centred between strips of
+about 17 um at the north and south. Facing pairs are 4 um apart back to back, which is two
+halos. The translation macros span y 37 to 121, leaving the 35 um strip below them. A 20 um
+channel leaves 16 um of rows between the halos, about 1,380 um2 along a column, so the roughly
+525 um2 of lane write registers, hold buffers and read multiplexers in each channel fill about
+38% of it before the clock tree. Every macro has a 2 um halo. Macros keep orientation R0
+or MY, never a 90-degree rotation,
+because their signal pins are on M4 at one side face and their power pins are horizontal M4
+straps that the vertical M5 straps must cross.
+
+Over a macro only M5 to M7 carry signals, and M6 is the one horizontal layer there. The read
+buses leave each channel through the strips north and south of the array rather than over
+the macros. Write data crosses the columns on M6, most of it over column 0, which all 256 bits
+cross. A column offers about 1,350 M6 tracks, and the M6 straps over a column may take at most
+a quarter of them, which leaves about 1,010 for the write data and the control that crosses
+with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins, in order
+   * - north
+     - West to east, over the middle and east regions: ``walk_req_*`` over the source unit, ``clk``
+       and ``rst_n`` at the middle of the edge, ``walk_rsp_*`` over the destination unit, then
+       ``op_*`` and ``cpl_*`` over the queue and completion unit.
+   * - west
+     - South to north: ``fab_rd_valid``, ``fab_rd_id`` and ``fab_rd_data`` over the line buffer, so
+       the data bits run in lane order (lane 0 at the south), then ``fab_req_*`` at the north end
+       beside the fetch unit.
+   * - east
+     - South to north, over the southern 70% of the edge beside the merger and store skid:
+       ``st_valid``, ``st_ready``, ``st_mask``, ``st_addr`` and ``st_data``.
+   * - south
+     - West to east: ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 15 along the array and
+       the translation strip, then at the east end chain 16, the AHB-Lite signals, ``hresetn`` and
+       ``hclk``.
+
+Within a bus, bits go from bit 0 upward along the edge in the direction given.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything except the AHB-Lite slave
+   * - ``hclk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - AHB-Lite slave and its half of the register handshake
+
+The uncertainty is 30 ps for setup and 8 ps for hold in both clocks. One tree from the ``clk``
+pin, near the middle of the north edge, drives all ``clk`` registers and the twenty macro clock
+pins. The macro clock pins are balanced against their neighbouring registers rather than on a
+tree of their own, because the registers that drive each macro and capture its output sit
+beside it. The macros take the ungated clock and use ``ce_in`` as their access enable.
+
+Clock gates through ``xmv_clock_gate`` enable the wide register groups. Their test enable is
+``scan_en``, so every gate is open during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Group
+     - Enabled when
+   * - queue entries
+     - an entry is written at acceptance or updated by its translations and progress
+   * - crossbar stages
+     - a beat moves through the stage
+   * - refill registers
+     - a walker response is taken
+   * - register file
+     - a register write arrives from the handshake
+
+``hclk`` has its own small tree in the south-east, from its pin beside the AHB-Lite slave.
+The two domains meet only in the register handshake. The request passes a two-flop
+``xmv_sync`` into ``clk``, the acknowledge passes one into ``hclk``, and the clk-domain reset state
+passes one into ``hclk``. Address, write data, direction and read data are held stable while
+the request or acknowledge that guards them is high, and their crossing paths are bounded
+with a maximum delay of one ``clk`` period rather than cut. No multicycle or false path is
+planned inside a clock.
+
+
+Resets
+------
+
+Each domain has its own active-low reset. ``rst_n`` is asynchronous and passes
+``xmv_reset_sync``, two flops in the ``clk`` domain, so the domain enters and leaves reset a
+fixed number of edges after ``rst_n`` changes (Hulun-XMV interface, Resets). ``hresetn`` is
+released synchronously to ``hclk``, as AHB-Lite requires, and every control flop of the slave
+takes it directly as a synchronous reset. No ASAP7 scan flop has an asynchronous reset, so
+every reset in the block is synchronous. Registers whose contents matter only under a valid
+bit need no reset.
+
+After ``rst_n`` the translation caches are swept invalid, one set of all four macros per cycle
+for 256 cycles, and ``op_ready`` stays low until the sweep ends. A reset of ``rst_n`` is a reset
+of the core side as a whole. The fabric, walker and store partners are reset with it, so no
+response to a request from before the reset arrives after it. While the ``clk`` domain is in
+reset, the slave answers every transfer with an ERROR response.
+
+A reset of ``hresetn`` alone returns the slave to idle, and the handshake recovers without
+losing or repeating a register write. ``hresetn`` may be asserted asynchronously, and at that
+edge some slave flops may take the reset while others do not. To keep such a partial reset
+from writing the wrong register, the address, write data and direction flops of the
+handshake have no reset. They are loaded one ``hclk`` cycle before the request rises and held
+while it is high. A request starts only when the synchronized acknowledge is low, and the
+acknowledge synchronizer has no reset. The ``clk`` side, after its own reset, acts only on a
+request that it has first seen low. Because ``hclk`` is four times slower than ``clk``, the
+``clk`` side sees a request that was high for a single ``hclk`` cycle.
+
+
+Modes
+-----
+
+There are two modes. In ``func`` both clocks run at their periods and ``scan_en`` is 0. In
+``shift`` both clock ports are driven at 10 ns (100 MHz) and ``scan_en`` is 1. The constraints
+name the clocks ``clk`` and ``hclk`` in both modes. Timing is closed at SS, 0.63 V and 100 C with
+OCV, and hold timing also at FF.
+
+
+Scan
+----
+
+Scan is full. Every flop becomes an SDFH scan flop, in sixteen ``clk`` chains and one ``hclk``
+chain (chain 16). The chains are stitched by location after global placement by the project's
+own odb script, because ``scan_replace`` fails on ASAP7. Chains never mix domains, so they need
+no lockup latches. ``scan_in`` and ``scan_out`` stand in the RTL, with the outputs tied low until
+stitching. The SRAM macros are not in the chains and their contents are undefined after shift,
+so a ``rst_n`` reset follows any scan session. The synchronous resets sit in the functional
+path of each flop, so a reset that toggles during shift does not disturb the chains.
+
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal)
+straps, and an M8 and M9 mesh over the whole core with the supply pins on M9. M7 has no mesh of
+its own. It carries only narrow straps under the M9 straps of the same net, which join M6 to
+M8, so that it keeps nearly all of its signal tracks. Over each macro, M5 straps land on the macro's horizontal M4 power
+pins. Cells use LVT and SLVT, with SLVT held to 32% of the cells or less.
+
+
+Protocol models
+---------------
+
+Keeping memory accesses in order is the engine's main job, so two small Murphi models are
+checked before the control RTL is written, and ``make model`` runs them outside CI. The first
+covers the messages between queue, translation, walker, fetch, fabric and store, with two
+operations and two line slots. A message that a state does not expect is an error. The
+second covers the translation pipeline cycle by cycle, because lookups read the cache state
+that refills and the sweep write later. Together they check ownership of slots and cache
+entries, data, order and deadlock, including the line hold of an unchecked destination page,
+the halt after an exception and the slot order.
+
+What the models find, and what had to be decided to write them, is recorded here, and each
+counterexample also becomes a row of Hulun-XMV design review and a test. No model result
+exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Model
+     - Finding or decision
+     - Resulting test
+   * - message model
+     - not yet run
+     -
+   * - pipeline model
+     - not yet run
+     -
+
+
+Verification runs
+-----------------
+
+The self-checking testbench at the top level is written from this specification and the
+interface. It has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Sustained traffic. Prints ``beats_per_cycle``, ``move256_cycles``, ``beat_latency_cycles``,
+       ``issue_latency_cycles``, ``move256_unaligned_cycles`` and ``move32_cycles``, and gives the
+       activity for power.
+   * - ``test=exceptions``
+     - Every status code, cut operations and the ranking of exceptions.
+   * - ``test=resets``
+     - ``rst_n`` alone and ``hresetn`` alone in mid-traffic, and an access in the first cycle after
+       each reset ends.
+   * - ``test=interleave``
+     - Lines interleaved beat by beat under full-rate reads and ``st_ready`` stalls.
+   * - ``test=hold``
+     - The line hold, including an older operation's untranslated destination page.
+   * - ``test=ahb``
+     - Every register, ERROR responses and back-to-back transfers.
+   * - ``test=cpl_stall``
+     - ``cpl_ready`` held low for long stretches during sustained traffic.
+   * - ``test=purge``
+     - A remap during traffic followed by PURGE, and PURGE while busy.
+   * - ``test=halt``
+     - Younger operations after an exception, and RESUME with operations in flight.
+   * - ``test=slots``
+     - An older move waiting on a slow walk, followed by many younger moves.
+   * - ``test=overlap``
+     - Overlapping operands in both directions, with hits and misses on the second page.
+   * - ``test=random``
+     - Random operations, mappings, keys and stalls against the reference model.
+
+The figures are defined as follows.
+
+* ``beats_per_cycle``: store beats divided by the cycles from the first to the last store beat,
+  for long moves with line-aligned sources, all hits, ``st_ready`` high and the fabric returning
+  one beat a cycle. Target at least 1.0.
+* ``move256_cycles``: the cycles between the handshakes of operations k and k+N in steady state,
+  divided by N, for 256-byte moves with line-aligned sources and 32-byte-aligned destinations,
+  a 40-cycle fabric and at most 8 operations outstanding. The moves lie in one 4 KB page on
+  lines that no outstanding older move stores to (for example sources in lines 0 to 7 and
+  destinations in lines 8 to 15), so every fetch is compared with older destination ranges on
+  the same frame and none waits. Target at most 8.0.
+* ``beat_latency_cycles``: the largest number of cycles from a sampled ``fab_rd_valid`` to the
+  sampled ``st_valid`` of the first store beat that uses the beat, without contention. Target at
+  most 9.
+* ``issue_latency_cycles``: the largest number of cycles from an operation handshake to its
+  first sampled ``fab_req_valid``, or to its ``cpl_valid`` when it makes no access, for operations
+  that hit on both sides without contention. Target at most 8.
+* ``move256_unaligned_cycles`` and ``move32_cycles``: as ``move256_cycles``, for 256-byte moves
+  with the source at line offset 0x80 and for 32-byte moves within one line. They have no target
+  and should come out at the fabric bounds of 16 and 8.
+
+
+Measured figures
+----------------
+
+No run has produced figures yet. This table takes them, each with the run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Figure
+     - Target or estimate
+     - Measured
+     - Run
+   * - ``beats_per_cycle``
+     - at least 1.0
+     - not yet run
+     -
+   * - ``move256_cycles``
+     - at most 8.0
+     - not yet run
+     -
+   * - ``beat_latency_cycles``
+     - at most 9
+     - not yet run
+     -
+   * - ``issue_latency_cycles``
+     - at most 8
+     - not yet run
+     -
+   * - ``move256_unaligned_cycles``
+     - 16 (fabric bound)
+     - not yet run
+     -
+   * - ``move32_cycles``
+     - 8 (fabric bound)
+     - not yet run
+     -
+   * - logic area after synthesis
+     - 5,500 um2 (estimate)
+     - not yet run
+     -
+   * - cell count
+     - about 48,000
+     - not yet run
+     -
+   * - density of each region, congestion over the line buffer
+     - see Floorplan
+     - not yet run
+     -
+   * - clock tree insertion delay and skew
+     -
+     - not yet run
+     -
+   * - static IR drop, VDD and VSS
+     - at most 3% (21 mV)
+     - not yet run
+     -
+   * - SLVT share of cells
+     - at most 32%
+     - not yet run
+     -
+   * - worst setup and hold slack, each mode and corner
+     - 0 or more
+     - not yet run
+     -
+   * - scan chain lengths
+     -
+     - not yet run
+     -

@@ -1,0 +1,222 @@
+# Floorplan and scan targets on the placed block and the flow's settings
+
+set placed_db [expr {[info exists ::env(CHECK_PLACED_DB)] ? $::env(CHECK_PLACED_DB) : "$::env(RESULTS_DIR)/place.odb"}]
+set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$::env(RESULTS_DIR)/floorplan.odb"}]
+set input_db $placed_db
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set failures 0
+
+proc verdict {passed message} {
+    if {$passed} {
+        puts "check_floorplan: pass  $message"
+    } else {
+        puts "check_floorplan: FAIL  $message"
+        incr ::failures
+    }
+}
+
+proc area_um2 {master dbu} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# starting utilization, on the floorplan's own database: cells and macros, taps left out
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $floorplan_db
+set floorplan_block [[$floorplan getChip] getBlock]
+set used 0.0
+foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+        set used [expr {$used + [area_um2 $master $dbu]}]
+    }
+}
+set core [$floorplan_block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100 * $used / $core_area}]
+verdict [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
+    [format "utilization at the floorplan %.2f%% (target %s%% +-1)" $utilization $::env(CORE_UTILIZATION)]
+set placed_core [$block getCoreArea]
+verdict [expr {[$placed_core xMin] == [$core xMin] && [$placed_core yMin] == [$core yMin] && [$placed_core xMax] == [$core xMax] && [$placed_core yMax] == [$core yMax]}] \
+    "placed core equals the floorplan's"
+
+# outline
+set core [$block getCoreArea]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) <= 0.05}] \
+    [format "core %.2f x %.2f um, aspect %.3f (target %s, long axis west to east)" \
+        [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $aspect $::env(CORE_ASPECT_RATIO)]
+
+# macros: orientation, and no row inside the halo
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+verdict [expr {[llength $macros] > 0}] "[llength $macros] macros found"
+foreach macro $macros {
+    set name [$macro getName]
+    verdict [expr {[$macro getOrient] in {R0 MY}}] "$name orientation [$macro getOrient]"
+}
+set intrusions 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x_low [expr {[$box xMin] - $halo}]
+    set y_low [expr {[$box yMin] - $halo}]
+    set x_high [expr {[$box xMax] + $halo}]
+    set y_high [expr {[$box yMax] + $halo}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $x_high && [$row_box xMax] > $x_low && [$row_box yMin] < $y_high && [$row_box yMax] > $y_low} {
+            incr intrusions
+        }
+    }
+}
+verdict [expr {$intrusions == 0}] "no row within $::env(MACRO_HALO) um of a macro ($intrusions found)"
+
+# pins on the sides that the pin order file gives
+set die [$block getDieArea]
+set order_file [open $::env(PIN_ORDER_FILE)]
+set edges {}
+set named_bits {}
+set lines {}
+foreach line [split [read $order_file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lappend lines $line
+    foreach token [lrange $line 3 end] {
+        if {[string match {*\[*\]} $token]} {
+            dict set named_bits $token 1
+        }
+    }
+}
+close $order_file
+foreach line $lines {
+    lassign $line edge from to
+    foreach token [lrange $line 3 end] {
+        dict set edges $token [list $edge $from $to]
+    }
+}
+set misplaced {}
+set pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr pins
+    set name [$bterm getName]
+    regexp {^(.*)\[[0-9]+\]$} $name -> base
+    if {[dict exists $named_bits $name]} {
+        set key $name
+    } elseif {[info exists base] && [dict exists $edges $base]} {
+        set key $base
+    } elseif {[dict exists $edges $name]} {
+        set key $name
+    } else {
+        lappend misplaced "$name (not in the pin file)"
+        unset -nocomplain base
+        continue
+    }
+    unset -nocomplain base
+    lassign [dict get $edges $key] edge from to
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        lappend misplaced "$name (no pin)"
+        continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x_center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y_center [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    switch $edge {
+        north {set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [expr {($x_center - [$die xMin]) / [$die dx]}]}
+        south {set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [expr {($x_center - [$die xMin]) / [$die dx]}]}
+        west {set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [expr {($y_center - [$die yMin]) / [$die dy]}]}
+        east {set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [expr {($y_center - [$die yMin]) / [$die dy]}]}
+    }
+    if {!$on_edge || $along < $from - 0.01 || $along > $to + 0.01} {
+        lappend misplaced "$name (expected $edge $from..$to)"
+    }
+}
+verdict [expr {[llength $misplaced] == 0}] "$pins pins on the sides of $::env(PIN_ORDER_FILE)"
+foreach pin [lrange $misplaced 0 9] {
+    puts "    $pin"
+}
+
+# scan: every flop a scan flop
+set flops {}
+set plain {}
+foreach register [get_cells -quiet [all_registers -edge_triggered -cells]] {
+    set cell [get_property $register ref_name]
+    if {[string match fakeram* $cell]} {
+        continue
+    }
+    lappend flops $register
+    if {![string match $::env(SCAN_FLOP_PATTERN) $cell]} {
+        lappend plain "[get_full_name $register] ($cell)"
+    }
+}
+verdict [expr {[llength $flops] > 0 && [llength $plain] == 0}] \
+    "[llength $flops] flops, [llength $plain] of them not $::env(SCAN_FLOP_PATTERN)"
+foreach flop [lrange $plain 0 9] {
+    puts "    $flop"
+}
+puts "check_floorplan: note  scan chains are not stitched at this stage and are not checked"
+
+# signal layers up to the specification's top layer
+set limits [open signoff/xmv.limits.toml]
+if {![regexp {\[routing\][^\[]*top_layer = "(\w+)"} [read $limits] -> top_layer]} {
+    error "check_floorplan: no routing top_layer in signoff/xmv.limits.toml"
+}
+close $limits
+set top [[$tech findLayer $top_layer] getRoutingLevel]
+set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+verdict [expr {$bottom >= 1 && $bottom <= $highest && $highest == $top}] \
+    "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (top layer $top_layer)"
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$bterm getSigType] ni {POWER GROUND} && [[$box getTechLayer] getRoutingLevel] > $top} {
+                incr high_pins
+            }
+        }
+    }
+}
+verdict [expr {$high_pins == 0}] "no signal pin above $top_layer ($high_pins found)"
+
+# placed utilization, for the record
+set placed 0.0
+foreach inst [$block getInsts] {
+    set placed [expr {$placed + [area_um2 [$inst getMaster] $dbu]}]
+}
+puts [format "check_floorplan: note  placed utilization %.2f%% with taps, buffers and repair" \
+    [expr {100 * $placed / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
+
+# Vt mix, for the record: the specification allows at most 32% SLVT cells
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr standard_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+puts [format "check_floorplan: note  %d of %d standard cells are SLVT (%.1f%%)" \
+    $slvt_cells $standard_cells [expr {100.0 * $slvt_cells / max($standard_cells, 1)}]]
+
+if {$failures} {
+    error "check_floorplan: $failures checks failed"
+}
+puts "check_floorplan: all checks passed"

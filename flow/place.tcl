@@ -1,0 +1,51 @@
+# Hulun-XMV placement: timing-driven global placement, port buffers, electrical repair and legalization
+
+set input_db $::env(RESULTS_DIR)/floorplan.odb
+source flow/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# The netlist's tie cells get one copy per load. The SI tie net keeps its single cell, because
+# stitching replaces it.
+set_dont_touch [get_nets scan_si_low]
+repair_tie_fanout [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]
+repair_tie_fanout [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
+
+# global placement
+global_placement -timing_driven -routability_driven -skip_io -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+
+# Scan chains are stitched by location here, before any timing repair.
+
+# port buffers; buffer_ports leaves out scan_en, which is under case analysis
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net [$scan_enable_net getName] \
+    -buffer_name input_scan_en
+
+# slew, capacitance and fanout repair
+repair_design
+
+# legalization
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/place.odb
+write_verilog $::env(RESULTS_DIR)/place.v
+write_def $::env(RESULTS_DIR)/place.def
+
+# Setup is judged at the slow corner, with ideal clocks until the tree is built.
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    error "place: the constraints leave timing unchecked"
+}

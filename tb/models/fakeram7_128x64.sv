@@ -1,0 +1,19 @@
+// Simulation model of the fakeram7_128x64 macro
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+  logic [63:0] memory [128];
+
+  // read data changes only on a read, so it holds through writes and idle cycles
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+endmodule

@@ -1,0 +1,362 @@
+`timescale 1ns/1ps
+
+// Hulun-XMV top-level testbench
+module xmv_tb;
+  import xmv_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CONTROL = 12'h00C;
+  localparam logic [11:0] REG_OPS_DONE = 12'h010;
+  localparam logic [11:0] REG_BEATS = 12'h014;
+  localparam logic [11:0] REG_EXCEPTIONS = 12'h018;
+  localparam logic [11:0] REG_WALKS = 12'h01C;
+  localparam logic [11:0] REG_LINES = 12'h020;
+  localparam logic [11:0] REG_SCRATCH = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h584D_5601;
+  localparam logic [31:0] CONTROL_PURGE = 32'h1;
+  localparam logic [31:0] CONTROL_RESUME = 32'h2;
+  localparam logic [31:0] CONTROL_CLEAR = 32'h4;
+  localparam int STATUS_SWEEP_BUSY = 0;
+  localparam int STATUS_HALTED = 1;
+  localparam int STATUS_RESUME_PENDING = 2;
+  localparam int STATUS_PURGE_BUSY = 3;
+  localparam int STATUS_PURGE_DONE = 4;
+  localparam int STATUS_IDLE = 5;
+
+  // ports whose ready (or, for the op source, valid) the bench throttles
+  localparam int PORT_OP = 0;
+  localparam int PORT_CPL = 1;
+  localparam int PORT_WALK_REQ = 2;
+  localparam int PORT_FAB_REQ = 3;
+  localparam int PORT_ST = 4;
+
+  // AHB-Lite responses as the master sees them
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORTED = 2;
+
+  // clocks and resets
+  real  period_ns;
+  real  hclk_period_ns;
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+
+  // operations in
+  logic         op_valid;
+  logic         op_ready;
+  logic [5:0]   op_tag;
+  logic [63:0]  op_src_addr;
+  logic [63:0]  op_dst_addr;
+  logic [12:0]  op_len;
+  logic [15:0]  op_src_space;
+  logic [15:0]  op_dst_space;
+  logic [3:0]   op_src_key;
+  logic [3:0]   op_dst_key;
+
+  // completions out
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [5:0]   cpl_tag;
+  logic [3:0]   cpl_status;
+  logic [63:0]  cpl_src_addr;
+  logic [63:0]  cpl_dst_addr;
+  logic [12:0]  cpl_len;
+
+  // walker
+  logic         walk_req_valid;
+  logic         walk_req_ready;
+  logic         walk_req_side;
+  logic [15:0]  walk_req_space;
+  logic [51:0]  walk_req_vpn;
+  logic         walk_rsp_valid;
+  logic         walk_rsp_ready;
+  logic         walk_rsp_side;
+  logic         walk_rsp_fault;
+  logic [35:0]  walk_rsp_frame;
+  logic [3:0]   walk_rsp_key;
+  logic         walk_rsp_fp;
+
+  // fabric
+  logic         fab_req_valid;
+  logic         fab_req_ready;
+  logic [4:0]   fab_req_id;
+  logic [47:8]  fab_req_addr;
+  logic         fab_rd_valid;
+  logic [4:0]   fab_rd_id;
+  logic [255:0] fab_rd_data;
+
+  // store
+  logic         st_valid;
+  logic         st_ready;
+  logic [47:5]  st_addr;
+  logic [255:0] st_data;
+  logic [31:0]  st_mask;
+
+  // AHB-Lite
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+
+  // scan
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  xmv dut (.*);
+
+  assign hready = hreadyout;
+
+  // one operation as the scoreboard follows it
+  class tb_op;
+    xmv_result   result;
+    int          index;
+    longint      accept_cycle;
+    bit          measure;
+    bit          stores_done;
+    longint      last_store_cycle;
+    bit          presented;
+    int          stored_beats;
+    int          fetched_lines;
+  endclass
+
+  // one fabric line in flight
+  class fab_line;
+    logic [4:0]   id;
+    logic [39:0]  line;
+    logic [255:0] data[8];
+    longint       start;
+    longint       served;
+    int           next;
+  endclass
+
+  // one walker answer in flight
+  class walk_answer;
+    logic        side;
+    logic        fault;
+    logic [35:0] frame;
+    logic [3:0]  key;
+    logic        fp;
+    longint      ready_at;
+  endclass
+
+  typedef struct {
+    int low_pct;
+    int low_min;
+    int low_max;
+    int remaining;
+    bit hold_low;
+  } stall_t;
+
+  typedef struct {
+    int          seq;
+    bit          write;
+    logic [11:0] addr;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+  } ahb_cmd_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    int          resp;
+  } ahb_rsp_t;
+
+  // run control
+  string  test_name;
+  int     seed;
+  int     errors;
+  longint cycle;
+  longint hcycle;
+  longint watchdog_cycles;
+  bit     finished;
+
+  // reference model and the fabric's memory
+  xmv_model  model;
+  xmv_memory fabric_memory;
+
+  // scoreboard
+  tb_op        inflight[$];
+  tb_op        store_queue[$];
+  logic [39:0] fetch_line[$];
+  tb_op        fetch_owner[$];
+  int          walk_allowed[logic [68:0]];
+  int          accepted_count;
+  longint      last_accept_cycle;
+  int          completed_count;
+  int          status_count[16];
+  int          outstanding;
+  logic [5:0]  next_tag;
+
+  // register mirror (handshakes since the last reset or clear)
+  longint count_ops;
+  longint count_beats;
+  longint count_exceptions;
+  longint count_walks;
+  longint count_lines;
+
+  // throttles
+  stall_t stall[5];
+
+  // op source
+  op_t op_source_queue[$];
+  op_t source_op;
+  bit  source_busy;
+  int  source_limit;
+
+  // completion sink
+  bit       cpl_waiting;
+  cpl_t     last_cpl;
+  cpl_t     cpl_log[$];
+  bit       keep_cpl_log;
+
+  // walker
+  walk_answer walk_queue[$];
+  walk_answer walk_current;
+  bit         walk_busy[2];
+  int         walk_latency[2];
+  int         walk_jitter;
+  int         walk_slow[logic [68:0]];
+
+  // fabric
+  fab_line fab_pending[$];
+  bit      fab_busy_id[32];
+  int      fab_next_id;
+  int      fab_latency;
+  int      fab_gap_pct;
+  bit      fab_interleave;
+  int      fab_gather;
+  bit      fab_req_waiting;
+  longint  fab_req_present;
+
+  // store sink
+  bit     st_waiting;
+  longint st_present;
+
+  // figures
+  bit     measure_active;
+  int     issue_latency_max;
+  int     beat_latency_max;
+  longint fab_beat_cycle[logic [42:0]];
+  bit     src_beat_used[logic [42:0]];
+  bit     record_handshakes;
+  longint handshake_cycles[$];
+  bit     record_stores;
+  longint store_first_cycle;
+  longint store_last_cycle;
+  longint store_beats_seen;
+
+  // reset tracking
+  logic   edge_rst_n;
+  logic [2:0] rst_low_history;
+  bit     seen_reset;
+  bit     partner_reset;
+  longint rst_high_edge;
+  bit     sweep_watch;
+
+  // stability snapshots
+  logic         prev_cpl_hold;
+  logic [150:0] prev_cpl_payload;
+  logic         prev_walk_hold;
+  logic [68:0]  prev_walk_payload;
+  logic         prev_fab_hold;
+  logic [44:0]  prev_fab_payload;
+  logic         prev_st_hold;
+  logic [330:0] prev_st_payload;
+
+  // AHB-Lite master
+  ahb_cmd_t    ahb_cmds[$];
+  ahb_rsp_t    ahb_done[int];
+  int          ahb_seq;
+  bit          ahb_pipeline;
+  bit          aphase_valid;
+  ahb_cmd_t    aphase_cmd;
+  bit          dphase_valid;
+  ahb_cmd_t    dphase_cmd;
+  logic        prev_hreadyout;
+  logic        prev_hresp;
+  logic [31:0] prev_hrdata;
+  logic        edge_hresetn;
+  bit          hresetn_release_request;
+  bit          error_first_seen;
+  longint      ahb_transfers;
+  int          dphase_cycles;
+  longint      dphase_start;
+  longint      dphase_rst_change;
+  logic        rst_level_h;
+  longint      rst_change_hcycle;
+  bit          okay_since_rise;
+
+  // Partners, checks and tests are methods of one class, so that each compiles once.
+  class xmv_bench;
+    `include "xmv_tb_partners.svh"
+    `include "xmv_tb_tests.svh"
+  endclass
+
+  xmv_bench bench;
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The AHB-Lite clock runs slightly off 4.0 ns so that its phase against clk drifts.
+  initial begin
+    hclk = 1'b0;
+    hclk_period_ns = 4.012;
+    #(0.37);
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge clk) begin
+    edge_rst_n = rst_n;
+    #(period_ns * 0.2);
+    bench.clk_step();
+  end
+
+  always @(posedge hclk) begin
+    edge_hresetn = hresetn;
+    #(hclk_period_ns * 0.2);
+    bench.hclk_step();
+  end
+
+  // watchdog
+  initial begin
+    watchdog_cycles = 400000;
+    #(1.0);
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    bench.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+    bench.report_state();
+    bench.end_run();
+  end
+
+  initial begin
+    bench = new();
+    bench.bench_init();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("test %s seed %0d", test_name, seed);
+    bench.start_resets();
+    bench.run_test();
+    bench.finish_test();
+  end
+
+endmodule
