@@ -134,7 +134,8 @@ foreach line $lines {
         }
         dict set taken $edge,$track 1
         set along [expr {double($origin + $track * $step) / $dbu}]
-        set across [expr {double($edge_coordinate) / $dbu}]
+        set inward [dict get {north -1 south 1 west 1 east -1} $edge]
+        set across [expr {double($edge_coordinate) / $dbu + $inward * $pin_length / 2}]
         if {$edge in {north south}} {
             place_pin -pin_name $name -layer [$layer getName] -location [list $along $across] \
                 -pin_size [list $pin_width $pin_length] -force_to_die_boundary

@@ -10,7 +10,8 @@ SIM_RTL := $(shell jq -r '.files[]' design.json)
 SIM_BENCH := $(shell jq -r '.bench.files[]' design.json)
 SIM_INC := $(addprefix -I,$(shell jq -r '.bench.inc[]' design.json))
 SIM_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
-SIM_MODELS = tb/models/fakeram7_128x64.sv $(SIM_DIR)/fakeram_256x128.v
+# The sign-off bench check brings its own models of kit cells and macros; these serve make sim.
+SIM_MODELS = tb/models/fakeram7_128x64.sv tb/models/ICGx2_ASAP7_75t_L.sv $(SIM_DIR)/fakeram_256x128.v
 SIM_BIN = $(SIM_DIR)/obj/V$(SIM_TOP)
 
 .PHONY: sim sim-build
@@ -22,6 +23,7 @@ $(SIM_DIR)/fakeram_256x128.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x1
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) $(wildcard tb/*.svh) design.json
+	@mkdir -p $(SIM_DIR)/obj
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -j $(SIM_JOBS) --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/obj $(SIM_INC) \
 	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
@@ -42,7 +44,7 @@ sim: $(SIM_BIN)
 	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "PASS $$name ($$ms ms)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name ($$ms ms): $$(grep -m 1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$ms ms): $$(grep -m 1 'BENCH FAIL\|%Error' $$log || tail -n 1 $$log)"; \
 	  fi; \
 	  grep '^FIGURE' $$log || true; \
 	done <<< "$$runs"; \

@@ -118,6 +118,77 @@ module xmv_tb;
 
   assign hready = hreadyout;
 
+  // values that the bench drives onto the inputs
+  typedef struct packed {
+    logic         rst_n;
+    logic         hresetn;
+    logic         scan_en;
+    logic [16:0]  scan_in;
+    logic         op_valid;
+    op_t          op;
+    logic         cpl_ready;
+    logic         walk_req_ready;
+    logic         walk_rsp_valid;
+    logic         walk_rsp_side;
+    logic         walk_rsp_fault;
+    logic [35:0]  walk_rsp_frame;
+    logic [3:0]   walk_rsp_key;
+    logic         walk_rsp_fp;
+    logic         fab_req_ready;
+    logic         fab_rd_valid;
+    logic [4:0]   fab_rd_id;
+    logic [255:0] fab_rd_data;
+    logic         st_ready;
+    logic         hsel;
+    logic [11:0]  haddr;
+    logic [1:0]   htrans;
+    logic         hwrite;
+    logic [2:0]   hsize;
+    logic [31:0]  hwdata;
+  } drive_t;
+
+  drive_t drive;
+
+  // The class writes only drive, and this process copies it to the inputs in the same time
+  // step. Verilator 5.046 does not re-evaluate the design's combinational logic after an
+  // input is written from a class method, so the design would sample it one edge late.
+  initial
+    forever begin
+      rst_n = drive.rst_n;
+      hresetn = drive.hresetn;
+      scan_en = drive.scan_en;
+      scan_in = drive.scan_in;
+      op_valid = drive.op_valid;
+      op_tag = drive.op.tag;
+      op_src_addr = drive.op.src_addr;
+      op_dst_addr = drive.op.dst_addr;
+      op_len = drive.op.len;
+      op_src_space = drive.op.src_space;
+      op_dst_space = drive.op.dst_space;
+      op_src_key = drive.op.src_key;
+      op_dst_key = drive.op.dst_key;
+      cpl_ready = drive.cpl_ready;
+      walk_req_ready = drive.walk_req_ready;
+      walk_rsp_valid = drive.walk_rsp_valid;
+      walk_rsp_side = drive.walk_rsp_side;
+      walk_rsp_fault = drive.walk_rsp_fault;
+      walk_rsp_frame = drive.walk_rsp_frame;
+      walk_rsp_key = drive.walk_rsp_key;
+      walk_rsp_fp = drive.walk_rsp_fp;
+      fab_req_ready = drive.fab_req_ready;
+      fab_rd_valid = drive.fab_rd_valid;
+      fab_rd_id = drive.fab_rd_id;
+      fab_rd_data = drive.fab_rd_data;
+      st_ready = drive.st_ready;
+      hsel = drive.hsel;
+      haddr = drive.haddr;
+      htrans = drive.htrans;
+      hwrite = drive.hwrite;
+      hsize = drive.hsize;
+      hwdata = drive.hwdata;
+      @(drive);
+    end
+
   // one operation as the scoreboard follows it
   class tb_op;
     xmv_result   result;
@@ -196,6 +267,8 @@ module xmv_tb;
   int          completed_count;
   int          status_count[16];
   int          outstanding;
+  int          outstanding_before;
+  int          finished_waiting;
   logic [5:0]  next_tag;
 
   // register mirror (handshakes since the last reset or clear)

@@ -13,7 +13,8 @@
     endcase
   endfunction
 
-  // One command a line, numbers in hex except cycle counts and percentages:
+  // One command a line. Spaces, addresses, VPNs, frames, keys and lengths are hex, cycle
+  // counts and percentages decimal.
   //   map SPACE VPN FRAME KEY FP | unmap SPACE VPN | walk SIDE CYCLES
   //   walk_slow SIDE SPACE VPN CYCLES | fabric LATENCY GAP_PCT INTERLEAVE GATHER
   //   stall PORT PCT MIN MAX | hold PORT 0|1 | wait CYCLES | idle | resume | purge
@@ -40,7 +41,7 @@
                       field[3], field[4], field[5], field[6]);
       case (command)
         "map": model.page_table.map(16'(field[0]), 52'(field[1]), 36'(field[2]), 4'(field[3]),
-                               1'(field[4]));
+                                    1'(field[4]));
         "unmap": model.page_table.unmap(16'(field[0]), 52'(field[1]));
         "walk": begin
           int side;
@@ -82,8 +83,9 @@
         "op": begin
           if (count != 8)
             fail($sformatf("%s line %0d: op needs 7 fields", path, line_number));
-          push_op(make_op(16'(field[0]), field[1], 4'(field[2]), 16'(field[3]), field[4],
-                          4'(field[5]), int'(field[6])));
+          else
+            push_op(make_op(16'(field[0]), field[1], 4'(field[2]), 16'(field[3]), field[4],
+                            4'(field[5]), int'(field[6])));
         end
         "wait": begin
           int cycles;
@@ -117,13 +119,24 @@
     purge_engine();
   endtask
 
+  // The list names one case file a line, relative to its own folder. +case_list=FILE replaces it.
   task run_cases();
     int list;
+    string list_path;
+    string folder;
     string path;
     int cases;
-    list = $fopen(CASE_LIST, "r");
+    if (!$value$plusargs("case_list=%s", list_path))
+      list_path = CASE_LIST;
+    folder = "";
+    for (int i = list_path.len() - 1; i >= 0; i--)
+      if (list_path[i] == "/") begin
+        folder = list_path.substr(0, i);
+        break;
+      end
+    list = $fopen(list_path, "r");
     if (list == 0) begin
-      $display("note: %s not found, no case files run", CASE_LIST);
+      $display("note: %s not found, no case files run", list_path);
       return;
     end
     cases = 0;
@@ -132,7 +145,7 @@
         void'($fgets(path, list));
         continue;
       end
-      run_case({"tests/cases/", path});
+      run_case({folder, path});
       cases++;
     end
     $fclose(list);

@@ -20,7 +20,7 @@
       frame = (side ? 36'h6_1000 : 36'h6_0000) + 36'(4 * pair + page);
       if (kind == KIND_OK && !side)
         model.page_table.map(SPACE_SRC_FAULT, vpn, frame, (pair + page) % 2 ? 4'h7 : KEY_A,
-                        (pair + page) % 2 ? 1'b0 : 1'b1);
+                             (pair + page) % 2 ? 1'b0 : 1'b1);
       else if (kind == KIND_OK)
         model.page_table.map(SPACE_DST_FAULT, vpn, frame, KEY_B, 1'((pair + page) % 2));
       else if (kind == KIND_PROTECT && !side)
@@ -31,7 +31,7 @@
   endfunction
 
   function op_t fault_op(int src_pair, int src_offset, logic [3:0] src_key,
-                                   int dst_pair, int dst_offset, logic [3:0] dst_key, int len);
+                         int dst_pair, int dst_offset, logic [3:0] dst_key, int len);
     return make_op(SPACE_SRC_FAULT, vaddr(VPN_SRC_FAULT + 52'(4 * src_pair), src_offset),
                    src_key, SPACE_DST_FAULT, vaddr(VPN_DST_FAULT + 52'(4 * dst_pair), dst_offset),
                    dst_key, len);
@@ -131,8 +131,8 @@
                      status));
     wait_cycles(100);
     read_status(status);
-    if (!status[STATUS_HALTED] || !status[STATUS_RESUME_PENDING])
-      fail($sformatf("STATUS %h with a completion still waiting, expected halted and resume pending",
+    if (!status[STATUS_HALTED] || !status[STATUS_RESUME_PENDING] || status[STATUS_IDLE])
+      fail($sformatf("STATUS %h with a completion still waiting, expected halted, resume pending and not idle",
                      status));
     stall[PORT_CPL].hold_low = 0;
     wait_idle();
@@ -498,7 +498,7 @@
       traffic_burst(24, 0);
       wait_cycles(180 + 70 * round);
       #(period_ns * (0.3 + 0.4 * round));
-      rst_n = 1'b0;
+      drive.rst_n = 1'b0;
       repeat (7) @(posedge hclk);
 
       // the clk domain is in reset: AHB-Lite transfers get ERROR
@@ -510,7 +510,7 @@
       push_op(standard_op(3, 12'h010, 4, 12'h020, 300));
       @(posedge clk);
       #(period_ns * 0.1);
-      rst_n = 1'b1;
+      drive.rst_n = 1'b1;
       ahb_access(1, REG_SCRATCH, 32'h3333_4444, 3'b010, rdata, resp);
       wait_registers_ready();
       if (resp == RESP_ERROR)
@@ -531,17 +531,17 @@
       old_value = 32'hA000_0000 + round;
       new_value = 32'hB000_0000 + round;
       ahb_cmds.push_back('{seq: ahb_seq, write: 1'b1, addr: REG_SCRATCH, size: 3'b010,
-                           wdata: old_value});
+                         wdata: old_value});
       ahb_seq++;
       while (!(dphase_valid && dphase_cmd.write))
         @(posedge hclk);
       #(0.3 + 1.3 * round);
-      hresetn = 1'b0;
+      drive.hresetn = 1'b0;
       repeat (3) @(posedge hclk);
       if (ahb_cmds.size() != 0)
         fail("AHB-Lite command left queued across hresetn");
       ahb_cmds.push_back('{seq: ahb_seq, write: 1'b1, addr: REG_SCRATCH, size: 3'b010,
-                           wdata: new_value});
+                         wdata: new_value});
       ahb_seq++;
       hresetn_release_request = 1;
       while (ahb_cmds.size() != 0 || aphase_valid || dphase_valid)
@@ -557,7 +557,7 @@
     // a write that completed OKAY survives hresetn right behind it
     ahb_write(REG_SCRATCH, 32'h5555_6666);
     #(1.1);
-    hresetn = 1'b0;
+    drive.hresetn = 1'b0;
     repeat (2) @(posedge hclk);
     hresetn_release_request = 1;
     ahb_read(REG_SCRATCH, data);
@@ -569,19 +569,19 @@
 
     // rst_n while an AHB-Lite write waits for the clk domain
     ahb_cmds.push_back('{seq: ahb_seq, write: 1'b1, addr: REG_SCRATCH, size: 3'b010,
-                         wdata: 32'h7777_0000});
+                       wdata: 32'h7777_0000});
     ahb_seq++;
     while (!(dphase_valid && dphase_cmd.write))
       @(posedge hclk);
     @(posedge clk);
     #(period_ns * 0.45);
-    rst_n = 1'b0;
+    drive.rst_n = 1'b0;
     while (!ahb_done.exists(ahb_seq - 1))
       @(posedge hclk);
     wait_cycles(20);
     @(posedge clk);
     #(period_ns * 0.6);
-    rst_n = 1'b1;
+    drive.rst_n = 1'b1;
     wait_registers_ready();
     poll_status(STATUS_SWEEP_BUSY, 1'b0);
     expect_reg(REG_SCRATCH, 32'h0);
@@ -599,12 +599,12 @@
 
     // transfers in the first cycle after hresetn: a write and its read-back
     #(1.3);
-    hresetn = 1'b0;
+    drive.hresetn = 1'b0;
     repeat (3) @(posedge hclk);
     ahb_cmds.push_back('{seq: ahb_seq, write: 1'b1, addr: REG_SCRATCH, size: 3'b010,
-                         wdata: 32'h0BAD_F00D});
+                       wdata: 32'h0BAD_F00D});
     ahb_cmds.push_back('{seq: ahb_seq + 1, write: 1'b0, addr: REG_SCRATCH, size: 3'b010,
-                         wdata: '0});
+                       wdata: '0});
     ahb_seq += 2;
     hresetn_release_request = 1;
     while (!ahb_done.exists(ahb_seq - 1))
@@ -655,7 +655,7 @@
     // back-to-back transfers
     for (int i = 0; i < 8; i++)
       ahb_cmds.push_back('{seq: ahb_seq + i, write: i % 2 == 0, addr: REG_SCRATCH, size: 3'b010,
-                           wdata: 32'h100 + i});
+                         wdata: 32'h100 + i});
     ahb_seq += 8;
     while (!ahb_done.exists(ahb_seq - 1))
       @(posedge hclk);
@@ -688,14 +688,14 @@
     // ERROR while rst_n holds the clk domain in reset; registers reset with it
     @(posedge clk);
     #(period_ns * 0.35);
-    rst_n = 1'b0;
+    drive.rst_n = 1'b0;
     repeat (7) @(posedge hclk);
     ahb_write(REG_SCRATCH, 32'h4444_4444, RESP_ERROR);
     ahb_read(REG_SCRATCH, data, RESP_ERROR);
     ahb_read(REG_ID, data, RESP_ERROR);
     @(posedge clk);
     #(period_ns * 0.55);
-    rst_n = 1'b1;
+    drive.rst_n = 1'b1;
     wait_registers_ready();
     poll_status(STATUS_SWEEP_BUSY, 1'b0);
     expect_reg(REG_SCRATCH, 32'h0);

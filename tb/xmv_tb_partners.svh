@@ -30,6 +30,8 @@
     for (int i = 0; i < 16; i++)
       status_count[i] = 0;
     outstanding = 0;
+    outstanding_before = 0;
+    finished_waiting = 0;
     next_tag = '0;
     count_ops = 0;
     count_beats = 0;
@@ -101,31 +103,11 @@
     rst_change_hcycle = 0;
     okay_since_rise = 0;
 
-    // inputs
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    // inputs, all low and a word size on the bus
+    drive = '0;
+    drive.hsize = 3'b010;
     edge_rst_n = 1'b0;
     edge_hresetn = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    op_valid = 1'b0;
-    {op_tag, op_src_addr, op_dst_addr, op_len, op_src_space, op_dst_space, op_src_key,
-     op_dst_key} = '0;
-    cpl_ready = 1'b0;
-    walk_req_ready = 1'b0;
-    walk_rsp_valid = 1'b0;
-    {walk_rsp_side, walk_rsp_fault, walk_rsp_frame, walk_rsp_key, walk_rsp_fp} = '0;
-    fab_req_ready = 1'b0;
-    fab_rd_valid = 1'b0;
-    fab_rd_id = '0;
-    fab_rd_data = '0;
-    st_ready = 1'b0;
-    hsel = 1'b0;
-    haddr = '0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hsize = 3'b010;
-    hwdata = '0;
   endfunction
 
   // throttle of one port: a low stretch starts with low_pct percent each cycle
@@ -185,6 +167,7 @@
     fetch_owner.delete();
     walk_allowed.delete();
     outstanding = 0;
+    finished_waiting = 0;
     source_busy = 0;
     cpl_waiting = 0;
     fab_pending.delete();
@@ -208,21 +191,19 @@
   // op source
   function void op_source_step();
     if (partner_reset) begin
-      op_valid = 1'b0;
+      drive.op_valid = 1'b0;
       return;
     end
     if (!source_busy && op_source_queue.size() > 0 &&
-        (source_limit == 0 || outstanding < source_limit) && stall_ready(PORT_OP)) begin
+        (source_limit == 0 || outstanding_before < source_limit) && stall_ready(PORT_OP)) begin
       source_op = op_source_queue.pop_front();
       source_busy = 1;
     end
-    op_valid = source_busy;
+    drive.op_valid = source_busy;
     if (source_busy)
-      {op_tag, op_src_addr, op_dst_addr, op_len, op_src_space, op_dst_space, op_src_key,
-       op_dst_key} = source_op;
+      drive.op = source_op;
     else
-      {op_tag, op_src_addr, op_dst_addr, op_len, op_src_space, op_dst_space, op_src_key,
-       op_dst_key} = {$urandom, junk256()};
+      drive.op = {$urandom, junk256()};
     if (source_busy && op_ready) begin
       op_accept(source_op);
       source_busy = 0;
@@ -271,7 +252,7 @@
   function void completion_step();
     cpl_t seen;
     tb_op head;
-    cpl_ready = partner_reset ? 1'b0 : stall_ready(PORT_CPL);
+    drive.cpl_ready = partner_reset ? 1'b0 : stall_ready(PORT_CPL);
     if (partner_reset || !cpl_valid) begin
       cpl_waiting = 0;
       return;
@@ -281,10 +262,10 @@
     if (inflight.size() == 0) begin
       if (!cpl_waiting)
         fail($sformatf("completion with no operation in the engine: %s", cpl_text(seen)));
-      cpl_waiting = !cpl_ready;
+      cpl_waiting = !drive.cpl_ready;
       return;
     end
-    cpl_waiting = !cpl_ready;
+    cpl_waiting = !drive.cpl_ready;
     head = inflight[0];
     if (!head.presented) begin
       head.presented = 1;
@@ -297,11 +278,13 @@
           head.result.boundary == 0)
         note_issue_latency(head, cycle - head.accept_cycle);
     end
-    if (cpl_ready) begin
+    if (drive.cpl_ready) begin
       if (head.last_store_cycle >= cycle)
         fail($sformatf("completion of operation %0d accepted at the edge of its last store beat",
                        head.index));
       void'(inflight.pop_front());
+      if (head.result.store_beats.size() > 0)
+        finished_waiting--;
       completed_count++;
       status_count[seen.status]++;
       count_ops++;
@@ -329,13 +312,13 @@
 
   // walker
   function void walker_step();
-    walk_rsp_valid = 1'b0;
-    walk_rsp_side = 1'($urandom);
-    walk_rsp_fault = 1'($urandom);
-    walk_rsp_frame = {4'($urandom), $urandom};
-    walk_rsp_key = 4'($urandom);
-    walk_rsp_fp = 1'($urandom);
-    walk_req_ready = 1'b0;
+    drive.walk_rsp_valid = 1'b0;
+    drive.walk_rsp_side = 1'($urandom);
+    drive.walk_rsp_fault = 1'($urandom);
+    drive.walk_rsp_frame = {4'($urandom), $urandom};
+    drive.walk_rsp_key = 4'($urandom);
+    drive.walk_rsp_fp = 1'($urandom);
+    drive.walk_req_ready = 1'b0;
     if (partner_reset)
       return;
 
@@ -345,7 +328,7 @@
       pick = -1;
       foreach (walk_queue[i])
         if (walk_queue[i].ready_at <= cycle && (pick < 0 || walk_queue[i].ready_at <
-                                                 walk_queue[pick].ready_at))
+                                                walk_queue[pick].ready_at))
           pick = i;
       if (pick >= 0) begin
         walk_current = walk_queue[pick];
@@ -353,12 +336,12 @@
       end
     end
     if (walk_current != null) begin
-      walk_rsp_valid = 1'b1;
-      walk_rsp_side = walk_current.side;
-      walk_rsp_fault = walk_current.fault;
-      walk_rsp_frame = walk_current.fault ? 36'($urandom) : walk_current.frame;
-      walk_rsp_key = walk_current.key;
-      walk_rsp_fp = walk_current.fp;
+      drive.walk_rsp_valid = 1'b1;
+      drive.walk_rsp_side = walk_current.side;
+      drive.walk_rsp_fault = walk_current.fault;
+      drive.walk_rsp_frame = walk_current.fault ? 36'($urandom) : walk_current.frame;
+      drive.walk_rsp_key = walk_current.key;
+      drive.walk_rsp_fp = walk_current.fp;
       if (walk_rsp_ready) begin
         walk_busy[walk_current.side] = 0;
         walk_current = null;
@@ -366,8 +349,8 @@
     end
 
     // request
-    walk_req_ready = stall_ready(PORT_WALK_REQ);
-    if (walk_req_valid && walk_req_ready) begin
+    drive.walk_req_ready = stall_ready(PORT_WALK_REQ);
+    if (walk_req_valid && drive.walk_req_ready) begin
       walk_answer answer;
       pte_t entry;
       logic [68:0] key;
@@ -397,15 +380,15 @@
 
   // fabric requests; the line is read from memory when the request is accepted
   function void fabric_request_step();
-    fab_req_ready = partner_reset ? 1'b0 : stall_ready(PORT_FAB_REQ);
+    drive.fab_req_ready = partner_reset ? 1'b0 : stall_ready(PORT_FAB_REQ);
     if (partner_reset || !fab_req_valid) begin
       fab_req_waiting = 0;
       return;
     end
     if (!fab_req_waiting)
       fab_req_present = cycle;
-    fab_req_waiting = !fab_req_ready;
-    if (fab_req_ready) begin
+    fab_req_waiting = !drive.fab_req_ready;
+    if (drive.fab_req_ready) begin
       fab_line line;
       if (fab_busy_id[fab_req_id])
         fail($sformatf("fetch reuses slot %0d before its line has fully returned", fab_req_id));
@@ -448,9 +431,9 @@
     int pick;
     int active;
     fab_line line;
-    fab_rd_valid = 1'b0;
-    fab_rd_id = 5'($urandom);
-    fab_rd_data = junk256();
+    drive.fab_rd_valid = 1'b0;
+    drive.fab_rd_id = 5'($urandom);
+    drive.fab_rd_data = junk256();
     if (partner_reset || fab_pending.size() == 0)
       return;
     if (fab_gap_pct > 0 && $urandom_range(99) < fab_gap_pct)
@@ -473,9 +456,9 @@
     if (pick < 0)
       return;
     line = fab_pending[pick];
-    fab_rd_valid = 1'b1;
-    fab_rd_id = line.id;
-    fab_rd_data = line.data[line.next];
+    drive.fab_rd_valid = 1'b1;
+    drive.fab_rd_id = line.id;
+    drive.fab_rd_data = line.data[line.next];
     if (measure_active)
       fab_beat_cycle[{line.line, 3'(line.next)}] = cycle;
     line.served = cycle;
@@ -488,15 +471,15 @@
 
   // store sink
   function void store_step();
-    st_ready = partner_reset ? 1'b0 : stall_ready(PORT_ST);
+    drive.st_ready = partner_reset ? 1'b0 : stall_ready(PORT_ST);
     if (partner_reset || !st_valid) begin
       st_waiting = 0;
       return;
     end
     if (!st_waiting)
       st_present = cycle;
-    st_waiting = !st_ready;
-    if (!st_ready)
+    st_waiting = !drive.st_ready;
+    if (!drive.st_ready)
       return;
     check_store(st_addr, st_data, st_mask);
     fabric_memory.write_beat(st_addr, st_data, st_mask);
@@ -543,6 +526,12 @@
       head.last_store_cycle = cycle;
       void'(store_queue.pop_front());
       outstanding--;
+
+      // the output register and four records hold every finished operation
+      finished_waiting++;
+      if (finished_waiting > 5)
+        fail($sformatf("%0d operations have all their store beats accepted and wait for completion, more than the 5 completion records",
+                       finished_waiting));
     end
   endfunction
 
@@ -614,11 +603,11 @@
     // valid and payload held while not ready
     if (rst_low_history == 3'b000 && !partner_reset) begin
       if (prev_cpl_hold && (!cpl_valid || prev_cpl_payload != {cpl_tag, cpl_status, cpl_src_addr,
-                                                              cpl_dst_addr, cpl_len}))
+                            cpl_dst_addr, cpl_len}))
         fail("completion changed while cpl_valid was high and cpl_ready low");
       if (prev_walk_hold && (!walk_req_valid || prev_walk_payload != {walk_req_side,
-                                                                       walk_req_space,
-                                                                       walk_req_vpn}))
+                             walk_req_space,
+                             walk_req_vpn}))
         fail("walk request changed while walk_req_valid was high and walk_req_ready low");
       if (prev_fab_hold && (!fab_req_valid || prev_fab_payload != {fab_req_id, fab_req_addr}))
         fail("fetch request changed while fab_req_valid was high and fab_req_ready low");
@@ -628,24 +617,26 @@
   endfunction
 
   function void snapshot_outputs();
-    prev_cpl_hold = cpl_valid && !cpl_ready;
+    prev_cpl_hold = cpl_valid && !drive.cpl_ready;
     prev_cpl_payload = {cpl_tag, cpl_status, cpl_src_addr, cpl_dst_addr, cpl_len};
-    prev_walk_hold = walk_req_valid && !walk_req_ready;
+    prev_walk_hold = walk_req_valid && !drive.walk_req_ready;
     prev_walk_payload = {walk_req_side, walk_req_space, walk_req_vpn};
-    prev_fab_hold = fab_req_valid && !fab_req_ready;
+    prev_fab_hold = fab_req_valid && !drive.fab_req_ready;
     prev_fab_payload = {fab_req_id, fab_req_addr};
-    prev_st_hold = st_valid && !st_ready;
+    prev_st_hold = st_valid && !drive.st_ready;
     prev_st_payload = {st_addr, st_data, st_mask};
   endfunction
 
-  // One clk cycle of every partner, in a fixed order: a fetch accepted in the same cycle as a
-  // store beat reads memory without that beat.
+  // One clk cycle of every partner, in a fixed order. A fetch accepted in the same cycle as a
+  // store beat reads memory without that beat, and the op source counts an operation as
+  // outstanding up to the edge at which its last store beat is accepted.
   function void clk_step();
     cycle++;
+    outstanding_before = outstanding;
     rst_low_history = {rst_low_history[1:0], !edge_rst_n};
-    if (!rst_n && !partner_reset)
+    if (!drive.rst_n && !partner_reset)
       reset_partners();
-    partner_reset = !rst_n;
+    partner_reset = !drive.rst_n;
     output_checks();
     fabric_request_step();
     store_step();
@@ -685,11 +676,11 @@
   function void hclk_step();
     hcycle++;
     if (hresetn_release_request) begin
-      hresetn = 1'b1;
+      drive.hresetn = 1'b1;
       hresetn_release_request = 0;
     end
-    if (rst_n != rst_level_h) begin
-      rst_level_h = rst_n;
+    if (drive.rst_n != rst_level_h) begin
+      rst_level_h = drive.rst_n;
       rst_change_hcycle = hcycle;
       okay_since_rise = 0;
     end
@@ -712,11 +703,11 @@
       aphase_valid = 0;
     end else if (dphase_valid)
       dphase_cycles++;
-    if (!hresetn)
+    if (!drive.hresetn)
       abandon_transfers();
 
     // response checks for the current cycle
-    if (edge_hresetn && hresetn) begin
+    if (edge_hresetn && drive.hresetn) begin
       if (!dphase_valid && (!hreadyout || hresp))
         fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", hreadyout,
                        hresp));
@@ -728,16 +719,17 @@
     end
 
     // next address phase; an idle bus is sometimes selected with an IDLE transfer
-    if (hresetn && !aphase_valid && ahb_cmds.size() > 0 && (ahb_pipeline || !dphase_valid)) begin
+    if (drive.hresetn && !aphase_valid && ahb_cmds.size() > 0 &&
+        (ahb_pipeline || !dphase_valid)) begin
       aphase_cmd = ahb_cmds.pop_front();
       aphase_valid = 1;
     end
-    hsel = aphase_valid ? 1'b1 : 1'($urandom);
-    htrans = aphase_valid ? 2'b10 : 2'b00;
-    haddr = aphase_valid ? aphase_cmd.addr : 12'($urandom);
-    hwrite = aphase_valid ? aphase_cmd.write : 1'($urandom);
-    hsize = aphase_valid ? aphase_cmd.size : 3'b010;
-    hwdata = dphase_valid && dphase_cmd.write ? dphase_cmd.wdata : $urandom;
+    drive.hsel = aphase_valid ? 1'b1 : 1'($urandom);
+    drive.htrans = aphase_valid ? 2'b10 : 2'b00;
+    drive.haddr = aphase_valid ? aphase_cmd.addr : 12'($urandom);
+    drive.hwrite = aphase_valid ? aphase_cmd.write : 1'($urandom);
+    drive.hsize = aphase_valid ? aphase_cmd.size : 3'b010;
+    drive.hwdata = dphase_valid && dphase_cmd.write ? dphase_cmd.wdata : $urandom;
     prev_hreadyout = hreadyout;
     prev_hresp = hresp;
     prev_hrdata = hrdata;

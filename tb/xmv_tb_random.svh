@@ -30,8 +30,8 @@
       for (int vpn = 0; vpn < RANDOM_PAGES; vpn++)
         if ($urandom_range(99) >= 4)
           model.page_table.map(space_id, VPN_RANDOM + 52'(vpn), FRAME_RANDOM + 36'(frames[vpn]),
-                          $urandom_range(99) < 8 ? 4'h9 : space_key(space_id),
-                          1'($urandom_range(1)));
+                               $urandom_range(99) < 8 ? 4'h9 : space_key(space_id),
+                               1'($urandom_range(1)));
     end
   endfunction
 
@@ -78,10 +78,10 @@
     src_space = 16'h0051 + 16'($urandom_range(2));
     dst_space = 16'h0051 + 16'($urandom_range(2));
     op = make_op(src_space,
-                   vaddr(VPN_RANDOM + 52'($urandom_range(RANDOM_PAGES - 2)), random_offset()),
-                   random_key(src_space), dst_space,
-                   vaddr(VPN_RANDOM + 52'($urandom_range(RANDOM_PAGES - 2)), random_offset()),
-                   random_key(dst_space), random_length());
+                 vaddr(VPN_RANDOM + 52'($urandom_range(RANDOM_PAGES - 2)), random_offset()),
+                 random_key(src_space), dst_space,
+                 vaddr(VPN_RANDOM + 52'($urandom_range(RANDOM_PAGES - 2)), random_offset()),
+                 random_key(dst_space), random_length());
     op.tag = 6'($urandom);
     return op;
   endfunction

@@ -66,8 +66,8 @@
   endfunction
 
   function op_t make_op(logic [15:0] src_space, logic [63:0] src_addr,
-                                  logic [3:0] src_key, logic [15:0] dst_space,
-                                  logic [63:0] dst_addr, logic [3:0] dst_key, int len);
+                        logic [3:0] src_key, logic [15:0] dst_space,
+                        logic [63:0] dst_addr, logic [3:0] dst_key, int len);
     op_t op;
     op.tag = next_tag;
     next_tag = next_tag + 6'd1;
@@ -83,7 +83,7 @@
 
   // a move between the standard pages, page numbers counted from VPN_A and VPN_B
   function op_t standard_op(int src_page, int src_offset, int dst_page,
-                                      int dst_offset, int len);
+                            int dst_offset, int len);
     return make_op(SPACE_A, vaddr(VPN_A + 52'(src_page), src_offset), KEY_A, SPACE_B,
                    vaddr(VPN_B + 52'(dst_page), dst_offset), KEY_B, len);
   endfunction
@@ -93,7 +93,7 @@
   endfunction
 
   function void map_pages(logic [15:0] space, logic [51:0] vpn, int count,
-                                    logic [35:0] frame, logic [3:0] key, logic fp);
+                          logic [35:0] frame, logic [3:0] key, logic fp);
     for (int i = 0; i < count; i++)
       model.page_table.map(space, vpn + 52'(i), frame + 36'(i), key, fp);
   endfunction
@@ -113,7 +113,7 @@
 
   // AHB-Lite transfers, queued to the master and waited for
   task ahb_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size,
-                            output logic [31:0] rdata, output int resp);
+                  output logic [31:0] rdata, output int resp);
     int seq;
     longint start;
     seq = ahb_seq;
@@ -142,7 +142,7 @@
   endtask
 
   task ahb_read(logic [11:0] addr, output logic [31:0] data,
-                          input int expect_resp = RESP_OKAY);
+                input int expect_resp = RESP_OKAY);
     int resp;
     ahb_access(0, addr, '0, 3'b010, data, resp);
     if (resp != expect_resp)
@@ -275,10 +275,10 @@
   task start_resets();
     wait_cycles(8);
     #(period_ns * 0.4);
-    rst_n = 1'b1;
+    drive.rst_n = 1'b1;
     @(posedge hclk);
     hresetn_release_request = 1;
-    while (!hresetn)
+    while (!drive.hresetn)
       @(posedge hclk);
   endtask
 

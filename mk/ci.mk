@@ -1,0 +1,19 @@
+# Continuous integration: sign-off of the sources and bench, placement at 1.0 GHz and the floorplan checks
+
+.PHONY: ci ci-signoff ci-flow check-logs check-logs-selftest
+
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/xmv.toml --only lock,design,bench,mutants
+
+ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
+         check-withdrawn-selftest check-logs-selftest early
+
+check-logs: $(R)/place.odb
+	flow/check_logs.sh $(B)/floorplan.log $(B)/place.log
+
+check-logs-selftest:
+	@if flow/check_logs.sh tests/cases/unmatched_constraint.log; then \
+	  echo "check_logs passed a log with an unmatched constraint"; exit 1; \
+	else echo "check_logs failed on tests/cases/unmatched_constraint.log, as it must"; fi
