@@ -1,12 +1,11 @@
 // Completion records and the cpl_* output register
 //
-// The queue writes one record per operation in operation order: at last_in_skid for an
-// operation with store beats, otherwise as soon as every older record is written. A
-// record with beats is sent only after last_accepted has been seen for it, which we
-// count, because the pulses and the records arrive in the same order. The boundary b is
-// added to the low 13 address bits when the record is written and its carry on the way to
-// the output register. cpl_room keeps two records free for last beats that the datapath
-// lets into the store skid.
+// The queue writes one record per operation in operation order, at last_in_skid for an
+// operation with store beats and otherwise once every older record is written. A record
+// with beats is sent only after its last_accepted, which we count because the pulses and the
+// records come in the same order. Records shift towards a fixed head, and b is added to the
+// low 13 address bits on the way in and its carry on the way out. cpl_room keeps two records
+// free for last beats that the datapath lets into the store skid.
 module xmv_completion
   import xmv_pkg::*;
 (
@@ -49,68 +48,82 @@ module xmv_completion
   output logic        event_exception
 );
 
-  cpl_record_t                   fifo [CPL_RECORDS];
-  logic [1:0]                    fifo_carry [CPL_RECORDS];
-  cpl_record_t                   incoming;
-  cpl_record_t                   head;
-  logic [1:0]                    head_carry;
-  logic [13:0]                   src_low;
-  logic [13:0]                   dst_low;
-  logic [CPL_RECORDS-1:0]        fifo_gated_clk;
-  logic [1:0]                    write_ptr;
-  logic [1:0]                    read_ptr;
-  logic [2:0]                    count;
-  logic [2:0]                    count_next;
-  logic [2:0]                    owed;
-  logic [2:0]                    owed_next;
-  logic [3:0]                    accepted;
-  logic [3:0]                    outstanding;
-  logic                          head_sendable;
-  logic                          send;
-  logic                          output_gated_clk;
+  typedef struct packed {
+    cpl_record_t record;
+    logic        src_carry;
+    logic        dst_carry;
+  } entry_t;
 
-  // record with b added below bit 13; the carries are kept beside it
+  entry_t                  entry [CPL_RECORDS];
+  entry_t                  incoming;
+  entry_t                  head;
+  logic [CPL_RECORDS-1:0]  entry_gated_clk;
+  logic [CPL_RECORDS-1:0]  entry_load;
+  logic [CPL_RECORDS-1:0]  entry_take_incoming;
+  logic [13:0]             src_low;
+  logic [13:0]             dst_low;
+  logic [2:0]              count;
+  logic [2:0]              count_next;
+  logic [2:0]              write_position;
+  logic [2:0]              owed;
+  logic [2:0]              owed_next;
+  logic [3:0]              accepted;
+  logic [3:0]              outstanding;
+  logic                    head_sendable;
+  logic                    send;
+  logic                    output_gated_clk;
+
+  // low sums and carries
   assign src_low = {1'b0, record_src_addr[12:0]} + {1'b0, record_nbytes};
   assign dst_low = {1'b0, record_dst_addr[12:0]} + {1'b0, record_nbytes};
-  assign incoming.tag = record_tag;
-  assign incoming.status = record_status;
-  assign incoming.src_addr = {record_src_addr[63:13], src_low[12:0]};
-  assign incoming.dst_addr = {record_dst_addr[63:13], dst_low[12:0]};
-  assign incoming.len = record_len - record_nbytes;
-  assign incoming.has_beats = record_has_beats;
+  assign incoming.record.tag = record_tag;
+  assign incoming.record.status = record_status;
+  assign incoming.record.src_addr = {record_src_addr[63:13], src_low[12:0]};
+  assign incoming.record.dst_addr = {record_dst_addr[63:13], dst_low[12:0]};
+  assign incoming.record.len = record_len - record_nbytes;
+  assign incoming.record.has_beats = record_has_beats;
+  assign incoming.src_carry = src_low[13];
+  assign incoming.dst_carry = dst_low[13];
 
-  // record FIFO
-  for (genvar i = 0; i < CPL_RECORDS; i++) begin : g_record
+  // record shift register
+  assign head = entry[0];
+  assign head_sendable = !head.record.has_beats || (accepted != 4'd0);
+  assign send = !cpl_valid && (count != 3'd0) && head_sendable;
+  assign write_position = count - 3'(send);
+
+  for (genvar i = 0; i < CPL_RECORDS; i++) begin : g_entry
+    entry_t stored;
+
+    // We keep the late record_write out of the data select and put it on the clock gate.
+    assign entry_take_incoming[i] = (write_position == 3'(i));
+    assign entry_load[i] = (record_write && entry_take_incoming[i]) || (send && (count > 3'(i + 1)));
+
     xmv_clock_gate u_gate (
       .clk         (clk),
-      .enable      (record_write && (write_ptr == 2'(i))),
+      .enable      (entry_load[i]),
       .test_enable (scan_en),
-      .gated_clk   (fifo_gated_clk[i])
+      .gated_clk   (entry_gated_clk[i])
     );
 
-    cpl_record_t record;
-    logic [1:0]  carry;
-
-    always_ff @(posedge fifo_gated_clk[i]) begin
-      record <= incoming;
-      carry <= {dst_low[13], src_low[13]};
+    if (i == CPL_RECORDS - 1) begin : g_last
+      always_ff @(posedge entry_gated_clk[i]) begin
+        stored <= incoming;
+      end
+    end else begin : g_inner
+      always_ff @(posedge entry_gated_clk[i]) begin
+        stored <= entry_take_incoming[i] ? incoming : entry[i+1];
+      end
     end
 
-    assign fifo[i] = record;
-    assign fifo_carry[i] = carry;
+    assign entry[i] = stored;
   end
 
-  assign head = fifo[read_ptr];
-  assign head_carry = fifo_carry[read_ptr];
-  assign head_sendable = !head.has_beats || (accepted != 4'd0);
-  assign send = !cpl_valid && (count != 3'd0) && head_sendable;
+  // counts
   assign count_next = count + 3'(record_write) - 3'(send);
   assign owed_next = owed + 3'(last_in_skid) - 3'(record_write && record_has_beats);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
       count <= '0;
       owed <= '0;
       accepted <= '0;
@@ -118,11 +131,9 @@ module xmv_completion
       record_room <= 1'b0;
       cpl_room <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + 2'(record_write);
-      read_ptr <= read_ptr + 2'(send);
       count <= count_next;
       owed <= owed_next;
-      accepted <= accepted + 4'(last_accepted) - 4'(send && head.has_beats);
+      accepted <= accepted + 4'(last_accepted) - 4'(send && head.record.has_beats);
       outstanding <= outstanding + 4'(last_in_skid) - 4'(last_accepted);
       record_room <= (count_next != 3'(CPL_RECORDS));
       cpl_room <= ((count_next + owed_next) <= 3'(CPL_RECORDS - 2));
@@ -133,7 +144,7 @@ module xmv_completion
   assign stores_idle = (outstanding == 4'd0);
   assign drained = (count == 3'd0) && !cpl_valid;
 
-  // output register, with the carries applied
+  // output register with carries
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_valid <= 1'b0;
@@ -152,11 +163,11 @@ module xmv_completion
   );
 
   always_ff @(posedge output_gated_clk) begin
-    cpl_tag <= head.tag;
-    cpl_status <= head.status;
-    cpl_src_addr <= {head.src_addr[63:13] + 51'(head_carry[0]), head.src_addr[12:0]};
-    cpl_dst_addr <= {head.dst_addr[63:13] + 51'(head_carry[1]), head.dst_addr[12:0]};
-    cpl_len <= head.len;
+    cpl_tag <= head.record.tag;
+    cpl_status <= head.record.status;
+    cpl_src_addr <= {head.record.src_addr[63:13] + 51'(head.src_carry), head.record.src_addr[12:0]};
+    cpl_dst_addr <= {head.record.dst_addr[63:13] + 51'(head.dst_carry), head.record.dst_addr[12:0]};
+    cpl_len <= head.record.len;
   end
 
   // counter events
@@ -171,10 +182,19 @@ module xmv_completion
   end
 
   // invariants
-  no_record_overflow: assert property (@(posedge clk) disable iff (rst) record_write |-> count != 3'(CPL_RECORDS));
-  beat_record_after_skid: assert property (@(posedge clk) disable iff (rst) record_write && record_has_beats |-> beat_record_ready);
-  owed_in_range: assert property (@(posedge clk) disable iff (rst) owed <= 3'd4);
-  accepted_in_range: assert property (@(posedge clk) disable iff (rst) accepted != 4'hF);
-  outstanding_no_underflow: assert property (@(posedge clk) disable iff (rst) last_accepted |-> (outstanding != 4'd0) || last_in_skid);
+  // They hold once reset has acted. Only they read reset_seen, so synthesis drops it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_record_overflow: assert property (@(posedge clk) !reset_seen || rst || !record_write || (count != 3'(CPL_RECORDS)));
+  beat_record_after_skid: assert property (@(posedge clk) !reset_seen || rst || !(record_write && record_has_beats) || beat_record_ready);
+  owed_in_range: assert property (@(posedge clk) !reset_seen || rst || (owed <= 3'd4));
+  accepted_in_range: assert property (@(posedge clk) !reset_seen || rst || (accepted != 4'hF));
+  outstanding_no_underflow: assert property (@(posedge clk) !reset_seen || rst || !last_accepted || (outstanding != 4'd0) || last_in_skid);
 
 endmodule

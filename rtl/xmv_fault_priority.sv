@@ -1,11 +1,11 @@
 // Exception decision of an operation, one page lookup per cycle
 //
 // The page-0 lookup either ends the operation (halted, length error, length 0, or an
-// exception at offset 0, which nullifies it) or lets page 0 pass. The page-1 lookup
-// follows it and ranks the page-1 exceptions by entry offset, source first on a tie,
-// which gives the boundary b and the last source and destination line below it.
-// The decision is combinational on the cycle-4 registers and is written into the
-// queue entry in cycle 5.
+// exception at offset 0, which nullifies it) or lets page 0 pass. The page-1 lookup then
+// ranks the page-1 exceptions by entry offset, source first on a tie, which gives the
+// boundary b and the last source and destination lines below it, counted from the start of
+// page 0 with the page in bit 4. The decision is combinational on the cycle-4 registers and
+// is written into the entry in cycle 5.
 module xmv_fault_priority
   import xmv_pkg::*;
 (
@@ -73,7 +73,7 @@ module xmv_fault_priority
     end
   end
 
-  // page 1: lowest entry offset wins, source first on a tie
+  // page 1, lowest entry offset first
   assign src_exception = src_translation_fault || src_protection_fault;
   assign dst_exception = dst_translation_fault || dst_protection_fault;
   assign src_wins = src_exception && (!dst_exception || (slot.src_offset >= slot.dst_offset));
@@ -94,7 +94,7 @@ module xmv_fault_priority
     end
   end
 
-  assign src_last_byte = {5'd0, slot.src_offset[7:0]} + boundary - 13'd1;
+  assign src_last_byte = {1'b0, slot.src_offset} + boundary - 13'd1;
   assign dst_last_byte = {1'b0, slot.dst_offset} + boundary - 13'd1;
 
   // decision

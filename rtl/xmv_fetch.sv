@@ -1,12 +1,12 @@
 // Source line requests to the cache fabric
 //
-// We walk the queue in operation order and request the source lines that hold bytes
-// 0 to b-1 of each operation, allocating line slots as a ring of 32 in the same order.
-// Line 0 may go as soon as page 0 has passed, the other lines once the operation is
-// decided. The address of the next line is held in a register, and its line hold
-// against older operations' destination ranges and the unaccepted store beats is
-// evaluated in the cycle the request is made. The decision of page 0 is taken straight
-// into that register, so that a request formed in cycle 6 is at fab_req_* in cycle 7.
+// We walk the queue in operation order and request the source lines that hold bytes 0 to
+// b-1 of each operation, with line slots allocated as a ring of 32 in the same order. Line 0
+// goes as soon as page 0 has passed, and the other lines once the operation is decided. The
+// next line's address waits in a register, which takes the page-0 decision directly so that
+// a request formed in cycle 6 is at fab_req_* in cycle 7. Its line hold against older
+// operations' destination ranges and the unaccepted store beats is evaluated in the cycle of
+// the request.
 module xmv_fetch
   import xmv_pkg::*;
 (
@@ -53,7 +53,10 @@ module xmv_fetch
   queue_ptr_t                 fetch_ptr;
   queue_ptr_t                 fetch_ptr_after;
   logic [QUEUE_DEPTH-1:0]     fetch_select;
-  logic [4:0]                 line_count;
+  logic [QUEUE_DEPTH-1:0]     fetch_next_select;
+  logic [3:0]                 next_first_line;
+  logic [5:0]                 line;
+  logic                       line_first;
   logic                       line_valid;
   line_addr_t                 line_addr;
   logic [4:0]                 alloc_slot;
@@ -70,7 +73,6 @@ module xmv_fetch
   logic [4:0]                 op_last_line;
   logic [35:0]                op_frame0;
   logic [35:0]                op_frame1;
-  logic [4:0]                 next_line;
   logic                       next_ok;
   line_addr_t                 next_addr;
   logic [QUEUE_DEPTH-1:0]     older;
@@ -78,8 +80,6 @@ module xmv_fetch
   logic [HOLD_BEATS-1:0]      beat_hold;
   logic                       conflict;
   logic                       issue;
-  logic                       last_issue;
-  logic                       finished;
   logic                       advance;
   logic                       bypass_here;
   logic                       bypass_after;
@@ -87,6 +87,7 @@ module xmv_fetch
 
   // operation at the fetch pointer
   assign present = (fetch_ptr != tail_ptr);
+  assign fetch_next_select = {fetch_select[QUEUE_DEPTH-2:0], fetch_select[QUEUE_DEPTH-1]};
 
   always_comb begin
     op_pass = 1'b0;
@@ -96,7 +97,9 @@ module xmv_fetch
     op_last_line = '0;
     op_frame0 = '0;
     op_frame1 = '0;
+    next_first_line = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      next_first_line |= fetch_next_select[i] ? entry_src_first_line[i] : '0;
       op_pass |= fetch_select[i] && entry_pass[i];
       op_decided |= fetch_select[i] && entry_decided[i];
       op_has_beats |= fetch_select[i] && entry_has_beats[i];
@@ -108,11 +111,12 @@ module xmv_fetch
   end
 
   // address of the next line from the entry
-  assign next_line = {1'b0, op_first_line} + line_count;
-  assign next_addr = {next_line[4] ? op_frame1 : op_frame0, next_line[3:0]};
-  assign next_ok = present && ((line_count == 5'd0) ? op_pass : (op_decided && (line_count <= op_last_line)));
+  assign next_addr = {line[4] ? op_frame1 : op_frame0, line[3:0]};
+  assign next_ok = present && (line_first ? op_pass : (op_decided && (line <= {1'b0, op_last_line})));
 
-  // line hold: older operations still in the queue, then the store beats not yet accepted
+  // line hold
+  // Decisions follow operation order, so every older operation's destination is known by
+  // the time a line is ready (older_destinations_known).
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry_hold
     logic        after_head;
     logic        before_fetch;
@@ -122,7 +126,7 @@ module xmv_fetch
 
     assign after_head = (queue_index_t'(i) >= head_ptr.index);
     assign before_fetch = (queue_index_t'(i) < fetch_ptr.index);
-    assign older[i] = entry_valid[i] && ((head_ptr.phase == fetch_ptr.phase) ? (after_head && before_fetch) : (after_head || before_fetch));
+    assign older[i] = (head_ptr.phase == fetch_ptr.phase) ? (after_head && before_fetch) : (after_head || before_fetch);
     assign last0 = entry_dst_last_line[i][4] ? 4'hF : entry_dst_last_line[i][3:0];
     assign page0_match = (line_addr[39:4] == entry_dst_frame0[i]) && (line_addr[3:0] >= entry_dst_first_line[i]) && (line_addr[3:0] <= last0);
     assign page1_match = entry_dst_last_line[i][4] && (line_addr[39:4] == entry_dst_frame1[i]) && (line_addr[3:0] <= entry_dst_last_line[i][3:0]);
@@ -137,13 +141,14 @@ module xmv_fetch
 
   // request, one slot per line
   assign issue = line_valid && !conflict && (free_slots != 6'd0) && (!request_valid || !fab_req_valid);
-  assign last_issue = issue && op_decided && (line_count == op_last_line);
-  assign finished = present && op_decided && !line_valid && (!op_has_beats || (line_count > op_last_line));
-  assign advance = last_issue || finished;
+
+  // The pointer moves on in the cycle after an operation's last line, so the line register
+  // never waits for the line hold.
+  assign advance = present && op_decided && !line_valid && (!op_has_beats || (!line_first && (line > {1'b0, op_last_line})));
   assign fetch_ptr_after = queue_ptr_next(fetch_ptr);
 
-  // page 0 decided in this cycle for the operation at, or next to, the pointer
-  assign bypass_here = decision.valid && decision.pass && (decision.ptr == fetch_ptr) && (line_count == 5'd0);
+  // page-0 decision bypass
+  assign bypass_here = decision.valid && decision.pass && (decision.ptr == fetch_ptr) && line_first;
   assign bypass_after = decision.valid && decision.pass && (decision.ptr == fetch_ptr_after);
   assign bypass_addr = {decision.src_frame, decision.src_first_line};
 
@@ -151,18 +156,31 @@ module xmv_fetch
     if (rst) begin
       fetch_ptr <= '0;
       fetch_select <= QUEUE_DEPTH'(1);
-      line_count <= '0;
+      line_first <= 1'b1;
       line_valid <= 1'b0;
     end else if (advance) begin
       fetch_ptr <= fetch_ptr_after;
-      fetch_select <= {fetch_select[QUEUE_DEPTH-2:0], fetch_select[QUEUE_DEPTH-1]};
-      line_count <= '0;
+      fetch_select <= fetch_next_select;
+      line_first <= 1'b1;
       line_valid <= bypass_after;
     end else if (issue) begin
-      line_count <= line_count + 5'd1;
+      line_first <= 1'b0;
       line_valid <= 1'b0;
     end else if (!line_valid) begin
       line_valid <= next_ok || bypass_here;
+    end
+  end
+
+  // line number, counted from the start of source page 0 with the page in bit 4
+  // The number follows the entry until the first line is requested, because the entry may be
+  // written after the pointer reaches it.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      line <= {2'b00, next_first_line};
+    end else if (issue) begin
+      line <= line + 6'd1;
+    end else if (line_first && !line_valid) begin
+      line <= {2'b00, op_first_line};
     end
   end
 
@@ -185,11 +203,24 @@ module xmv_fetch
     end
   end
 
-  assign first_slot_valid = issue && (line_count == 5'd0);
-  assign first_slot_index = fetch_ptr.index;
-  assign first_slot = alloc_slot;
+  // first slot, one cycle late
+  // We report it a cycle late to keep the line hold off the queue's entry enables.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_slot_valid <= 1'b0;
+    end else begin
+      first_slot_valid <= issue && line_first;
+    end
+  end
 
-  // request skid and output register; fab_req_ready only clears the output
+  always_ff @(posedge clk) begin
+    first_slot_index <= fetch_ptr.index;
+  end
+
+  assign first_slot = request_id;
+
+  // request skid and output register
+  // The output loads only while empty, so fab_req_ready reaches its valid flop and nothing else.
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
@@ -200,8 +231,9 @@ module xmv_fetch
     end
   end
 
+  // The skid loads whenever it is free, so only request_valid waits for the line hold.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (!request_valid || !fab_req_valid) begin
       request_id <= alloc_slot;
       request_addr <= line_addr;
     end
@@ -223,10 +255,20 @@ module xmv_fetch
   end
 
   // invariants
-  slot_ring_not_overallocated: assert property (@(posedge clk) disable iff (rst) issue |-> free_slots != 6'd0);
-  slot_release_only_allocated: assert property (@(posedge clk) disable iff (rst) slot_release |-> free_slots != 6'(SLOTS));
-  older_destinations_known: assert property (@(posedge clk) disable iff (rst) line_valid |-> (older & ~entry_decided) == '0);
-  select_follows_pointer: assert property (@(posedge clk) disable iff (rst) fetch_select[fetch_ptr.index]);
-  request_held_until_taken: assert property (@(posedge clk) disable iff (rst) fab_req_valid && !fab_req_ready |=> fab_req_valid && $stable(fab_req_addr) && $stable(fab_req_id));
+  // They hold once reset has acted. Only they read reset_seen, so synthesis drops it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  slot_ring_not_overallocated: assert property (@(posedge clk) !reset_seen || rst || !issue || (free_slots != 6'd0));
+  slot_release_only_allocated: assert property (@(posedge clk) !reset_seen || rst || !slot_release || (free_slots != 6'(SLOTS)));
+  older_entries_valid: assert property (@(posedge clk) !reset_seen || rst || ((older & ~entry_valid) == '0));
+  older_destinations_known: assert property (@(posedge clk) !reset_seen || rst || !line_valid || ((older & ~entry_decided) == '0));
+  select_follows_pointer: assert property (@(posedge clk) !reset_seen || rst || fetch_select[fetch_ptr.index]);
+  request_held_until_taken: assert property (@(posedge clk) !reset_seen || rst || $past(rst) || !$past(fab_req_valid && !fab_req_ready) || (fab_req_valid && $stable(fab_req_addr) && $stable(fab_req_id)));
 
 endmodule

@@ -29,7 +29,7 @@ module xmv_key_check
   logic src_allowed;
   logic dst_allowed;
 
-  // key 0 matches every storage key; a fetch mismatch matters only on a fetch-protected page
+  // key rules
   assign src_allowed = (slot.src_key == 4'd0) || (slot.src_key == src_storage_key) || !src_fp;
   assign dst_allowed = (slot.dst_key == 4'd0) || (slot.dst_key == dst_storage_key);
 

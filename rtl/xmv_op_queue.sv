@@ -1,13 +1,12 @@
 // Operation queue and the order of everything that follows it
 //
-// Each operation is written into an entry at the pins in cycle 0 and stays there until its
-// completion record is written, which is at last_in_skid for an operation with store beats.
-// We issue two page lookups per operation to both translation units, page 0 then page 1,
-// carry them through cycles 1 to 4 and write each decision back into the entry. A miss that
-// still matters squashes every younger lookup and the operation is looked up again from
-// page 0 once both walks are done, so decisions, slots, descriptors and records all follow
-// operation order. The queue also keeps the engine state: the invalidate sweep after reset,
-// PURGE, and HALTED with its RESUME.
+// Each operation is written into an entry at the pins in cycle 0 and keeps it until its
+// completion record is written, which for an operation with store beats is at last_in_skid.
+// We issue two page lookups per operation, page 0 and then page 1, and write each decision
+// back into the entry. A miss that still matters squashes every younger lookup, and the
+// operation is looked up again from page 0 once the walks are done, so decisions, slots,
+// descriptors and records all follow operation order. The engine state (sweep after reset,
+// PURGE, HALTED and RESUME) is kept here too.
 module xmv_op_queue
   import xmv_pkg::*;
 (
@@ -134,6 +133,9 @@ module xmv_op_queue
   mode_t                           mode;
   mode_t                           mode_next;
   logic                            purge_busy;
+  logic                            purge_pending;
+  logic                            purge_accept;
+  logic                            sweep_begin;
   logic                            purge_done;
   logic                            resume_pending;
   logic                            resume_effect;
@@ -180,7 +182,6 @@ module xmv_op_queue
   logic [QUEUE_DEPTH-1:0]          head_select;
   queue_ptr_t                      desc_ptr;
   logic [QUEUE_DEPTH-1:0]          desc_select;
-  logic                            head_valid;
   logic                            head_decided;
   logic                            head_has_beats;
   logic                            desc_present;
@@ -197,16 +198,24 @@ module xmv_op_queue
   assign engine_idle = (queue_count == '0) && drained;
   assign resume_effect = resume_pending && engine_idle && !accept;
 
+  // A PURGE taken during the sweep after reset waits for it and then runs its own sweep.
+  assign purge_accept = purge_start && !purge_busy;
+  assign sweep_begin = (mode == MODE_DRAIN) && (mode_next == MODE_SWEEP);
+
   always_comb begin
     mode_next = mode;
     case (mode)
       MODE_SWEEP: begin
         if (!src_sweep_busy && !dst_sweep_busy && !sweep_start) begin
-          mode_next = MODE_RUN;
+          if (purge_pending || purge_accept) begin
+            mode_next = MODE_DRAIN;
+          end else begin
+            mode_next = MODE_RUN;
+          end
         end
       end
       MODE_RUN: begin
-        if (purge_start) begin
+        if (purge_accept) begin
           mode_next = MODE_DRAIN;
         end
       end
@@ -225,6 +234,7 @@ module xmv_op_queue
       mode <= MODE_SWEEP;
       sweep_start <= 1'b0;
       purge_busy <= 1'b0;
+      purge_pending <= 1'b0;
       purge_done <= 1'b0;
       op_ready <= 1'b0;
       queue_count <= '0;
@@ -232,9 +242,10 @@ module xmv_op_queue
       resume_pending <= 1'b0;
     end else begin
       mode <= mode_next;
-      sweep_start <= (mode == MODE_DRAIN) && (mode_next == MODE_SWEEP);
-      purge_busy <= (mode_next == MODE_DRAIN) || (purge_busy && (mode_next != MODE_RUN));
-      purge_done <= (purge_busy && (mode_next == MODE_RUN)) || (purge_done && (mode_next != MODE_DRAIN));
+      sweep_start <= sweep_begin;
+      purge_busy <= purge_accept || (purge_busy && (mode_next != MODE_RUN));
+      purge_pending <= (purge_accept || purge_pending) && !sweep_begin;
+      purge_done <= (purge_busy && (mode_next == MODE_RUN)) || (purge_done && !purge_accept);
       op_ready <= (mode_next == MODE_RUN) && (queue_count_next != QUEUE_COUNT_BITS'(QUEUE_DEPTH));
       queue_count <= queue_count_next;
       halted <= decision.raise || (halted && !resume_effect);
@@ -250,7 +261,7 @@ module xmv_op_queue
   assign engine_status.idle = engine_idle;
   assign engine_status.queue_count = 4'(queue_count);
 
-  // entries, written at the pins in cycle 0
+  // entries, written in cycle 0
   always_ff @(posedge clk) begin
     if (rst) begin
       tail_ptr <= '0;
@@ -289,8 +300,8 @@ module xmv_op_queue
       .gated_clk   (op_gated_clk[i])
     );
 
-    // the page-0 set index and the no-lookup flag are taken at the pins, so that cycle 0
-    // only selects them
+    // We take the page-0 set index and the no-lookup flag at the pins, so that cycle 0 only
+    // selects them.
     always_ff @(posedge op_gated_clk[i]) begin
       tag <= op_tag;
       src_addr <= op_src_addr;
@@ -363,7 +374,7 @@ module xmv_op_queue
       end
     end
 
-    // entry flags, cleared when the completion record is written
+    // entry flags
     always_ff @(posedge clk) begin
       if (rst || (record_write && head_select[i])) begin
         entry_valid[i] <= 1'b0;
@@ -387,7 +398,7 @@ module xmv_op_queue
     end
   end
 
-  // lookup issue: page 0, then page 1 of the same operation in the next cycle
+  // lookup issue, page 0 then page 1
   assign issue = !src_walk_busy && !dst_walk_busy && (seq_page || (seq_ptr != tail_ptr));
 
   always_comb begin
@@ -427,7 +438,7 @@ module xmv_op_queue
   assign issue_slot.src_active = seq_page ? page1_src_active : (!halted && !seq_no_lookup);
   assign issue_slot.dst_active = seq_page ? page1_dst_active : (!halted && !seq_no_lookup);
 
-  // page 1 is prepared while page 0 is issued
+  // page-1 lookup, prepared during page 0
   assign src_cross = ({2'b00, seq_src_addr[11:0]} + {1'b0, seq_len}) > 14'd4096;
   assign dst_cross = ({2'b00, seq_dst_addr[11:0]} + {1'b0, seq_len}) > 14'd4096;
 
@@ -448,7 +459,10 @@ module xmv_op_queue
   assign dst_lookup_index = seq_page ? page1_dst_index : seq_dst_index;
   assign dst_lookup_vpn = seq_dst_addr[63:12];
 
-  // a miss matters unless this or an older operation already takes an exception
+  // live miss
+  // A miss is dropped when an older operation, or page 0 of this one, already takes an
+  // exception. A live miss replays the operation from page 0, which also refreshes the
+  // page-1 lookup register.
   assign src_miss = slot3.src_active && !src_result_hit && !src_result_fault;
   assign dst_miss = slot3.dst_active && !dst_result_hit && !dst_result_fault;
   assign live_miss = slot3_valid && (src_miss || dst_miss) && !halted && !decision.raise;
@@ -513,7 +527,6 @@ module xmv_op_queue
   end
 
   always_comb begin
-    head_valid = 1'b0;
     head_decided = 1'b0;
     head_has_beats = 1'b0;
     record_tag = '0;
@@ -523,7 +536,6 @@ module xmv_op_queue
     record_len = '0;
     record_nbytes = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      head_valid |= head_select[i] && entry_valid[i];
       head_decided |= head_select[i] && entry_decided[i];
       head_has_beats |= head_select[i] && entry_has_beats[i];
       record_tag |= head_select[i] ? entry_tag[i] : '0;
@@ -536,7 +548,7 @@ module xmv_op_queue
   end
 
   assign record_has_beats = head_has_beats;
-  assign record_write = head_valid && head_decided && record_room && (!head_has_beats || beat_record_ready);
+  assign record_write = head_decided && record_room && (!head_has_beats || beat_record_ready);
 
   // descriptors of operations with store beats
   always_comb begin
@@ -587,10 +599,20 @@ module xmv_op_queue
   end
 
   // invariants
-  no_lookup_while_sweeping: assert property (@(posedge clk) disable iff (rst) issue |-> !src_sweep_busy && !dst_sweep_busy);
-  accept_only_with_room: assert property (@(posedge clk) disable iff (rst) accept |-> !entry_valid[tail_ptr.index]);
-  decision_on_live_entry: assert property (@(posedge clk) disable iff (rst) decision.valid |-> entry_valid[decision.ptr.index] && !entry_decided[decision.ptr.index]);
-  record_after_descriptor: assert property (@(posedge clk) disable iff (rst) record_write |-> (desc_ptr != head_ptr) || desc_skip);
-  selects_follow_pointers: assert property (@(posedge clk) disable iff (rst) seq_select[seq_ptr.index] && head_select[head_ptr.index] && desc_select[desc_ptr.index]);
+  // They hold once reset has acted. Only they read reset_seen, so synthesis drops it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_lookup_while_sweeping: assert property (@(posedge clk) !reset_seen || rst || !issue || (!src_sweep_busy && !dst_sweep_busy));
+  accept_only_with_room: assert property (@(posedge clk) !reset_seen || rst || !accept || !entry_valid[tail_ptr.index]);
+  decided_only_when_valid: assert property (@(posedge clk) !reset_seen || rst || ((entry_decided & ~entry_valid) == '0));
+  decision_on_live_entry: assert property (@(posedge clk) !reset_seen || rst || !decision.valid || (entry_valid[decision.ptr.index] && !entry_decided[decision.ptr.index]));
+  record_after_descriptor: assert property (@(posedge clk) !reset_seen || rst || !record_write || (desc_ptr != head_ptr) || desc_skip);
+  selects_follow_pointers: assert property (@(posedge clk) !reset_seen || rst || (seq_select[seq_ptr.index] && head_select[head_ptr.index] && desc_select[desc_ptr.index]));
 
 endmodule

@@ -1,9 +1,9 @@
 // Walker request and response port of both translation units
 //
-// Each translation unit has at most one walk in flight, so the port only orders
-// requests (source before destination when both wait) and routes each response to
-// the unit named by its side bit. The request register loads only while it is empty,
-// so walk_req_ready clears it and reaches nothing else.
+// Each translation unit has at most one walk in flight, so the port only orders requests,
+// source before destination when both wait, and routes each response by its side bit. The
+// request register loads only while it is empty, so walk_req_ready clears it and reaches
+// nothing else.
 module xmv_walk_port (
   input  logic        clk,
   input  logic        rst,
@@ -77,7 +77,8 @@ module xmv_walk_port (
     end
   end
 
-  // response register; the units take a response in any cycle
+  // response register
+  // The units take a response in any cycle, so walk_rsp_ready stays high after reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_rsp_ready <= 1'b0;
@@ -102,6 +103,15 @@ module xmv_walk_port (
   assign dst_refill_valid = response_valid && response_side;
 
   // invariants
-  request_held_until_taken: assert property (@(posedge clk) disable iff (rst) walk_req_valid && !walk_req_ready |=> walk_req_valid && $stable(walk_req_vpn) && $stable(walk_req_side));
+  // They hold once reset has acted. Only they read reset_seen, so synthesis drops it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  request_held_until_taken: assert property (@(posedge clk) !reset_seen || rst || $past(rst) || !$past(walk_req_valid && !walk_req_ready) || (walk_req_valid && $stable(walk_req_vpn) && $stable(walk_req_side)));
 
 endmodule

@@ -1,11 +1,11 @@
 // Translation unit for one operand side
 //
-// We keep page translations in two 256x128 macros, one per way, indexed by
-// va[19:12] ^ space[7:0]. A lookup reads both ways in cycle 1, registers the two words
-// in cycle 2 and compares tags in cycle 3. A miss parks its tag in the refill register
-// until the walk port returns the walker's answer, which is written into the LRU way,
-// or, for a fault, flagged against the refill tag until the replay of the operation
-// looks that page up again, so that a fault is never cached.
+// We keep the page translations of one operand in two 256x128 macros, one per way, indexed
+// by va[19:12] ^ space[7:0]. A lookup reads both ways in cycle 1, registers the words in
+// cycle 2 and compares tags in cycle 3. A miss parks its tag in the refill register until
+// the walker answers, and the answer is written into the LRU way. A fault is not written
+// but flagged against the refill tag until the replay looks that page up again, so a fault
+// is never cached.
 module xmv_xlate
   import xmv_pkg::*;
 (
@@ -80,11 +80,14 @@ module xmv_xlate
   logic         hit0;
   logic         hit1;
   logic [7:0]   s2_index;
+  logic         lru_update;
+  logic [7:0]   lru_update_index;
+  logic         lru_update_way;
   logic [15:0]  s3_space;
   logic [51:0]  s3_vpn;
   logic         s3_gated_clk;
 
-  // sweep of every set after reset and on purge
+  // invalidate sweep
   always_ff @(posedge clk) begin
     if (rst || sweep_start) begin
       sweep_active <= 1'b1;
@@ -98,6 +101,8 @@ module xmv_xlate
   assign sweep_busy = sweep_active;
 
   // refill register
+  // We read the way to replace from the LRU bits in every cycle while the walk is out, so
+  // that the refill starts from flops.
   xmv_clock_gate u_refill_gate (
     .clk         (clk),
     .enable      (miss_start),
@@ -108,6 +113,11 @@ module xmv_xlate
   always_ff @(posedge refill_gated_clk) begin
     refill_space <= s3_space;
     refill_vpn <= s3_vpn;
+    refill_index <= s3_vpn[7:0] ^ s3_space[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    refill_way <= lru[refill_index];
   end
 
   assign walk_space = refill_space;
@@ -124,7 +134,7 @@ module xmv_xlate
     end
   end
 
-  // fault answer, used once by the replay of the lookup that missed
+  // fault answer for the replay
   always_ff @(posedge clk) begin
     if (rst || sweep_active) begin
       fault_valid <= 1'b0;
@@ -135,10 +145,8 @@ module xmv_xlate
     end
   end
 
-  // macro port: sweep, then refill, then lookup
-  assign refill_index = refill_vpn[7:0] ^ refill_space[7:0];
+  // macro port
   assign refill_write = refill_valid && !refill_fault;
-  assign refill_way = lru[refill_index];
 
   assign refill_word.valid = 1'b1;
   assign refill_word.space = refill_space;
@@ -172,7 +180,7 @@ module xmv_xlate
     .rdata (way1_rdata)
   );
 
-  // cycle 1: macros read, page-0 tag held
+  // cycle 1, macros read
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -194,7 +202,7 @@ module xmv_xlate
     s1_vpn <= lookup_vpn;
   end
 
-  // cycle 2: both words registered, tag of the page
+  // cycle 2, words registered
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -217,7 +225,7 @@ module xmv_xlate
     s2_vpn <= s1_vpn + 52'(s1_page);
   end
 
-  // cycle 3: tag compare
+  // cycle 3, tag compare
   assign hit0 = s2_word0.valid && (s2_word0.space == s2_space) && (s2_word0.tag == s2_vpn[51:8]);
   assign hit1 = s2_word1.valid && (s2_word1.space == s2_space) && (s2_word1.tag == s2_vpn[51:8]);
   assign fault_match = fault_valid && (refill_space == s2_space) && (refill_vpn == s2_vpn);
@@ -245,23 +253,48 @@ module xmv_xlate
     s3_vpn <= s2_vpn;
   end
 
-  // LRU, one bit per set naming the way to replace. The sweep clears it, and a squashed
-  // lookup may still update it, which only steers replacement.
+  // LRU bits, one per set
+  // A hit is applied one cycle late, which is safe because only a refill reads the bits and
+  // none follows a lookup that closely. A squashed lookup may still update them, which only
+  // steers replacement.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lru_update <= 1'b0;
+    end else begin
+      lru_update <= s2_valid && (hit0 || hit1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lru_update_index <= s2_index;
+    lru_update_way <= hit0;
+  end
+
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       lru[sweep_index] <= 1'b0;
     end else if (refill_write) begin
       lru[refill_index] <= !refill_way;
-    end else if (s2_valid && (hit0 || hit1)) begin
-      lru[s2_index] <= hit0;
+    end else if (lru_update) begin
+      lru[lru_update_index] <= lru_update_way;
     end
   end
 
   // invariants
-  no_duplicate_entry: assert property (@(posedge clk) disable iff (rst) s2_valid |-> !(hit0 && hit1));
-  one_walk_per_side: assert property (@(posedge clk) disable iff (rst) miss_start |-> !walk_busy);
-  refill_only_when_walking: assert property (@(posedge clk) disable iff (rst) refill_valid |-> walk_busy && !walk_request);
-  port_free_for_lookup: assert property (@(posedge clk) disable iff (rst) lookup_valid |-> !sweep_active && !refill_valid);
-  fault_used_before_next_miss: assert property (@(posedge clk) disable iff (rst) miss_start |-> !fault_valid);
+  // They hold once reset has acted. Only they read reset_seen, so synthesis drops it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_duplicate_entry: assert property (@(posedge clk) !reset_seen || rst || !s2_valid || !(hit0 && hit1));
+  one_walk_per_side: assert property (@(posedge clk) !reset_seen || rst || !miss_start || !walk_busy);
+  refill_only_when_walking: assert property (@(posedge clk) !reset_seen || rst || !refill_valid || (walk_busy && !walk_request));
+  lru_settled_before_refill: assert property (@(posedge clk) !reset_seen || rst || !refill_write || (!lru_update && !$past(lru_update)));
+  port_free_for_lookup: assert property (@(posedge clk) !reset_seen || rst || !lookup_valid || (!sweep_active && !refill_valid));
+  fault_used_before_next_miss: assert property (@(posedge clk) !reset_seen || rst || !miss_start || !fault_valid);
 
 endmodule
