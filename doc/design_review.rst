@@ -7,11 +7,13 @@ its budgets recomputed, and each fault below comes with the case that shows it. 
 come from that review. The plan with those fixes was then reviewed a second time in the same
 way, which gave rows S1 to S5. Every fix is in Hulun-XMV specification and Hulun-XMV interface.
 
-No test or run named here exists yet, so every row is marked not yet run.
+The State column gives the result of each test or run as it stands. Every testbench run named
+here passes in ``make sim``, where all twelve runs pass, and in the sign-off bench check
+(``signoff run signoff/xmv.toml --only lock,design,bench``), which passed 16 of 16 bench items.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 16 8
+   :widths: 5 27 7 27 17 17
 
    * - Case
      - Failing case
@@ -25,21 +27,24 @@ No test or run named here exists yet, so every row is marked not yet run.
        full-rate reads left free half the time, so by cycle 17 five beats waited for a four-beat
        write skid. The fabric read data has no ready, so one beat was lost.
      - high
-     - The read register keeps the last beat read, so a stream reads one new beat a cycle.
-       Writes take their bank once the skid holds three beats, and a read sees a beat only once
-       it is written.
-     - ``test=interleave``, with an assertion that the skid never overflows
-     - not yet run
+     - The window register keeps the last beat read, so a stream reads one new beat a cycle. A
+       free bank is written from the three-entry write skid first, and once the skid is full
+       every read waits. A read sees a beat only once it is written.
+     - ``test=interleave``, with the assertion ``skid_never_overflows`` in ``xmv_line_buffer``
+     - passes, with the assertion in the RTL
    * - R2
      - Operation A (512 bytes) missed on its second destination page, so its source fetches and
        first stores went ahead while the walker worked. Operation B read the frame that A's
        second page maps to, was compared only with A's known frames, fetched stale data, and
        stored it after A had written the frame.
      - high
-     - An older operation's destination page that has not yet passed its checks matches every
-       fetch.
-     - ``test=hold`` (this case), and the same case in the message model
-     - not yet run
+     - Decisions are made in operation order, and the fetch pointer moves only past decided
+       operations, so every older destination page is translated before a line is requested and
+       the case cannot arise. The hold has no term that matches every line. The assertion
+       ``older_destinations_known`` in ``xmv_fetch`` guards the order.
+     - ``test=hold`` (this case, with the page walked slowly and with it faulting), and the same
+       case in the message model
+     - ``test=hold`` passes
    * - R3
      - A register write in the first ``hclk`` cycle after ``hresetn`` rose was lost. With ``hresetn``
        through a two-flop synchronizer the slave was still in reset, missed the address phase,
@@ -47,28 +52,30 @@ No test or run named here exists yet, so every row is marked not yet run.
      - high
      - ``hresetn`` is released synchronously to ``hclk`` and used directly as the slave's
        synchronous reset. ``hreadyout`` resets to 1.
-     - ``test=resets``, a write and a read-back in the first ``hclk`` cycle after ``hresetn``, with an
-       assertion that ``hreadyout`` is 1 while ``hresetn`` is low
-     - not yet run
+     - ``test=ahb``, a write and its read-back in the first ``hclk`` cycle after ``hresetn``. The
+       testbench checks ``hreadyout`` 1, ``hresp`` OKAY and ``hrdata`` 0 in every ``hclk`` cycle
+       while ``hresetn`` is low.
+     - passes
    * - R4
      - Counting the registered ``st_ready`` and ``op_ready``, an aligned 256-byte move held its queue
        entry 63 to 64 cycles against the 64 that 8 entries allow at one move per 8 cycles, and
        65 if the fabric's 40 cycles start when it takes the request.
      - high
-     - The entry is freed when the last beat leaves the merger. The destination range and the
-       completion record stay in the store and completion units until acceptance, and
-       ``op_ready`` is registered from the next-state free count. The entry is now held 61 cycles.
+     - The entry is freed one edge after the last beat is presented at ``st_*``. The line of
+       that beat stays in the store port for the line hold and the completion record waits in
+       the completion unit until acceptance, and ``op_ready`` is registered from the next-state
+       free count. The entry is now held 62 cycles.
      - ``FIGURE move256_cycles`` in ``test=workload``, with at most 8 operations outstanding
-     - not yet run
+     - ``move256_cycles`` 8.000
    * - R5
      - Eight aligned 256-byte moves inside one 4 KB frame, each copying a different line, waited
        for each other because each source frame equalled the previous destination frame. They ran
        at about one move per 56 cycles.
      - medium
-     - The hold compares 256-byte real lines with each older operation's remaining destination
-       line range on each of its pages.
+     - The hold compares 256-byte real lines with each older operation's destination line range
+       on each of its pages, and with the lines of the store beats not yet accepted.
      - ``test=workload``, whose ``move256_cycles`` moves lie in one page
-     - not yet run
+     - the moves run in one page at 8.000 cycles each
    * - R6
      - A 256-byte move with its source at offset 0x80 fetches two lines, 16 fabric beats, so it
        cannot run faster than one per 16 cycles. A move of a line or less also costs 8 fabric
@@ -78,14 +85,14 @@ No test or run named here exists yet, so every row is marked not yet run.
        lines. The specification states the fabric-bound rates, and the targets apply to
        line-aligned sources.
      - ``test=workload`` prints ``move256_unaligned_cycles`` and ``move32_cycles``
-     - not yet run
+     - printed 16.000 and 8.226
    * - R7
      - Once entries were freed early, ``cpl_ready`` low for 30 cycles during 256-byte traffic left
        the fourth finished operation with no place for its completion.
      - medium
      - Four completion records, and an operation's last beat waits until a record is free.
      - ``test=cpl_stall``, ``cpl_ready`` held low for long stretches during sustained traffic
-     - not yet run
+     - passes
    * - R8
      - A 12 um channel between facing buffer columns left 8 um of rows for about 525 um2 of write
        registers, hold buffers and read multiplexers (76% before the clock tree). With banks in
@@ -97,7 +104,8 @@ No test or run named here exists yet, so every row is marked not yet run.
        the M6 tracks over each column are budgeted against the power straps.
      - First placement and global route, with the density and congestion maps of the buffer
        region in runs/
-     - not yet run
+     - The first placement is made (``make place``). Its density map is not yet in runs/, and
+       congestion is not yet run, because there is no global route yet.
    * - R9
      - The 35 um strip under the translation macros was to hold the queue, read registers, first
        crossbar stage, priority, walker port and AHB-Lite slave, about 63% before the tree and
@@ -107,15 +115,16 @@ No test or run named here exists yet, so every row is marked not yet run.
      - The queue, fault priority and completion unit move to the north-east under their pins,
        and the AHB-Lite slave to the south-east.
      - The same placement run, with the density of each region recorded in runs/
-     - not yet run
+     - The first placement is made. The density of each region is not yet recorded in runs/.
    * - S1
      - Software remaps page V from frame F1 to F2 while the core runs. The cached entry keeps
        hitting, so moves still use F1, and nothing can remove the entry short of a reset.
      - high
      - A PURGE control. It lowers ``op_ready``, drains the engine, sweeps both caches and sets
        ``purge_done``.
-     - ``test=purge``, a remap in mid-traffic followed by PURGE, and PURGE while busy
-     - not yet run
+     - ``test=purge``, a remap in mid-traffic followed by PURGE, PURGE while busy, PURGE during
+       the sweep after reset and PURGE while halted
+     - passes
    * - S2
      - Operation A copies X to Y and faults. The younger operation B copies Z to X and still
        runs, so when software reissues A it copies Z's data to Y.
@@ -123,26 +132,28 @@ No test or run named here exists yet, so every row is marked not yet run.
      - After an exception every younger operation completes with status 8 (not executed) until
        RESUME takes effect.
      - ``test=halt``, and the status codes in ``test=exceptions``
-     - not yet run
+     - both pass
    * - S3
      - An older move waits for its walk while younger moves take all 32 line slots. The older move
        can get no slot, and the younger ones cannot store before it, so the engine deadlocks.
      - high
      - Line slots are allocated strictly in operation order.
      - ``test=slots``, an older move on a slow walk followed by many younger moves
-     - not yet run
+     - passes
    * - S4
      - ``hresetn`` is asserted between ``hclk`` edges during a register write. At that edge some slave
        flops take the reset and others do not, so the ``clk`` side can see the request still high
        with a reset address, and writes the wrong register.
      - high
-     - The handshake's address, data and direction flops have no reset. They are loaded one
-       ``hclk`` cycle before the request rises and held while it is high, and a request starts
-       only when the synchronized acknowledge is low.
-     - ``test=resets`` asserts ``hresetn`` between edges during writes and checks that each write is
-       made once or not at all. Simulation cannot show a partial reset, so an assertion in the
-       slave checks that address, data and direction hold while the request is high.
-     - not yet run
+     - The handshake's address, data and direction flops have no reset. They load only while the
+       request is low, at least one ``hclk`` cycle before it rises, so they hold while it is high.
+       A request starts only when the synchronized acknowledge is low.
+     - ``test=resets`` asserts ``hresetn`` between edges at eight phases while a write waits for
+       the ``clk`` domain, then writes again in the first cycle after the release and checks that
+       the register holds the new value, also 60 cycles later. Simulation cannot show a partial
+       reset, and ``xmv_ahb_slave`` has no assertion that the fields hold while the request is
+       high, so the row rests on the design of those flops and on this test.
+     - passes
    * - S5
      - A 512-byte move whose second source page maps onto its own destination. The overlap rule
        promised a defined result for this layout, but the data stored depends on whether the
@@ -151,38 +162,20 @@ No test or run named here exists yet, so every row is marked not yet run.
      - The rule is stated by operation offset. A destination byte is unpredictable where its
        source byte is a real byte that the same operation stores at a lower offset.
      - ``test=overlap``, overlaps in both directions and this case with a hit and with a miss
-     - not yet run
+     - passes
 
 The first review also recomputed, and held, the pin total (1,225) and its split by edge,
 the macro areas against the LEF, the core of about 303 by 121 um at 46%, the translation word
 (102 of 128 bits), the bank mapping of adjacent beats, the issue and beat paths (7 cycles
 each), the SRAM read timing with its derate, the port budgets inside the block, the exception
 ranking and partial-completion fields, the sweep after ``rst_n``, walker ordering, the IR drop
-with an M8 and M9 mesh, and the scan plan.
+with an M8 and M9 mesh, and the scan plan. As built, the beat path is one stage shorter, with
+the merge in the cycle that loads ``st_*`` (Hulun-XMV specification, Pipelines), and the core of
+the first floorplan is 325.620 by 130.140 um (Hulun-XMV specification, Sizes and margins).
 
 
 Protocol model findings
 -----------------------
 
-Each counterexample that the protocol models find becomes a row here and a test, with what had
-to be decided to write the model. The models have not been run yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 20 36 20 16
-
-   * - Case
-     - Model
-     - Failing case
-     - Fix and test
-     - State
-   * - M1
-     - message model
-     -
-     -
-     - not yet run
-   * - M2
-     - pipeline model
-     -
-     -
-     - not yet run
+Each counterexample that the protocol models find becomes a row here and a test. The models'
+findings, and what had to be decided to write them, are listed in Hulun-XMV protocol models.

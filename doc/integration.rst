@@ -1,15 +1,20 @@
 Hulun-XMV integration notes
 ===========================
 
-Each of the chip's eight cores carries one Hulun-XMV, the flat ASAP7 block ``xmv`` of about
-303 by 121 um (the outline is fixed at RTL freeze). It sits between the core's operation
-decoder and table walker on its north edge, the cache fabric on its west edge and the store
-path on its east edge, and it has an AHB-Lite register port and the scan pins on its south edge.
-The ports, handshakes, registers and reset behaviour are specified in Hulun-XMV interface, and
-the pin order in Hulun-XMV specification, Floorplan.
+Each of the chip's eight cores carries one Hulun-XMV, the flat ASAP7 block ``xmv``. Its first
+floorplan (``make floorplan``) has a core of 325.620 by 130.140 um inside a margin of 1.08 um,
+and the outline is fixed at RTL freeze. It sits between the core's operation decoder and table
+walker on its north edge, the cache fabric on its west edge and the store path on its east
+edge, and it has an AHB-Lite register port and the scan pins on its south edge. The ports,
+handshakes, registers and reset behaviour are specified in Hulun-XMV interface, and the pin
+order in Hulun-XMV specification, Floorplan.
 
-The block is not signed off. No run has been made yet, so the figures in this document are the
-plan's estimates and the budgets that the block is designed to.
+The block is not signed off. The RTL passes the twelve testbench runs of ``make sim`` and the
+sign-off lock, design, bench and coverage checks, and the sign-off mutants check is one
+mutant short of its limit (Hulun-XMV specification, Verification runs). The first synthesis,
+floorplan and placement exist. No clock tree, route, timing, power or IR drop result exists
+yet, so the power figures in this document are the plan's estimates, and the budgets are
+those that the block is designed to.
 
 
 Clocks and resets
@@ -168,7 +173,7 @@ chip level. The plan estimates 72 to 92 mW at the typical corner, of which 52 mW
 macros at the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``. These
 are estimates until the power run exists.
 
-Signals use M1 to M7 and the block's power mesh uses M8 and M9 over the whole block, so the chip
+Signals use M2 to M7 and the block's power mesh uses M8 and M9 over the whole block, so the chip
 routes nothing over it. The pins stay on the edges given in Hulun-XMV specification, Floorplan,
 which follow the data from west to east.
 

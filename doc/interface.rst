@@ -29,8 +29,10 @@ Every port of the ``clk`` domain except the fabric read data uses valid and read
 * The engine takes an input payload only at its transfer edge. A partner may lower its valid
   without a transfer, and the engine does nothing with it.
 * A ready that the engine receives (``fab_req_ready``, ``st_ready``, ``cpl_ready``, ``walk_req_ready``)
-  may rise and fall in any cycle. The engine registers it before use and covers the cycle in
-  flight with a skid buffer.
+  may rise and fall in any cycle.
+* On ``fab_req_*``, ``walk_req_*`` and ``cpl_*`` the engine raises valid only from an empty
+  output register, so valid is low for at least one cycle after each transfer, and these ports
+  carry at most one transfer every two cycles. ``st_*`` can transfer in every cycle.
 * A ready that the engine drives may fall without a transfer (``op_ready`` falls for a purge).
 * The fabric read data has a valid and no ready. The engine takes every beat that the fabric
   presents, in any cycle, and never loses one.
@@ -478,8 +480,9 @@ Other codes are not used. A status of 1 to 5 puts the engine in the halted state
 younger operation completes with status 8 until RESUME takes effect. That includes operations
 with length 0 or above 4096. Completions leave in operation order, each at a later edge than
 the acceptance of its operation's last store beat. The completion unit holds four records
-besides the output register. While ``cpl_ready`` is low, finished operations wait there, and
-once the records are full the next operation's last store beat waits too. Nothing is lost.
+besides the output register. While ``cpl_ready`` is low, finished operations wait there. Once
+fewer than two records are free, the next operation's last store beat waits too, and it is not
+presented at ``st_*`` until two are free again. Nothing is lost.
 
 
 Walker port
@@ -677,8 +680,9 @@ The engine holds no operation when every accepted operation's completion has bee
        ``purge_busy`` cleared and ``op_ready`` released.
    * - [1]
      - RESUME
-     - No effect unless halted. While halted, ``resume_pending`` is set, and in the first cycle in
-       which the engine holds no operation, ``halted`` and ``resume_pending`` are cleared.
+     - No effect unless halted. While halted, ``resume_pending`` is set. At the first ``clk`` edge at
+       which the engine holds no operation and accepts none, ``halted`` and ``resume_pending`` are
+       cleared.
    * - [2]
      - CLEAR_COUNTERS
      - The five counters become 0. An event in the same ``clk`` cycle is not counted.
@@ -816,12 +820,12 @@ Where requests meet
    * - PURGE while ``purge_busy`` is 1
      - Ignored. The purge under way ends as usual.
    * - PURGE while halted
-     - The purge runs. The operations still in the engine, the younger ones with status 8, are
-       drained before the sweep.
+     - The purge runs. The operations still in the queue, the younger ones with status 8, leave
+       it before the sweep starts. Their completions may still wait at ``cpl_*`` while it runs.
    * - RESUME while operations are in flight
      - ``resume_pending`` is set. The operations in flight, and any accepted before the halt ends,
-       complete with status 8. The halt ends in the first cycle in which the engine holds no
-       operation, and every operation accepted after that is executed.
+       complete with status 8. The halt ends as given for RESUME under Registers, and every
+       operation accepted after that edge is executed.
    * - RESUME while not halted
      - No effect.
    * - An exception while younger operations are queued

@@ -28,9 +28,16 @@ the 36-bit frame followed by the 12-bit page offset.
 
 Two translation units, one per operand, look up both operands in the same cycle. Each unit
 is a 2-way, 256-set cache with one ``fakeram_256x128`` per way, indexed by
-``va[19:12] ^ space[7:0]`` and tagged with the space ID and ``va[63:20]``. A miss goes to the
-core's table walker. A walker answer that is not a fault is written into the cache, and the
-lookup is replayed. A fault answer is not cached.
+``va[19:12] ^ space[7:0]`` and tagged with the space ID and ``va[63:20]``. Every operation
+takes two lookup cycles, page 0 and then page 1, whether or not its operands cross a page.
+
+A miss blocks in operation order. It squashes every younger lookup, and its unit asks the
+core's table walker for the page (the source first when both units miss). No lookup is issued
+while a walk is in flight. Once the walks are done, the operation is looked up again from
+page 0. A walker answer that is not a fault is written into the cache. A fault answer is not
+written. The unit holds it as a flag beside the refill tag, and the replayed lookup of that
+page takes it as a translation exception. A miss is dropped, and no walk starts, when an older
+operation or page 0 of the same operation has already taken an exception.
 
 The key checker applies the storage-key rules to every page an operation touches, and the
 fault priority unit picks at most one exception per operation and the byte offset at which
@@ -61,11 +68,13 @@ Units
      - Function
    * - ``xmv_op_queue``
      - ``QUEUE_DEPTH`` entries, the sizing parameter in ``xmv_pkg``. Holds each operation from
-       acceptance until its last beat leaves the merger, with its translations, boundary,
-       progress and fault. ``op_ready`` is registered from the next-state free count.
+       acceptance until its completion record is written, with its frames, line ranges,
+       boundary and status. Issues the lookups in order and replays them after a miss, hands
+       descriptors to the datapath, and keeps the engine state (sweep, purge, halt and
+       resume). ``op_ready`` is registered from the next-state free count.
    * - ``xmv_xlate`` (two)
-     - Cache of two ``fakeram_256x128`` ways, tag compare, LRU in flops, miss request, refill,
-       replay and the invalidate sweep.
+     - Cache of two ``fakeram_256x128`` ways, tag compare, LRU bits in flops, the refill
+       register with its fault flag, the walk request and the invalidate sweep.
    * - ``xmv_walk_port``
      - One walker request in flight per unit. Source before destination when both have a
        request to send.
@@ -74,20 +83,21 @@ Units
    * - ``xmv_fault_priority``
      - Picks the one exception of an operation and its boundary offset.
    * - ``xmv_fetch``
-     - Line slot allocation (32 slots of 256 bytes, in operation order), request issue,
-       per-slot beat counts and the line hold.
+     - Line slot allocation (32 slots of 256 bytes, in operation order), request issue through
+       a one-entry skid and the ``fab_req_*`` register, and the line hold.
    * - ``xmv_line_buffer``
-     - Sixteen ``fakeram7_128x64``, bank scheduling, the fabric write skid and per-beat written
-       flags.
+     - Sixteen ``fakeram7_128x64``, per-slot beat counts, bank scheduling, the three-entry
+       fabric write skid, per-beat written flags, slot release and the 64-byte window register.
    * - ``xmv_byte_xbar``
      - 32-by-32 byte crossbar in two stages that rotates a 64-byte source window into one
        destination beat.
    * - ``xmv_merger``
-     - Byte masks of partial first and last beats, the cut at the boundary after an exception,
-       store beat formation.
+     - Byte mask of each store beat from its first and last byte, so that a partial first or
+       last beat, and the last beat of an operation cut at b, store only their own bytes.
    * - ``xmv_store_port``
-     - Store address generation, output skid, last-beat detection, and the destination line
-       ranges of operations whose beats are not yet accepted.
+     - Destination beat sequencer (source beats to read, rotate amount, byte range and store
+       address), read credits, the six-entry output skid, the ``st_*`` register, and the lines
+       of store beats not yet accepted.
    * - ``xmv_completion``
      - Four completion records and the output register. An operation's last beat waits until a
        record is free.
@@ -108,9 +118,21 @@ that the testbench measures count from the edge at which one event is sampled at
 the edge at which the other is sampled.
 
 Every port is registered next to its pin, and no input reaches an output through logic.
-The ready inputs (``fab_req_ready``, ``st_ready``, ``cpl_ready``, ``walk_req_ready``) are
-registered before any logic uses them, and each of these ports has a skid buffer that
-absorbs what is already in flight when ready falls.
+The output registers of ``fab_req_*``, ``walk_req_*`` and ``cpl_*`` load only while they are
+empty, so each of their ready pins (``fab_req_ready``, ``walk_req_ready``, ``cpl_ready``) only
+clears the register's valid flop and feeds the event flop of its counter. The cost is at most
+one transfer every two cycles on these ports, which never limits the rates given here (a
+line request every 8 cycles, one completion per operation, and at most one walk in flight
+per unit). A one-entry skid in front of the ``fab_req_*`` register keeps the next request
+ready meanwhile.
+
+On the store port, ``st_ready`` selects whether the ``st_*`` register holds or advances, and
+with it the enable of that register's clock gate and the pointers of the output skid behind
+it. Everything further back uses the registered acceptance. The store port issues a line
+buffer read only when it holds a credit for a place in the ``st_*`` register or the six-entry
+output skid. A credit returns in the cycle after the registered acceptance, so the loop from
+a read to the reuse of its credit is 7 cycles, and the 7 places (``HOLD_BEATS``) let the beats
+stream at one per cycle while ``st_ready`` is high.
 
 Issue path
 ~~~~~~~~~~
@@ -150,11 +172,15 @@ Issue path
      - port registers
 
 The fabric samples the request at edge 8, so an operation that hits on both sides issues its
-first fetch, or reports its exception, within the 8 cycles that the requirements allow. The
-second page of each operand goes through the same stages one cycle behind the first. The
-first page can be fetched before the second is checked, because a fault on the second page
-only cuts the operation at the boundary. No line of a page is fetched, and no byte of a page
-is stored, before that page has passed its checks.
+first fetch, or reports its exception, within the 8 cycles that the requirements allow
+(``issue_latency_cycles`` came out at 8 in ``test=workload``). The fetch unit takes the page-0
+decision at the same edge as the queue entry (cycle 5), so the request is formed in cycle 6.
+
+Page 1 of both operands goes through the same stages one cycle behind page 0. Line 0 of the
+source, which holds byte 0, is requested as soon as page 0 of both operands has passed,
+because b is then above 0 whatever page 1 gives. Every other line waits until page 1 has
+been decided, so it is requested only once b is known. No line of a page is fetched, and no
+byte of a page is stored, before that page has passed its checks.
 
 Beat path
 ~~~~~~~~~
@@ -174,38 +200,40 @@ Beat path
      - ``xmv_line_buffer``
    * - 2
      - The beat is read, together with its neighbour for the first destination beat of an
-       operation.
+       operation. A beat written in cycle 1 can be read here.
      - ``xmv_line_buffer``
    * - 3
-     - The read is registered. The read register keeps the previous beat, so it holds a 64-byte
-       window.
+     - The window register is loaded. It keeps the previous beat, so it holds a 64-byte window.
      - ``xmv_line_buffer``
    * - 4
-     - First crossbar stage.
+     - First crossbar stage (8-byte groups).
      - ``xmv_byte_xbar``
    * - 5
-     - Second crossbar stage.
+     - Second crossbar stage (single bytes).
      - ``xmv_byte_xbar``
    * - 6
-     - Merge and mask. The beat enters the store port.
-     - ``xmv_merger``
-   * - 7
-     - The store beat is at ``st_*``.
-     - ``xmv_store_port``
+     - Merge and mask, and the store beat is at ``st_*`` (or in the output skid while the
+       register is full).
+     - ``xmv_merger``, ``xmv_store_port``
 
-The stage count is fixed. A store beat is presented 7 cycles after the capture of the last
-fabric beat that it needs, and sampled 8 cycles after that beat was sampled. A destination
-beat that needs two source beats is 9 cycles behind the earlier one when the fabric sends them
-in consecutive cycles. Both are within the 9 cycles that the requirements allow.
+Without contention, a store beat is presented 6 cycles after the capture of the last fabric
+beat that it needs, and sampled 7 cycles after that beat was sampled. A destination beat that
+needs two source beats is 8 cycles behind the earlier one when the fabric sends them in
+consecutive cycles. Both are within the 9 cycles that the requirements allow, and
+``beat_latency_cycles`` came out at 8 in ``test=workload``.
 
-Because the read register keeps the last beat read, a stream reads one new beat a cycle and
-only the first destination beat of an operation reads two adjacent beats, which lie in
-different banks. Fabric beats enter a write skid of four entries that drains up to two beats
-a cycle into banks that the reads leave free. Reads take priority until the skid holds three
-beats. From then on the oldest beat in the skid is given its bank, so in every cycle at most
-one beat arrives and at least one leaves, and the skid never holds more than four. A read sees
-a beat only once it has been written (the per-beat written flags). Beats bunched on one bank,
-as when the fabric interleaves lines beat by beat, therefore cost read cycles and never data.
+Because the window register keeps the last beat read, a stream reads one new beat a cycle,
+and only the first destination beat of an operation reads two adjacent beats, which lie in
+different banks. A fabric beat is written into its bank in the cycle after its capture unless
+a read holds the bank or an older beat for the bank waits in the write skid. It then waits in
+the skid, which has three entries. A bank that the reads leave free is written from the skid
+first, and otherwise from the incoming beat, so up to three beats can leave the skid in one
+cycle, one per bank. Reads take priority while the skid has room. Once it holds three beats,
+every read waits, so at least one beat leaves in any cycle in which one may arrive, and the
+skid never overflows (the assertion ``skid_never_overflows`` in ``xmv_line_buffer`` checks
+it). A read sees a beat only once it has been written (the per-beat written flags, with the
+beats written in the same cycle forwarded). Beats bunched on one bank, as when the fabric
+interleaves lines beat by beat, therefore cost read cycles and never data.
 
 
 Exceptions
@@ -232,9 +260,11 @@ when nothing faults.
 * A length of 0 makes no lookup and no access, and completes with status 0.
 
 A page entered above the winner's offset may or may not have been looked up and walked.
-Because the exception is final only when every page below it has passed, a line that holds
-source bytes from offset o upward is requested only after every page entered at or below o,
-on either operand, has passed its checks.
+
+The fault priority unit decides page 0 first. Page 0 ends the operation when the engine is
+halted (status 8), on a length error, a length of 0 or an exception at offset 0, and
+otherwise passes. The page-1 lookup then ranks the page-1 exceptions by entry offset, which
+gives b and the last source and destination lines below it.
 
 For example, a 512-byte move with its source at page offset 0xF80 enters its second source
 page at offset 0x80. If that page's walk returns a fault, the first 128 bytes are stored and
@@ -246,14 +276,18 @@ Halt after an exception
 An operation's exception takes effect only when every older operation has completed its
 checks without one. The engine then enters the halted state, and every younger operation,
 whether already accepted or accepted while halted, completes with status 8 (not executed)
-without fetching or storing. Such an operation may already have looked up and walked its
-pages. Operations still complete in order.
+without fetching or storing. Such an operation may already have looked up its pages, but it
+starts no walk, and an operation accepted while halted makes no lookup. Operations still
+complete in order.
 
-Writing RESUME ends the halt once the engine holds no operation, which means the queue, the
-store port and the completion unit are empty and the last completion has been accepted at
-``cpl_*``. Software then reissues from the failed operation. We stop younger moves because
-they may depend on the failed one. If operation A copies X to Y and faults, and operation B
-copies Z to X, letting B run would make the reissued A copy Z's data.
+Writing RESUME ends the halt at the first ``clk`` edge at which the engine holds no operation
+and accepts none. The engine holds no operation when the queue, the store port and the
+completion unit are empty and the last completion has been accepted at ``cpl_*``. An operation
+accepted at an edge at which the engine would otherwise have been empty is still not executed
+(status 8), and the halt then ends once its completion has been accepted. Software then
+reissues from the failed operation. We stop younger moves because they may depend on the failed
+one. If operation A copies X to Y and faults, and operation B copies Z to X, letting B run
+would make the reissued A copy Z's data.
 
 
 Ordering
@@ -272,15 +306,29 @@ on its walk, and neither could finish. The fetch unit never has more lines outst
 the buffer has free slots. A slot is free again once all eight beats of its line have arrived
 and the beats that its operation needs have been read.
 
+Line 0 of an operation is requested as soon as page 0 has passed, and the other lines once
+the operation is decided. The fetch pointer moves past an operation only when it is decided
+and every line it needs has been requested. The queue hands an operation's descriptor to the
+datapath once the operation is decided and its first slot is allocated.
+
 Line hold
 ~~~~~~~~~
 
 A fetch of a 256-byte real line waits while an older operation still has store beats for that
-line that ``st_ready`` has not accepted. The comparison uses each older operation's remaining
-destination line range on each of its pages, so moves within one page that touch different
-lines do not wait for each other. A destination page of an older operation that has not yet
-passed its checks matches every line, because its frame may not be known yet and the page may
-still fault.
+line that ``st_ready`` has not accepted. The fetch unit compares the line with the destination
+line range of every older operation still in the queue, on each of its pages, and with the line
+of every store beat in the ``st_*`` register and the output skid (``HOLD_BEATS``, 7). An
+operation leaves the queue at the edge after its last beat is presented at ``st_*``, and from
+then on that beat is the only one of its beats not yet accepted. Moves within one page that
+touch different lines do not wait for each other.
+
+Decisions are made in operation order, and the fetch pointer moves only past decided
+operations. Every operation older than the one being fetched is therefore decided, with its
+destination frames and line ranges written, before any of its lines is requested. An older
+destination page that is entered but not yet translated cannot occur at that point, so the
+hold has no term that matches every line for it. The assertion ``older_destinations_known``
+in ``xmv_fetch`` checks this, and ``test=hold`` runs the case with a slow walk of the older
+destination page.
 
 Together with the slot order, this means that no operation fetches before every older
 operation has passed the checks of all the pages it enters or has taken its exception. A
@@ -327,7 +375,10 @@ an operation may use the old or the new value until software writes PURGE. PURGE
 ``op_ready``, waits until every accepted operation has had its last store beat accepted, sweeps
 both caches invalid in 256 cycles, and then sets ``purge_done`` and raises ``op_ready`` again.
 The sweep never meets a lookup or a refill, because no operation is in the queue while it
-runs. A translation fault is not cached, so mapping a page that faulted needs no purge.
+runs. A PURGE written while ``purge_busy`` is 1 is ignored. A PURGE written during the sweep
+after reset sets ``purge_busy``, waits for that sweep to end and then runs its own. A
+translation fault is not cached, and its flag is used up by the replay that follows it, so
+mapping a page that faulted needs no purge.
 
 
 Memories
@@ -380,7 +431,8 @@ A translation word holds 102 of its 128 bits, and bits 127 to 102 are written 0.
 
 Replacement is least recently used per set, and a hit or a refill makes its way the most
 recent. A translation stays cached at least until another page is refilled into the same set
-of the same unit, a purge or a reset.
+of the same unit, a purge or a reset. The LRU bits, one per set in flops, have no reset. The
+sweep after reset clears them together with the valid bits, before ``op_ready`` rises.
 
 In the line buffer, beat j of slot s lies in bank ``j mod 4`` at word ``{1'b0, s[4:0], j[2]}``,
 and lane l of the bank holds bits ``64l+63`` to ``64l`` of the beat. The four lanes of a bank share
@@ -410,32 +462,42 @@ Core area and outline
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 22 22
 
    * - Item
-     - Area (um2)
+     - Plan (um2)
+     - First floorplan (um2)
      - Source
    * - 16 ``fakeram7_128x64`` (16.72 by 21.6 um)
+     - 5,778
      - 5,778
      - kit LEF
    * - 4 ``fakeram_256x128`` (16.72 by 84.0 um)
      - 5,618
+     - 5,618
      - kit LEF
-   * - logic, about 48,000 cells
+   * - logic, with scan flops
      - 5,500
-     - plan estimate
+     - about 8,100
+     - plan estimate, then the core less the macros
    * - total placed
      - 16,900
+     - about 19,500
      -
    * - core at 46% utilization
      - 36,700
-     -
+     - 42,376
+     - plan, then ``make floorplan``
 
-The logic area is the plan's estimate, 48,000 cells at about 0.11 um2 (5,280 um2) rounded up.
-The first synthesis count replaces it, and the outline is fixed at RTL freeze. At 2.5 to 1 the
-core is about 303 by 121 um, long axis west to east, or 448 rows of 0.27 um. The four withdrawn
-64x256 banks covered 6,224 um2, so the rebank saves about 450 um2 of macro area but adds twelve
-macros, with their halos and channels.
+The plan took 48,000 cells at about 0.11 um2 (5,280 um2), rounded up. The first synthesis
+(``make synth``) counted 48,452 standard cells at ``QUEUE_DEPTH`` 8, of which 12,181 are flops and
+54 are clock gates, besides the 20 macros. The count is the plan's, so ``QUEUE_DEPTH`` stays 8.
+The area is not. The first floorplan (``make floorplan``) sizes the core from the synthesized
+area grown by the scan flops, and it gave a core of 325.620 by 130.140 um at 46.0% utilization
+and an aspect ratio of 2.50, against the plan's 303 by 121 um. The long axis runs west to
+east, and the core is 482 rows of 0.27 um. The outline is fixed at RTL freeze. The four
+withdrawn 64x256 banks covered 6,224 um2, so the rebank saves about 450 um2 of macro area but
+adds twelve macros, with their halos and channels.
 
 Line buffer capacity and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,9 +510,9 @@ latency. The other 25 let fetches run ahead through store stalls and give an una
 source the second line it needs.
 
 Four banks are needed for bandwidth rather than capacity. In one cycle a bank makes one
-access. The worst cycle reads two adjacent source beats for the first destination beat of an
-operation while the write skid drains two beats, which takes four banks. With bank = beat
-index mod 4, adjacent beats never share a bank.
+access. A cycle can read two adjacent source beats for the first destination beat of an
+operation and write two other beats from the skid or the fabric, which takes four banks. With
+bank = beat index mod 4, adjacent beats never share a bank.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
@@ -473,22 +535,25 @@ presented 40 cycles after the request is presented) and ``st_ready`` high runs a
    * - 55
      - last beat captured
    * - 61
-     - last beat leaves the merger, the entry is released, and ``op_ready`` is high in cycle 61
+     - last store beat at ``st_*``, 6 cycles after the capture of its source beat
    * - 62
-     - earliest next acceptance into the entry, and last store beat at ``st_*``
+     - last store beat accepted, the entry released as its completion record is written, and
+       ``op_ready`` high from this edge
    * - 63
-     - last store beat accepted
+     - earliest next acceptance into the entry
 
-The entry is held for 61 cycles and takes its next operation at edge 62, 2 cycles inside the
-64 that eight entries allow for one move per 8 cycles. The destination range (for the line
-hold) and the completion record stay in the store and completion units until the beats are
-accepted, which is why the entry can be released early.
+The entry is held for 62 cycles and takes its next operation at edge 63, one cycle inside the
+64 that eight entries allow for one move per 8 cycles. The entry is released at the edge after
+the last beat is presented at ``st_*``, whether or not that beat has been accepted. The line of
+that beat stays visible to the line hold in the store port, and the completion record waits in
+the completion unit until the beat is accepted.
 
 The ``move256_cycles`` figure is measured with at most 8 operations outstanding, counted from
-the operation handshake to the acceptance of the last store beat. That is 63 cycles, and the
-next operation is presented and accepted at edge 64, so eight operations take exactly 64
-cycles and the figure is 8.0 only if neither path loses a cycle. The fabric and the store port
-are then busy in every cycle, and any bubble shows in the figure.
+the operation handshake to the acceptance of the last store beat. That is 62 cycles, and the
+next operation can be accepted at edge 63, so the limit on outstanding operations leaves one
+cycle of slack in every 64. The fabric, at one line per 8 cycles, then sets the figure at 8.0.
+The fabric and the store port are busy in every cycle at that rate, so any bubble in either
+shows in the figure. ``test=workload`` measured 8.000.
 
 Every fetch returns a whole 256-byte line, and each operation fetches its own lines, so the
 fabric's one beat per cycle sets further limits. The stated targets apply to line-aligned
@@ -529,10 +594,16 @@ sources, and the table gives the fabric-bound rates for the other cases.
      - one beat per cycle
      - fabric and store port
 
-A 32-byte move holds its entry for about 54 cycles and can be followed in it at edge 55, so
-the short-move rate is one per ``55 / QUEUE_DEPTH`` cycles (13.8 at 4 entries, 9.2 at 6) until
-the fabric binds at one per 8 cycles, from 7 entries upward. A 256-byte move reaches the
-fabric bound at 8 entries.
+A 32-byte move holds its entry until its last store beat is presented, 55 cycles when that
+beat needs beat 0 of the source line and 62 when it needs beat 7, and the entry takes its next
+operation one cycle later. The short-move rate is therefore one per 56 to 63 cycles divided by
+``QUEUE_DEPTH`` (14 to 15.8 cycles at 4 entries, 9.3 to 10.5 at 6) until the fabric binds at one
+per 8 cycles, which it does at 8 entries for any beat. A 256-byte move reaches the fabric
+bound at 8 entries as well.
+
+``test=workload`` measured ``move256_unaligned_cycles`` at 16.000, the fabric bound, and
+``move32_cycles`` at 8.226 for 32-byte moves spread over all eight beats of their lines, which
+is 0.226 cycles above the fabric bound.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -571,10 +642,12 @@ budget and the 30 ps setup uncertainty.
      - 5,970
 
 Inside 420 to 520 ps there is room for one flop's clock-to-output or setup and the wire to the
-pin, and nothing else. That is why every port is registered next to its pin and the ready
-inputs are registered before use. With a minimum external delay of 0, each input needs a path
-at least as long as the flop's hold time plus the 8 ps hold uncertainty, which the hold repair
-at the fast corner provides.
+pin, and nothing else. That is why every port is registered next to its pin and why
+``fab_req_ready``, ``walk_req_ready`` and ``cpl_ready`` reach only flops. ``st_ready`` goes
+further, to the hold or advance of the ``st_*`` register, its clock gate enable and the output
+skid pointers, and that path has to fit in the 420 ps left inside for ``st_*``. With a minimum
+external delay of 0, each input needs a path at least as long as the flop's hold time plus the
+8 ps hold uncertainty, which the hold repair at the fast corner provides.
 
 IR budget
 ~~~~~~~~~
@@ -591,10 +664,10 @@ on VSS each. The macros are taken at 2 mW for each 128x64 and 5 mW for each 256x
      - Where
    * - 16 ``fakeram7_128x64``
      - 32
-     - west third, about 120 by 121 um
+     - west region, about 122 by 130 um
    * - 4 ``fakeram_256x128``
      - 20
-     - middle third, north of the 35 um strip
+     - middle region, against the north edge
    * - logic
      - 20 to 40
      - whole core, plan estimate
@@ -602,18 +675,18 @@ on VSS each. The macros are taken at 2 mW for each 128x64 and 5 mW for each 256x
      - 72 to 92
      - 103 to 131 mA at 0.70 V
 
-The west third carries the densest load, about 2.2 mW per 1,000 um2 from its macros alone. The
+The west region carries the densest load, about 2.0 mW per 1,000 um2 from its macros alone. The
 full M8 and M9 mesh therefore covers the macros as well as the logic.
 
 
 Floorplan
 ---------
 
-The floorplan runs from west to east in the order of the data. The positions below are for
-the 303 by 121 um core. The floorplan script sizes the core from the synthesized area, finds
-every macro by query on its instance name (bank and lane, unit and way), and places it on the
-placement grid at these offsets from the west edge, so only the east region grows or shrinks
-with the synthesis count.
+The floorplan runs from west to east in the order of the data. The positions below are those of
+the first floorplan, whose core is 325.620 by 130.140 um. The floorplan script sizes the core
+from the synthesized area, finds every macro by query on its instance name (bank and lane, unit
+and way), and places it on the placement grid at these offsets from the west edge, so only the
+east region grows or shrinks with the synthesis count.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +705,8 @@ with the synthesis count.
      - The four translation macros against the north edge, in two facing pairs (source unit,
        then destination unit), with the tag compares and key checks in their channels of about
        12 um. The translation read registers, the first crossbar stage and the walker port sit
-       in the 35 um strip below the macros.
-   * - east, x about 221 to 303
+       in the strip of about 46 um below the macros.
+   * - east, x about 221 to 326
      - North half, under the ``op_*`` and ``cpl_*`` pins: operation queue, fault priority and
        completion unit. South half: second crossbar stage, merger, store skid and output
        registers along the east edge, and the AHB-Lite slave and register file at the east end
@@ -681,14 +754,14 @@ with the synthesis count.
      - west, destination channel
 
 The macros of a column abut, so a column is 86.4 um tall and is centred between strips of
-about 17 um at the north and south. Facing pairs are 4 um apart back to back, which is two
-halos. The translation macros span y 37 to 121, leaving the 35 um strip below them. A 20 um
-channel leaves 16 um of rows between the halos, about 1,380 um2 along a column, so the roughly
-525 um2 of lane write registers, hold buffers and read multiplexers in each channel fill about
-38% of it before the clock tree. Every macro has a 2 um halo. Macros keep orientation R0
-or MY, never a 90-degree rotation,
-because their signal pins are on M4 at one side face and their power pins are horizontal M4
-straps that the vertical M5 straps must cross.
+about 22 um at the north and south. Facing pairs are 4 um apart back to back, which is two
+halos. The translation macros span y 46 to 130, leaving a strip of about 46 um below them. A
+20 um channel leaves 16 um of rows between the halos, about 1,380 um2 along a column, so the
+roughly 525 um2 of lane write registers, hold buffers and read multiplexers in each channel
+fill about 38% of it before the clock tree. Every macro has a 2 um halo. Macros keep
+orientation R0 or MY, never a 90-degree rotation, because their signal pins are on M4 at one
+side face and their power pins are horizontal M4 straps that the vertical M5 straps must
+cross.
 
 Over a macro only M5 to M7 carry signals, and M6 is the one horizontal layer there. The read
 buses leave each channel through the strips north and south of the array rather than over
@@ -749,7 +822,7 @@ tree of their own, because the registers that drive each macro and capture its o
 beside it. The macros take the ungated clock and use ``ce_in`` as their access enable.
 
 Clock gates through ``xmv_clock_gate`` enable the wide register groups. Their test enable is
-``scan_en``, so every gate is open during shift.
+``scan_en``, so every gate is open during shift. The first synthesis has 54 of them.
 
 .. list-table::
    :header-rows: 1
@@ -757,14 +830,21 @@ Clock gates through ``xmv_clock_gate`` enable the wide register groups. Their te
 
    * - Group
      - Enabled when
-   * - queue entries
-     - an entry is written at acceptance or updated by its translations and progress
+   * - queue entries (three gates each) and the descriptor register
+     - an operation is written at acceptance, page 0 or page 1 of a lookup writes its
+       frames and line ranges, or a descriptor is sent
+   * - translation pipeline and refill register (four gates per unit)
+     - a lookup moves through the stage, or a miss parks its tag
+   * - line buffer write skid entries and window register
+     - a beat enters the entry, or a read returns
    * - crossbar stages
      - a beat moves through the stage
-   * - refill registers
-     - a walker response is taken
-   * - register file
-     - a register write arrives from the handshake
+   * - store output skid entries and the ``st_*`` register
+     - a beat enters the entry, or the register loads
+   * - completion records and the ``cpl_*`` register
+     - a record is written or shifted, or a completion is sent
+   * - SCRATCH and the read data register
+     - SCRATCH is written, or a register is read
 
 ``hclk`` has its own small tree in the south-east, from its pin beside the AHB-Lite slave.
 The two domains meet only in the register handshake. The request passes a two-flop
@@ -787,7 +867,8 @@ every reset in the block is synchronous. Registers whose contents matter only un
 bit need no reset.
 
 After ``rst_n`` the translation caches are swept invalid, one set of all four macros per cycle
-for 256 cycles, and ``op_ready`` stays low until the sweep ends. A reset of ``rst_n`` is a reset
+for 256 cycles, and ``op_ready`` stays low until the sweep ends. The sweep also clears the LRU
+bits, which have no reset, and the fault flags. A reset of ``rst_n`` is a reset
 of the core side as a whole. The fabric, walker and store partners are reset with it, so no
 response to a request from before the reset arrives after it. While the ``clk`` domain is in
 reset, the slave answers every transfer with an ERROR response.
@@ -816,53 +897,41 @@ Scan
 ----
 
 Scan is full. Every flop becomes an SDFH scan flop, in sixteen ``clk`` chains and one ``hclk``
-chain (chain 16). The chains are stitched by location after global placement by the project's
-own odb script, because ``scan_replace`` fails on ASAP7. Chains never mix domains, so they need
-no lockup latches. ``scan_in`` and ``scan_out`` stand in the RTL, with the outputs tied low until
-stitching. The SRAM macros are not in the chains and their contents are undefined after shift,
-so a ``rst_n`` reset follows any scan session. The synchronous resets sit in the functional
-path of each flop, so a reset that toggles during shift does not disturb the chains.
+chain (chain 16). The project's own odb script swaps the flops for their scan twins in the
+floorplan step, because ``scan_replace`` fails on ASAP7, and ties their scan inputs low. The
+chains are to be stitched by location after global placement, and the first placement has none
+yet. Chains never mix domains, so they need no lockup latches. ``scan_in`` and ``scan_out``
+stand in the RTL, with the outputs tied low until stitching. The SRAM macros are not in the
+chains and their contents are undefined after shift, so a ``rst_n`` reset follows any scan
+session. The synchronous resets sit in the functional path of each flop, so a reset that
+toggles during shift does not disturb the chains.
 
 
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal)
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal)
 straps, and an M8 and M9 mesh over the whole core with the supply pins on M9. M7 has no mesh of
 its own. It carries only narrow straps under the M9 straps of the same net, which join M6 to
-M8, so that it keeps nearly all of its signal tracks. Over each macro, M5 straps land on the macro's horizontal M4 power
-pins. Cells use LVT and SLVT, with SLVT held to 32% of the cells or less.
+M8, so that it keeps nearly all of its signal tracks. Over each macro, M5 straps land on the
+macro's horizontal M4 power pins. Cells use LVT and SLVT, with SLVT held to 32% of the cells or
+less.
 
 
 Protocol models
 ---------------
 
-Keeping memory accesses in order is the engine's main job, so two small Murphi models are
-checked before the control RTL is written, and ``make model`` runs them outside CI. The first
-covers the messages between queue, translation, walker, fetch, fabric and store, with two
-operations and two line slots. A message that a state does not expect is an error. The
-second covers the translation pipeline cycle by cycle, because lookups read the cache state
-that refills and the sweep write later. Together they check ownership of slots and cache
-entries, data, order and deadlock, including the line hold of an unchecked destination page,
-the halt after an exception and the slot order.
+Keeping memory accesses in order is the engine's main job, so two small Murphi models check
+its protocol, and ``make model`` runs them outside CI. The first covers the messages between
+queue, translation, walker, fetch, fabric and store, with two operations and two line slots. A
+message that a state does not expect is an error. The second covers the translation pipeline
+cycle by cycle, because lookups read the cache state that refills and the sweep write later.
+Together they check ownership of slots and cache entries, data, order and deadlock, including
+the line hold, the halt after an exception and the slot order.
 
-What the models find, and what had to be decided to write them, is recorded here, and each
-counterexample also becomes a row of Hulun-XMV design review and a test. No model result
-exists yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Model
-     - Finding or decision
-     - Resulting test
-   * - message model
-     - not yet run
-     -
-   * - pipeline model
-     - not yet run
-     -
+What the models find, what they leave out and what had to be decided to write them is given
+in Hulun-XMV protocol models. Each counterexample also becomes a row of Hulun-XMV design
+review and a test.
 
 
 Verification runs
@@ -885,11 +954,13 @@ interface. It has these runs.
      - Every status code, cut operations and the ranking of exceptions.
    * - ``test=resets``
      - ``rst_n`` alone and ``hresetn`` alone in mid-traffic, and an access in the first cycle after
-       each reset ends.
+       each reset ends. ``hresetn`` is asserted between ``hclk`` edges, at eight phases, while a
+       write waits for the ``clk`` domain.
    * - ``test=interleave``
      - Lines interleaved beat by beat under full-rate reads and ``st_ready`` stalls.
    * - ``test=hold``
-     - The line hold, including an older operation's untranslated destination page.
+     - The line hold, including a younger operation that reads the frame of an older
+       operation's destination page while that page's walk is slow or faults.
    * - ``test=ahb``
      - Every register, ERROR responses and back-to-back transfers.
    * - ``test=cpl_stall``
@@ -905,6 +976,32 @@ interface. It has these runs.
    * - ``test=random``
      - Random operations, mappings, keys and stalls against the reference model.
 
+All twelve runs pass in ``make sim``. The sign-off bench check (``signoff run signoff/xmv.toml
+--only lock,design,bench``) passed 16 of 16 bench items, and its lock and design checks passed
+as well. The sign-off coverage check (``signoff run signoff/xmv.toml --only coverage``) passed,
+with line and branch coverage above its 90% limits.
+
+The sign-off mutants check (``--only mutants``) has not passed. At its first run the bench
+caught 25 of 30 mutants of the RTL, one short of the 26 that the limit asks for. The five
+survivors stand as misses of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Surviving mutant
+   * - ``xmv_op_queue``
+     - one entry's head select stuck at 1 in the has-beats flag of the head
+   * - ``xmv_op_queue``
+     - bit 2 of one entry's destination space stuck at 0
+   * - ``xmv_store_port``
+     - an inverted bit in the check whether the first read of an operation ends its line
+   * - ``xmv_xlate`` (destination)
+     - bit 84 of the write data of one way (the top tag bit, ``va[63]``) stuck at 1
+   * - ``xmv_fetch``
+     - ``!line_first`` stuck at 1 in the condition that moves the fetch pointer on
+
 The figures are defined as follows.
 
 * ``beats_per_cycle``: store beats divided by the cycles from the first to the last store beat,
@@ -914,8 +1011,9 @@ The figures are defined as follows.
   divided by N, for 256-byte moves with line-aligned sources and 32-byte-aligned destinations,
   a 40-cycle fabric and at most 8 operations outstanding. The moves lie in one 4 KB page on
   lines that no outstanding older move stores to (for example sources in lines 0 to 7 and
-  destinations in lines 8 to 15), so every fetch is compared with older destination ranges on
-  the same frame and none waits. Target at most 8.0.
+  destinations in lines 8 to 15, with the two halves swapping roles every eight moves), so
+  every fetch is compared with older destination ranges on the same frame and none waits.
+  Target at most 8.0.
 * ``beat_latency_cycles``: the largest number of cycles from a sampled ``fab_rd_valid`` to the
   sampled ``st_valid`` of the first store beat that uses the beat, without contention. Target at
   most 9.
@@ -930,11 +1028,12 @@ The figures are defined as follows.
 Measured figures
 ----------------
 
-No run has produced figures yet. This table takes them, each with the run that made it.
+The testbench figures come from ``test=workload``, run by ``make sim`` and again by the sign-off
+bench check, which gave the same values.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 20 20
+   :widths: 30 22 26 22
 
    * - Figure
      - Target or estimate
@@ -942,39 +1041,55 @@ No run has produced figures yet. This table takes them, each with the run that m
      - Run
    * - ``beats_per_cycle``
      - at least 1.0
-     - not yet run
-     -
+     - 1.000
+     - ``test=workload``
    * - ``move256_cycles``
      - at most 8.0
-     - not yet run
-     -
+     - 8.000
+     - ``test=workload``
    * - ``beat_latency_cycles``
      - at most 9
-     - not yet run
-     -
+     - 8
+     - ``test=workload``
    * - ``issue_latency_cycles``
      - at most 8
-     - not yet run
-     -
+     - 8
+     - ``test=workload``
    * - ``move256_unaligned_cycles``
      - 16 (fabric bound)
-     - not yet run
-     -
+     - 16.000
+     - ``test=workload``
    * - ``move32_cycles``
      - 8 (fabric bound)
-     - not yet run
-     -
-   * - logic area after synthesis
-     - 5,500 um2 (estimate)
-     - not yet run
-     -
-   * - cell count
+     - 8.226
+     - ``test=workload``
+   * - standard cells
      - about 48,000
-     - not yet run
-     -
-   * - density of each region, congestion over the line buffer
+     - 48,452 at ``QUEUE_DEPTH`` 8, with 12,181 flops and 54 clock gates
+     - first synthesis, ``make synth``
+   * - SRAM macros
+     - 20
+     - 20
+     - first synthesis, ``make synth``
+   * - SLVT share of cells
+     - at most 32%
+     - 14.2% after synthesis
+     - first synthesis, ``make synth``
+   * - core outline
+     - about 303 by 121 um at 46%
+     - 325.620 by 130.140 um, aspect 2.50, 46.0% utilization
+     - first floorplan, ``make floorplan``
+   * - logic area with scan flops
+     - 5,500 um2 (estimate)
+     - about 8,100 um2, the core at 46.0% less the macros
+     - first floorplan, ``make floorplan``
+   * - density of each region
      - see Floorplan
-     - not yet run
+     - not yet recorded, although the first placement (``make place``) exists
+     -
+   * - congestion over the line buffer
+     - see Floorplan
+     - not yet run, because there is no global route yet
      -
    * - clock tree insertion delay and skew
      -
@@ -984,15 +1099,11 @@ No run has produced figures yet. This table takes them, each with the run that m
      - at most 3% (21 mV)
      - not yet run
      -
-   * - SLVT share of cells
-     - at most 32%
-     - not yet run
-     -
    * - worst setup and hold slack, each mode and corner
      - 0 or more
      - not yet run
      -
    * - scan chain lengths
      -
-     - not yet run
+     - not yet run, because the chains are not yet stitched
      -
