@@ -215,6 +215,8 @@ module xmv_tb;
   // one walker answer in flight
   class walk_answer;
     logic        side;
+    logic [15:0] space;
+    logic [51:0] vpn;
     logic        fault;
     logic [35:0] frame;
     logic [3:0]  key;
@@ -300,6 +302,11 @@ module xmv_tb;
   int         walk_latency[2];
   int         walk_jitter;
   int         walk_slow[logic [68:0]];
+
+  // translation residency: the page last refilled into each set of each unit
+  logic [68:0] cached_page[logic [8:0]];
+  bit          purge_window;
+  bit          purge_written;
 
   // fabric
   fab_line fab_pending[$];

@@ -173,9 +173,27 @@
     check_counters();
   endtask
 
+  // Pages 0 to 3 of the set spaces share translation set SET in their unit. The replacement
+  // steps name the page used in every set, and whether it misses.
+  localparam logic [15:0] SPACE_SET_SRC = 16'h0E5A;
+  localparam logic [15:0] SPACE_SET_DST = 16'h0F3C;
+  localparam int SET_STEPS[8] = '{0, 1, 0, 2, 0, 2, 1, 2};
+  localparam bit SET_MISSES[8] = '{1, 1, 0, 1, 0, 0, 1, 0};
+
+  function logic [51:0] set_page_vpn(logic [15:0] space, int set, int page);
+    return {44'h900 + 44'(page), 8'(set) ^ space[7:0]};
+  endfunction
+
+  function op_t set_op(int set, int page);
+    return make_op(SPACE_SET_SRC, vaddr(set_page_vpn(SPACE_SET_SRC, set, page), 32 * (set % 128)),
+                   KEY_A, SPACE_SET_DST,
+                   vaddr(set_page_vpn(SPACE_SET_DST, set, page), 32 * (set % 128)), KEY_B, 32);
+  endfunction
+
   // Purge: new mappings and keys are used after it, op_ready is low while it runs
   task test_purge();
     logic [31:0] status;
+    longint walks;
     longint write_done;
     longint drained;
     longint first_after;
@@ -278,6 +296,55 @@
     wait_idle();
     check_idle_status();
     check_counters();
+
+    // Least recently used replacement in every set of both units, from empty caches. In each
+    // step one move per set touches the same page of that set in both units, so the step's
+    // walks follow from the order of use: pages 0 1 0 2 0 2 1 2, where 2 replaces 1 and the
+    // second 1 replaces 0. Some sets first take page 3 in step -1, which puts their pages in
+    // the other ways, and every step visits the sets in a new random order.
+    for (int set = 0; set < 256; set++)
+      for (int page = 0; page < 4; page++) begin
+        model.page_table.map(SPACE_SET_SRC, set_page_vpn(SPACE_SET_SRC, set, page),
+                             36'h8_0000 + 36'(4 * set + page), KEY_A, 1'b1);
+        model.page_table.map(SPACE_SET_DST, set_page_vpn(SPACE_SET_DST, set, page),
+                             36'h9_0000 + 36'(4 * set + page), KEY_B, 1'b0);
+      end
+    walk_latency[0] = 2;
+    walk_latency[1] = 2;
+    for (int round = 0; round < 2; round++) begin
+      int order[256];
+      purge_engine();
+      foreach (order[set])
+        order[set] = set;
+      for (int step = -1; step < 8; step++) begin
+        int page;
+        int expected;
+        for (int i = 255; i > 0; i--) begin
+          int j;
+          int swap;
+          j = $urandom_range(i);
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        page = step < 0 ? 3 : SET_STEPS[step];
+        walks = count_walks;
+        expected = 0;
+        foreach (order[i])
+          if (step >= 0 || $urandom_range(1)) begin
+            push_op(set_op(order[i], page));
+            if (step < 0 || SET_MISSES[step])
+              expected += 2;
+          end
+        wait_idle();
+        if (count_walks - walks != expected)
+          fail($sformatf("round %0d step %0d of the replacement sequence (page %0d) made %0d walks, expected %0d",
+                         round, step, page, count_walks - walks, expected));
+      end
+    end
+    walk_latency[0] = 12;
+    walk_latency[1] = 12;
+    check_counters();
   endtask
 
   // Review R2: a fetch must wait for an older store to a page that is not yet translated
@@ -321,6 +388,14 @@
                       vaddr(VPN_B + 52'd6, ((k + 1) % 8) * 256 + 8 * (k % 2)), KEY_B, 248));
     wait_idle();
     walk_slow.delete();
+
+    // Younger moves store to the pages that older moves still read. Move k copies page k mod 8
+    // to page k + 1 mod 8 of the same frames, so the move seven places younger stores to the
+    // page that move k reads, at every queue position.
+    for (int k = 0; k < 24; k++)
+      push_op(make_op(SPACE_A, vaddr(VPN_A + 52'(k % 8), 0), KEY_A, SPACE_C,
+                      vaddr(VPN_C + 52'((k + 1) % 8), 0), KEY_A, 4096));
+    wait_idle();
     run_cases();
   endtask
 
@@ -358,6 +433,24 @@
     wait_idle();
     clear_stalls();
     walk_slow.delete();
+
+    // One destination beat from the last beat of one line and the first of the next frees
+    // both lines. More such moves than there are slots must all complete.
+    for (int k = 0; k < 40; k++)
+      push_op(standard_op(k % 8, 12'h0F8 + 12'h100 * (k % 15), 8 + k % 4, 12'h020 * k, 16));
+    wait_idle();
+
+    // One destination beat from beats 6 and 7 of a line frees that line only. The next move's
+    // line is read only after all of it has arrived, because the store port is held.
+    for (int k = 0; k < 4; k++) begin
+      push_op(standard_op(k, 12'h0D8 + 12'h100 * k, 8, 12'h040 * k, 16));
+      wait_idle();
+      stall[PORT_ST].hold_low = 1;
+      push_op(standard_op(k + 1, 12'h100 * k, 9, 12'h100 * k, 256));
+      wait_cycles(200);
+      stall[PORT_ST].hold_low = 0;
+      wait_idle();
+    end
   endtask
 
   // Review R7: completions held back for long stretches
@@ -369,11 +462,13 @@
       push_op(standard_op(k % 16, (k % 16) * 256, 16 + k % 8, ((k + 3) % 16) * 256, 256));
     wait_idle(100000);
 
-    // the engine fills up behind a closed completion port
+    // The engine fills up behind a closed completion port. Moves of length 0 wait among them
+    // for a completion record while younger moves with store beats are decided.
     clear_stalls();
     stall[PORT_CPL].hold_low = 1;
     for (int k = 0; k < 40; k++)
-      push_op(standard_op(k % 8, 12'h020 * (k % 8), 24 + k % 8, 12'h100 * (k % 16), 64 + 32 * k));
+      push_op(standard_op(k % 8, 12'h020 * (k % 8), 24 + k % 8, 12'h100 * (k % 16),
+                          k % 6 == 5 ? 0 : 64 + 32 * k));
     wait_cycles(1500);
     if (inflight.size() == 0)
       fail("no operation accepted while completions were held");
@@ -384,7 +479,8 @@
     set_stall(PORT_CPL, 60, 1, 30);
     set_stall(PORT_ST, 10, 1, 6);
     for (int k = 0; k < 48; k++)
-      push_op(standard_op(k % 16, 12'h000, 32 + k % 16, 12'h010 * (k % 4), 32 * (1 + k % 12)));
+      push_op(standard_op(k % 16, 12'h000, 32 + k % 16, 12'h010 * (k % 4),
+                          k % 7 == 3 ? 0 : 32 * (1 + k % 12)));
     wait_idle(100000);
     clear_stalls();
     check_counters();
@@ -416,6 +512,23 @@
       push_op(standard_op(k % 16, 12'h0C0 + 12'h100 * (k % 15), 18, 12'h040 * (k % 60), 96));
     wait_idle();
     fab_interleave = 0;
+
+    // A short move's line arrives while the reads of a long move resume after a store stall,
+    // and its beats collide with those reads and wait in the write skid. The store port opens
+    // at a different cycle each time. Sixteen pairs fetch 48 lines, so the two passes of one
+    // source offset put the short move's line in both halves of the slot ring.
+    for (int k = 0; k < 64; k++) begin
+      int first;
+      first = accepted_count;
+      stall[PORT_ST].hold_low = 1;
+      push_op(standard_op(k % 8, 12'h000, 18, 12'h000, 512));
+      push_op(standard_op(8 + k % 8, 12'h100 * (k % 16) + (k < 32 ? 12'h028 : 12'h0A8), 19,
+                          12'h040 * (k % 32), 64));
+      wait_until_accepted(first + 2);
+      wait_cycles(50 + k % 16);
+      stall[PORT_ST].hold_low = 0;
+      wait_idle();
+    end
   endtask
 
   // Review S5 and own overlap: results by operation offset, fetch and store on one line

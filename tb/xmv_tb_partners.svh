@@ -52,6 +52,8 @@
     walk_latency[0] = 12;
     walk_latency[1] = 12;
     walk_jitter = 0;
+    purge_window = 0;
+    purge_written = 0;
     for (int i = 0; i < 32; i++)
       fab_busy_id[i] = 0;
     fab_next_id = 0;
@@ -143,6 +145,10 @@
     return {side, space, vpn};
   endfunction
 
+  function logic [8:0] set_key(logic side, logic [15:0] space, logic [51:0] vpn);
+    return {side, vpn[7:0] ^ space[7:0]};
+  endfunction
+
   function logic [255:0] junk256();
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endfunction
@@ -180,6 +186,7 @@
     walk_current = null;
     walk_busy[0] = 0;
     walk_busy[1] = 0;
+    cached_page.delete();
     model.halted = 0;
     count_ops = 0;
     count_beats = 0;
@@ -213,6 +220,10 @@
   function void op_accept(op_t op);
     tb_op entry;
     entry = new();
+    if (purge_written) begin
+      purge_window = 0;
+      purge_written = 0;
+    end
     entry.result = model.execute(op);
     entry.index = accepted_count;
     entry.accept_cycle = cycle;
@@ -343,6 +354,9 @@
       drive.walk_rsp_key = walk_current.key;
       drive.walk_rsp_fp = walk_current.fp;
       if (walk_rsp_ready) begin
+        if (!walk_current.fault && !purge_window)
+          cached_page[set_key(walk_current.side, walk_current.space, walk_current.vpn)] =
+              page_key(walk_current.side, walk_current.space, walk_current.vpn);
         walk_busy[walk_current.side] = 0;
         walk_current = null;
       end
@@ -361,11 +375,23 @@
       if (!walk_allowed.exists(key))
         fail($sformatf("walk request side %0d space %0h vpn %0h that no operation in the engine touches",
                        walk_req_side, walk_req_space, walk_req_vpn));
+
+      // A page refilled into a set stays cached until another page is refilled into that set
+      // of the unit, a purge or a reset. We assume that the engine looks nothing up while a
+      // walk is out, so every lookup sees the refills before it and such a page is never walked
+      // again. The specification alone would allow a second walk for a page that two
+      // operations missed before its refill.
+      if (cached_page.exists(set_key(walk_req_side, walk_req_space, walk_req_vpn)) &&
+          cached_page[set_key(walk_req_side, walk_req_space, walk_req_vpn)] == key)
+        fail($sformatf("walk request side %0d space %0h vpn %0h for a page refilled since the last purge, with no other page refilled into its set",
+                       walk_req_side, walk_req_space, walk_req_vpn));
       walk_busy[walk_req_side] = 1;
       count_walks++;
       entry = model.page_table.lookup(walk_req_space, walk_req_vpn);
       answer = new();
       answer.side = walk_req_side;
+      answer.space = walk_req_space;
+      answer.vpn = walk_req_vpn;
       answer.fault = entry.fault;
       answer.frame = entry.frame;
       answer.key = entry.key;
@@ -652,6 +678,8 @@
     bit settled;
     ahb_done[dphase_cmd.seq] = '{rdata: prev_hrdata, resp: resp};
     ahb_transfers++;
+    if (purge_command(dphase_cmd))
+      purge_written = 1;
     settled = rst_change_hcycle == dphase_rst_change && dphase_start - rst_change_hcycle >= 6;
     if (dphase_cmd.size != 3'b010) begin
       if (resp != RESP_ERROR)
@@ -723,6 +751,13 @@
         (ahb_pipeline || !dphase_valid)) begin
       aphase_cmd = ahb_cmds.pop_front();
       aphase_valid = 1;
+
+      // Refills from here until the purge has ended may be swept, so they are not recorded.
+      if (purge_command(aphase_cmd)) begin
+        cached_page.delete();
+        purge_window = 1;
+        purge_written = 0;
+      end
     end
     drive.hsel = aphase_valid ? 1'b1 : 1'($urandom);
     drive.htrans = aphase_valid ? 2'b10 : 2'b00;
@@ -733,6 +768,11 @@
     prev_hreadyout = hreadyout;
     prev_hresp = hresp;
     prev_hrdata = hrdata;
+  endfunction
+
+  function bit purge_command(ahb_cmd_t cmd);
+    return cmd.write && cmd.size == 3'b010 && cmd.addr[11:2] == REG_CONTROL[11:2] &&
+           cmd.wdata[0];
   endfunction
 
   function void abandon_transfers();

@@ -4,19 +4,25 @@
   localparam logic [35:0] FRAME_RANDOM = 36'h7_0000;
   localparam int RANDOM_PAGES = 16;
 
-  bit background_ahb;
+  bit          background_ahb;
+  logic [15:0] random_spaces[4];
 
   // In each space the pages map a shuffled set of frames, so the two pages of one operand never
   // share a frame while different spaces alias each other. Most pages carry their space's key.
   function logic [3:0] space_key(logic [15:0] space);
-    return space == 16'h0052 ? 4'h5 : 4'h3;
+    return space == random_spaces[1] ? 4'h5 : 4'h3;
   endfunction
 
+  // Every bit of the space ID is 0 in one space and 1 in another. Spaces 0 and 1, and 2 and
+  // 3, differ only in low bits, so their pages share translation sets.
   function void map_random();
     int frames[RANDOM_PAGES];
-    for (int space = 1; space <= 3; space++) begin
+    logic [15:0] base;
+    base = 16'($urandom);
+    random_spaces = '{base, base ^ 16'h0003, ~base, ~base ^ 16'h0005};
+    foreach (random_spaces[space]) begin
       logic [15:0] space_id;
-      space_id = 16'h0050 + 16'(space);
+      space_id = random_spaces[space];
       for (int i = 0; i < RANDOM_PAGES; i++)
         frames[i] = i;
       for (int i = RANDOM_PAGES - 1; i > 0; i--) begin
@@ -75,8 +81,8 @@
     op_t op;
     logic [15:0] src_space;
     logic [15:0] dst_space;
-    src_space = 16'h0051 + 16'($urandom_range(2));
-    dst_space = 16'h0051 + 16'($urandom_range(2));
+    src_space = random_spaces[$urandom_range(3)];
+    dst_space = random_spaces[$urandom_range(3)];
     op = make_op(src_space,
                  vaddr(VPN_RANDOM + 52'($urandom_range(RANDOM_PAGES - 2)), random_offset()),
                  random_key(src_space), dst_space,
