@@ -28,6 +28,14 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net [$scan_en
 # slew, capacitance and fanout repair
 repair_design
 
+# Setup repair at the slow corner. The worst slack before it is kept in the log, since
+# the RTL, not this step, is meant to close the long paths.
+estimate_parasitics -placement
+puts "place: before setup repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+repair_timing -setup -setup_margin 0 -max_passes 10
+
 # legalization
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement

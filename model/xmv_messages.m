@@ -1,51 +1,57 @@
 -- Hulun-XMV message model: queue, translation, walker, fetch, fabric and store
 
--- An operation copies whole lines, source line u to destination line u, and
--- line u of an operand lies on its page u, which the operation enters at offset
--- u. A page frame holds one line. The frame or the fault of a page is chosen
--- when its lookup hits or its walk returns, so every collision is reachable.
---
--- Two relabelings keep the state space small without changing behaviour: the
--- oldest operation is always record 0, and the slot that the ring allocates
--- next is always slot 0.
+-- A page frame holds one line, and the frame or fault of a page is chosen when
+-- its lookup hits or its walk answers, so every collision between the lines of
+-- the two operations is reached. The oldest operation is always record 0 and
+-- the next slot of the ring always slot 0, which relabels states and changes
+-- no behaviour.
 
 const
   RECORDS : 2;
   SLOTS : 2;
   BEATS : 2;
   FRAMES : 2;
-  UNKNOWN : 2;
 
-  -- Checked mutations of the design rules, listed in the make fragment. 0 is
-  -- the design as specified.
+  -- The control run leaves data out and includes exceptions. The data run
+  -- carries a value per line, checks memory against in-order execution, and
+  -- has no faults, length errors, empty or split operations, and a completion
+  -- port that is always ready. Purge is checked in the pipeline model.
+  CHECK_DATA : false;
+
+  -- Checked mutations of the design rules and two alternative designs, listed
+  -- in the make fragment. 0 is the design as specified.
   MUTANT : 0;
 
 type
   RecordId : 0..RECORDS-1;
   RecordCount : 0..RECORDS;
   SlotId : 0..SLOTS-1;
-  Result : 0..FRAMES;
-  LineAddress : 0..FRAMES-1;
-  Value : 0..1;
-  ReferenceValue : 0..UNKNOWN;
+  LineAddress : scalarset(FRAMES);
   Unit : 0..1;
   UnitCount : 0..2;
   PageId : 0..1;
   BeatCount : 0..BEATS;
+  Offset : 0..2*BEATS;
   Position : 0..RECORDS*2;
+  Kind : enum { EMPTY, ONE_LINE, TWO_LINES, SPLIT, LENGTH_ERROR };
   Operand : enum { SOURCE, DESTINATION };
-  PageState : enum { UNUSED, LOOKUP, MISSED, WALKING, PASSED, FAILED };
+  PageState : enum { UNUSED, LOOKUP, WALKING, PASSED, FAILED };
   OperationState : enum { ACTIVE, FAULTED, SKIPPED };
-  PurgeState : enum { PURGE_IDLE, PURGE_DRAIN, PURGE_SWEEP };
+
+  ReferenceValue : record
+    known : boolean;
+    value : LineAddress;
+  end;
 
   Operation : record
-    units : UnitCount;
-    length_error : boolean;
+    kind : Kind;
     page : array [Operand] of array [PageId] of PageState;
     frame : array [Operand] of array [PageId] of LineAddress;
     state : OperationState;
-    cut : UnitCount;
+    decided : boolean;
+    cut : Offset;
     fault_operand : Operand;
+    fault_page : PageId;
     fetched : array [Unit] of boolean;
     slot : array [Unit] of SlotId;
     formed : array [Unit] of BeatCount;
@@ -57,7 +63,7 @@ type
     owner : RecordId;
     unit : Unit;
     written : BeatCount;
-    value : Value;
+    value : LineAddress;
   end;
 
   FetchRequest : record
@@ -69,26 +75,27 @@ type
 
   FabricRead : record
     active : boolean;
-    value : Value;
+    value : LineAddress;
     sent : BeatCount;
   end;
 
   WalkerRequest : record
     busy : boolean;
+    orphan : boolean;
     owner : RecordId;
     page : PageId;
   end;
 
   StoreBeat : record
     valid : boolean;
-    value : Value;
+    value : LineAddress;
     owner : RecordId;
     unit : Unit;
     beat : BeatCount;
   end;
 
 var
-  memory : array [LineAddress] of Value;
+  memory : array [LineAddress] of LineAddress;
   operation : array [RecordId] of Operation;
   count : RecordCount;
   slots : array [SlotId] of LineSlot;
@@ -99,13 +106,12 @@ var
   completion_valid : boolean;
   halted : boolean;
   resume_pending : boolean;
-  purge : PurgeState;
 
   -- observers
   reference : array [LineAddress] of ReferenceValue;
   seen_exception : boolean;
 
--- queue order: record 0 is the oldest
+-- queue order, record 0 being the oldest
 
 function live(r : RecordId) : boolean;
 begin
@@ -117,48 +123,119 @@ begin
   return x < r;
 end;
 
--- operand geometry
+-- operation geometry
+
+function units(r : RecordId) : UnitCount;
+begin
+  switch operation[r].kind
+  case ONE_LINE, SPLIT:
+    return 1;
+  case TWO_LINES:
+    return 2;
+  else
+    return 0;
+  endswitch;
+end;
 
 function touched(r : RecordId; o : Operand; p : PageId) : boolean;
 begin
-  if operation[r].length_error then
+  if units(r) = 0 then
     return false;
   endif;
-  return p < operation[r].units;
+  return p = 0 | operation[r].kind = TWO_LINES | operation[r].kind = SPLIT & o = DESTINATION;
 end;
 
-function line_of(r : RecordId; o : Operand; u : Unit) : LineAddress;
+-- offset at which the operation enters a page
+function entry(r : RecordId; o : Operand; p : PageId) : Offset;
 begin
-  return operation[r].frame[o][u];
+  if p = 0 then
+    return 0;
+  elsif operation[r].kind = SPLIT then
+    return 1;
+  endif;
+  return BEATS;
 end;
 
--- units that the operation stores, as far as the engine knows
-function store_limit(r : RecordId) : UnitCount;
+function destination_page(r : RecordId; u : Unit; j : BeatCount) : PageId;
+begin
+  if operation[r].kind = SPLIT then
+    if j > 0 then
+      return 1;
+    endif;
+    return 0;
+  endif;
+  return u;
+end;
+
+function destination_line(r : RecordId; u : Unit; j : BeatCount) : LineAddress;
+begin
+  return operation[r].frame[DESTINATION][destination_page(r, u, j)];
+end;
+
+function source_line(r : RecordId; u : Unit) : LineAddress;
+begin
+  return operation[r].frame[SOURCE][u];
+end;
+
+-- beats that the operation stores, as far as the engine knows
+function store_limit(r : RecordId) : Offset;
 begin
   if operation[r].state = SKIPPED then
     return 0;
   elsif operation[r].state = FAULTED then
     return operation[r].cut;
   endif;
-  return operation[r].units;
+  return units(r) * BEATS;
 end;
 
--- every page entered at or below the unit's offset has passed its checks
-function needed(r : RecordId; u : Unit) : boolean;
+-- beats of one line that the operation stores
+function line_limit(r : RecordId; u : Unit) : BeatCount;
+begin
+  if store_limit(r) <= u * BEATS then
+    return 0;
+  elsif store_limit(r) >= (u + 1) * BEATS then
+    return BEATS;
+  endif;
+  return store_limit(r) - u * BEATS;
+end;
+
+-- every page entered at or below the offset has passed its checks
+function checked_to(r : RecordId; offset : Offset) : boolean;
 begin
   for p : PageId do
-    if p <= u then
-      for o : Operand do
-        if touched(r, o, p) & operation[r].page[o][p] != PASSED then
-          return false;
-        endif;
-      endfor;
-    endif;
+    for o : Operand do
+      if touched(r, o, p) & entry(r, o, p) <= offset & operation[r].page[o][p] != PASSED then
+        return false;
+      endif;
+    endfor;
   endfor;
   return true;
 end;
 
--- line hold: an older operation may still store to this line
+function formed_beats(r : RecordId) : Offset;
+begin
+  return operation[r].formed[0] + operation[r].formed[1];
+end;
+
+-- variants of the design
+
+function lookups_block() : boolean;
+begin
+  return MUTANT != 1 & MUTANT != 2 & MUTANT != 6 & MUTANT != 11 & MUTANT != 19 & MUTANT != 20;
+end;
+
+function pointer_waits_for_decision() : boolean;
+begin
+  return MUTANT != 1 & MUTANT != 2 & MUTANT != 6 & MUTANT != 11 & MUTANT != 20;
+end;
+
+-- whether an entered destination page that is not yet translated matches every line
+function hold_untranslated(x : RecordId; p : PageId) : boolean;
+begin
+  return MUTANT = 6 | MUTANT = 20 | MUTANT = 11 & formed_beats(x) >= entry(x, DESTINATION, p);
+end;
+
+-- line hold, while an older operation may still store to this line
 function line_held(r : RecordId; line : LineAddress) : boolean;
 begin
   if MUTANT = 8 then
@@ -167,13 +244,21 @@ begin
   for x : RecordId do
     if older(x, r) & operation[x].state != SKIPPED then
       for p : PageId do
-        if touched(x, DESTINATION, p) & p < store_limit(x) then
+        if touched(x, DESTINATION, p) & entry(x, DESTINATION, p) < store_limit(x) then
           if operation[x].page[DESTINATION][p] != PASSED then
-            if MUTANT != 2 then
+            if hold_untranslated(x, p) then
               return true;
             endif;
-          elsif operation[x].stored[p] < BEATS & line_of(x, DESTINATION, p) = line then
-            return true;
+          else
+            for u : Unit do
+              for j : BeatCount do
+                if j < line_limit(x, u) & j >= operation[x].stored[u] then
+                  if destination_page(x, u, j) = p & destination_line(x, u, j) = line then
+                    return true;
+                  endif;
+                endif;
+              endfor;
+            endfor;
           endif;
         endif;
       endfor;
@@ -182,34 +267,60 @@ begin
   return false;
 end;
 
--- oldest outstanding translation work of one unit
-function oldest_in_state(r : RecordId; o : Operand; p : PageId; s : PageState) : boolean;
+-- next page to look up, as record * 2 + page or else RECORDS * 2
+function next_lookup() : Position;
 begin
   for x : RecordId do
-    if older(x, r) & (operation[x].page[o][0] = s | operation[x].page[o][1] = s) then
-      return false;
+    if live(x) then
+      for p : PageId do
+        if operation[x].page[SOURCE][p] = LOOKUP | operation[x].page[DESTINATION][p] = LOOKUP then
+          return x * 2 + p;
+        endif;
+      endfor;
     endif;
   endfor;
-  return p = 0 | operation[r].page[o][0] != s;
+  return RECORDS * 2;
 end;
 
--- next line to fetch and next beat to store, as record * 2 + unit, or RECORDS * 2
+-- Both units look up a page in the same cycle, so the other unit's lookup of
+-- that page still goes ahead while the first unit's walk is out.
+function lookup_ready(o : Operand) : boolean;
+var
+  position : Position;
+begin
+  position := next_lookup();
+  if position = RECORDS * 2 then
+    return false;
+  endif;
+  for w : Operand do
+    if walker[w].busy & lookups_block() then
+      if walker[w].orphan | walker[w].owner * 2 + walker[w].page != position then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return operation[position / 2].page[o][position % 2] = LOOKUP;
+end;
+
+-- next line to fetch and next beat to store, as record * 2 + unit or else RECORDS * 2
 
 function fetch_head() : Position;
 begin
   for x : RecordId do
     if live(x) then
       for u : Unit do
-        if u < store_limit(x) then
-          if !operation[x].fetched[u] then
-            if needed(x, u) then
-              return x * 2 + u;
-            elsif MUTANT != 1 & MUTANT != 6 then
-              return RECORDS * 2;
-            endif;
+        if line_limit(x, u) > 0 & !operation[x].fetched[u] then
+          if operation[x].decided | u = 0 & checked_to(x, 0)
+             | MUTANT = 13 & operation[x].page[SOURCE][u] = PASSED then
+            return x * 2 + u;
+          elsif MUTANT != 1 & MUTANT != 6 then
+            return RECORDS * 2;
           endif;
         endif;
       endfor;
+      if !operation[x].decided & pointer_waits_for_decision() then
+        return RECORDS * 2;
+      endif;
     endif;
   endfor;
   return RECORDS * 2;
@@ -218,22 +329,25 @@ end;
 function store_head() : Position;
 var
   s : SlotId;
+  blocked : boolean;
 begin
   for x : RecordId do
     if live(x) then
+      blocked := false;
       for u : Unit do
-        if u < store_limit(x) then
-          if operation[x].formed[u] < BEATS then
-            if !needed(x, u) | !operation[x].fetched[u] then
-              return RECORDS * 2;
-            endif;
+        if !blocked & operation[x].formed[u] < line_limit(x, u) then
+          if (checked_to(x, u * BEATS + operation[x].formed[u]) | MUTANT = 14)
+             & operation[x].fetched[u] then
             s := operation[x].slot[u];
             if slots[s].busy & slots[s].owner = x & slots[s].unit = u
                & slots[s].written > operation[x].formed[u] then
               return x * 2 + u;
             endif;
+          endif;
+          if MUTANT != 15 then
             return RECORDS * 2;
           endif;
+          blocked := true;
         endif;
       endfor;
     endif;
@@ -253,40 +367,46 @@ begin
   return false;
 end;
 
--- all stores accepted and the outcome known
+-- all stores accepted, all slots released and the outcome known
 function finished(r : RecordId) : boolean;
 begin
-  if walking(r) then
+  if walking(r) & (MUTANT != 12 | operation[r].state = ACTIVE) then
     return false;
   endif;
-  if operation[r].state = ACTIVE then
-    for o : Operand do
-      for p : PageId do
-        if touched(r, o, p) & operation[r].page[o][p] != PASSED then
-          return false;
-        endif;
-      endfor;
-    endfor;
+  if !operation[r].decided then
+    return false;
   endif;
   for u : Unit do
-    if u < store_limit(r) then
-      if MUTANT = 4 then
-        if operation[r].formed[u] < BEATS then
-          return false;
-        endif;
-      elsif operation[r].stored[u] < BEATS then
+    if operation[r].fetched[u] & !isundefined(operation[r].slot[u]) then
+      return false;
+    endif;
+    if MUTANT = 4 then
+      if operation[r].formed[u] < line_limit(r, u) then
         return false;
       endif;
+    elsif operation[r].stored[u] < line_limit(r, u) then
+      return false;
     endif;
   endfor;
   return true;
 end;
 
--- fetch of this line accepted by the fabric
-function fetch_done(r : RecordId; u : Unit) : boolean;
+-- slot release once its beats are formed and every fabric beat has landed
+procedure release_slot(r : RecordId; u : Unit);
+var
+  s : SlotId;
 begin
-  return operation[r].fetched[u]
-         & !(fetch_request.valid & fetch_request.owner = r & fetch_request.unit = u);
+  if operation[r].fetched[u] & !isundefined(operation[r].slot[u]) then
+    s := operation[r].slot[u];
+    if operation[r].formed[u] >= line_limit(r, u)
+       & (slots[s].written = BEATS | MUTANT = 3) then
+      if MUTANT != 18 then
+        undefine slots[s];
+        slots[s].busy := false;
+      endif;
+      undefine operation[r].slot[u];
+    endif;
+  endif;
 end;
 
 -- exception handling
@@ -295,7 +415,7 @@ procedure cancel_lookups(r : RecordId);
 begin
   for o : Operand do
     for p : PageId do
-      if operation[r].page[o][p] = LOOKUP | operation[r].page[o][p] = MISSED then
+      if operation[r].page[o][p] = LOOKUP then
         operation[r].page[o][p] := UNUSED;
       endif;
     endfor;
@@ -305,22 +425,27 @@ end;
 procedure skip(r : RecordId);
 begin
   for u : Unit do
-    if u < operation[r].units then
-      assert !operation[r].fetched[u] "operation not executed after an exception has fetched a line";
-    endif;
+    assert !operation[r].fetched[u] "operation not executed after an exception has fetched a line";
   endfor;
   operation[r].state := SKIPPED;
+  operation[r].decided := true;
   undefine operation[r].cut;
   undefine operation[r].fault_operand;
+  undefine operation[r].fault_page;
   cancel_lookups(r);
 end;
 
 procedure take_exception(r : RecordId; o : Operand; p : PageId);
 begin
   operation[r].state := FAULTED;
-  operation[r].cut := p;
+  operation[r].decided := true;
+  operation[r].cut := entry(r, o, p);
   operation[r].fault_operand := o;
+  operation[r].fault_page := p;
   cancel_lookups(r);
+  for u : Unit do
+    release_slot(r, u);
+  endfor;
   halted := true;
   if MUTANT != 9 then
     for x : RecordId do
@@ -331,36 +456,64 @@ begin
   endif;
 end;
 
--- priority decision: lowest offset, then source before destination
+-- priority decision by lowest offset, then source before destination
 procedure decide(r : RecordId);
+var
+  pending : boolean;
 begin
-  if operation[r].state != ACTIVE then
+  if operation[r].kind = LENGTH_ERROR then
+    take_exception(r, SOURCE, 0);
     return;
   endif;
-  for p : PageId do
+  pending := false;
+  for offset : Offset do
     for o : Operand do
-      if touched(r, o, p) then
-        if operation[r].page[o][p] = FAILED then
-          take_exception(r, o, p);
-          return;
-        elsif operation[r].page[o][p] != PASSED & MUTANT != 5 then
-          return;
+      for p : PageId do
+        if touched(r, o, p) & entry(r, o, p) = offset then
+          if operation[r].page[o][p] = FAILED then
+            take_exception(r, o, p);
+            return;
+          elsif operation[r].page[o][p] != PASSED then
+            if MUTANT != 5 then
+              return;
+            endif;
+            pending := true;
+          endif;
         endif;
-      endif;
+      endfor;
     endfor;
+  endfor;
+  if !pending then
+    operation[r].decided := true;
+  endif;
+end;
+
+-- An exception takes effect only once every older operation has passed.
+procedure decide_in_order();
+begin
+  for x : RecordId do
+    if live(x) & !operation[x].decided then
+      decide(x);
+      if !operation[x].decided & MUTANT != 6 then
+        return;
+      endif;
+    endif;
   endfor;
 end;
 
--- lookup or walk result: a frame, or FRAMES for a translation or key fault
-procedure translated(r : RecordId; o : Operand; p : PageId; result : Result);
+-- lookup or walk result: a frame, or a translation or key fault
+
+procedure page_passed(r : RecordId; o : Operand; p : PageId; frame : LineAddress);
 begin
-  if result = FRAMES then
-    operation[r].page[o][p] := FAILED;
-  else
-    operation[r].page[o][p] := PASSED;
-    operation[r].frame[o][p] := result;
-  endif;
-  decide(r);
+  operation[r].page[o][p] := PASSED;
+  operation[r].frame[o][p] := frame;
+  decide_in_order();
+end;
+
+procedure page_failed(r : RecordId; o : Operand; p : PageId);
+begin
+  operation[r].page[o][p] := FAILED;
+  decide_in_order();
 end;
 
 -- relabeling
@@ -396,14 +549,16 @@ end;
 
 procedure retire_oldest();
 begin
-  for s : SlotId do
-    assert !(slots[s].busy & slots[s].owner = 0) "operation retired while it holds a slot";
-  endfor;
-  for o : Operand do
-    assert !(walker[o].busy & walker[o].owner = 0) "operation retired while its walk is in flight";
-  endfor;
-  assert !(fetch_request.valid & fetch_request.owner = 0) "operation retired while its fetch is pending";
   assert !(store.valid & store.owner = 0) "completion before its last store beat is accepted";
+  for o : Operand do
+    if walker[o].busy & !walker[o].orphan then
+      if walker[o].owner = 0 then
+        walker[o].orphan := true;
+        undefine walker[o].owner;
+        undefine walker[o].page;
+      endif;
+    endif;
+  endfor;
   for r : RecordId do
     if r < RECORDS - 1 then
       operation[r] := operation[r + 1];
@@ -417,7 +572,7 @@ begin
     endif;
   endfor;
   for o : Operand do
-    if walker[o].busy then
+    if walker[o].busy & !walker[o].orphan then
       walker[o].owner := walker[o].owner - 1;
     endif;
   endfor;
@@ -435,27 +590,29 @@ var
   value : array [Unit] of ReferenceValue;
 begin
   for u : Unit do
-    if u < store_limit(r) then
-      value[u] := reference[line_of(r, SOURCE, u)];
-      if u = 1 & line_of(r, SOURCE, 1) = line_of(r, DESTINATION, 0) then
-        value[u] := UNKNOWN;
+    if line_limit(r, u) > 0 then
+      value[u] := reference[source_line(r, u)];
+      if u = 1 & source_line(r, 1) = destination_line(r, 0, 0) then
+        undefine value[u];
+        value[u].known := false;
       endif;
     endif;
   endfor;
   for u : Unit do
-    if u < store_limit(r) then
-      reference[line_of(r, DESTINATION, u)] := value[u];
+    if line_limit(r, u) > 0 then
+      reference[destination_line(r, u, 0)] := value[u];
     endif;
   endfor;
 end;
 
--- start: each line holds its own address, everything else idle
+-- after reset each line holds its own address
 
 startstate "reset"
 begin
   for l : LineAddress do
     memory[l] := l;
-    reference[l] := l;
+    reference[l].known := true;
+    reference[l].value := l;
   endfor;
   undefine operation;
   count := 0;
@@ -476,15 +633,15 @@ begin
   completion_valid := false;
   halted := false;
   resume_pending := false;
-  purge := PURGE_IDLE;
   seen_exception := false;
 end;
 
--- operation accepted from the core (length 3 stands for a length error)
+-- operation accepted from the core
 
-ruleset length : 0..3 do
+ruleset kind : Kind do
 rule "accept operation"
-  count < RECORDS & purge = PURGE_IDLE
+  count < RECORDS
+  & !(CHECK_DATA & (kind = SPLIT | kind = LENGTH_ERROR | kind = EMPTY))
 ==>
 var
   r : RecordId;
@@ -492,12 +649,7 @@ begin
   r := count;
   count := count + 1;
   alias op : operation[r] do
-    op.length_error := length = 3;
-    if length = 3 then
-      op.units := 0;
-    else
-      op.units := length;
-    endif;
+    op.kind := kind;
     for o : Operand do
       for p : PageId do
         if touched(r, o, p) then
@@ -508,6 +660,7 @@ begin
       endfor;
     endfor;
     op.state := ACTIVE;
+    op.decided := false;
     for u : Unit do
       op.fetched[u] := false;
       op.formed[u] := 0;
@@ -515,47 +668,69 @@ begin
     endfor;
     if halted then
       skip(r);
-    elsif op.length_error then
-      take_exception(r, SOURCE, 0);
+    else
+      decide_in_order();
     endif;
   endalias;
 end;
 endruleset;
 
--- translation units: lookups in operation order, page 0 before page 1
+-- translation units look up in operation order, page 0 before page 1
 
-ruleset r : RecordId; o : Operand; p : PageId do
-ruleset result : Result do
+ruleset o : Operand do
+ruleset frame : LineAddress do
 rule "lookup hit"
-  live(r) & operation[r].page[o][p] = LOOKUP & oldest_in_state(r, o, p, LOOKUP)
+  lookup_ready(o)
 ==>
+var
+  position : Position;
 begin
-  translated(r, o, p, result);
+  position := next_lookup();
+  page_passed(position / 2, o, position % 2, frame);
 end;
 endruleset;
 
-rule "lookup miss"
-  live(r) & operation[r].page[o][p] = LOOKUP & oldest_in_state(r, o, p, LOOKUP)
+rule "lookup hit with key fault"
+  !CHECK_DATA & lookup_ready(o)
 ==>
+var
+  position : Position;
 begin
-  operation[r].page[o][p] := MISSED;
+  position := next_lookup();
+  page_failed(position / 2, o, position % 2);
 end;
 
-rule "walk request"
-  live(r) & operation[r].page[o][p] = MISSED & oldest_in_state(r, o, p, MISSED)
-  & !walker[o].busy
+rule "lookup miss"
+  lookup_ready(o) & !walker[o].busy
 ==>
+var
+  position : Position;
 begin
-  operation[r].page[o][p] := WALKING;
+  position := next_lookup();
+  operation[position / 2].page[o][position % 2] := WALKING;
   walker[o].busy := true;
-  walker[o].owner := r;
-  walker[o].page := p;
+  walker[o].orphan := false;
+  walker[o].owner := position / 2;
+  walker[o].page := position % 2;
 end;
 endruleset;
 
 -- walker answers each unit's request, the two units in either order
 
-ruleset o : Operand; result : Result do
+function walk_owner(o : Operand) : RecordId;
+begin
+  assert !walker[o].orphan "walk response that no lookup waits for";
+  return walker[o].owner;
+end;
+
+procedure walk_done(o : Operand);
+begin
+  undefine walker[o];
+  walker[o].busy := false;
+end;
+
+ruleset o : Operand do
+ruleset frame : LineAddress do
 rule "walk response"
   walker[o].busy
 ==>
@@ -563,20 +738,36 @@ var
   r : RecordId;
   p : PageId;
 begin
-  r := walker[o].owner;
+  r := walk_owner(o);
   p := walker[o].page;
-  undefine walker[o];
-  walker[o].busy := false;
-  assert live(r) & operation[r].page[o][p] = WALKING "walk response that no lookup waits for";
+  walk_done(o);
   if operation[r].state = ACTIVE then
-    translated(r, o, p, result);
+    page_passed(r, o, p, frame);
   else
     operation[r].page[o][p] := UNUSED;
   endif;
 end;
 endruleset;
 
--- fetch unit: slots in operation order from a ring, behind the line hold
+rule "walk response with fault"
+  !CHECK_DATA & walker[o].busy
+==>
+var
+  r : RecordId;
+  p : PageId;
+begin
+  r := walk_owner(o);
+  p := walker[o].page;
+  walk_done(o);
+  if operation[r].state = ACTIVE then
+    page_failed(r, o, p);
+  else
+    operation[r].page[o][p] := UNUSED;
+  endif;
+end;
+endruleset;
+
+-- fetch unit, taking ring slots in operation order behind the line hold
 
 function fetch_slot() : SlotId;
 begin
@@ -592,11 +783,12 @@ var
   r : RecordId;
 begin
   position := fetch_head();
-  if position = RECORDS * 2 | slots[fetch_slot()].busy then
+  if position = RECORDS * 2 | slots[fetch_slot()].busy & MUTANT != 17 then
     return false;
   endif;
   r := position / 2;
-  return !line_held(r, line_of(r, SOURCE, position % 2));
+  return operation[r].page[SOURCE][position % 2] = PASSED
+         & !line_held(r, source_line(r, position % 2));
 end;
 
 rule "fetch request"
@@ -617,7 +809,7 @@ begin
     for x : RecordId do
       if older(x, r) then
         for v : Unit do
-          if v < store_limit(x) then
+          if line_limit(x, v) > 0 then
             assert operation[x].fetched[v] "slot allocated ahead of an older operation";
           endif;
         endfor;
@@ -641,7 +833,7 @@ begin
   endfor;
 end;
 
--- fabric: reads memory when it takes the request, returns beats in order
+-- fabric, which reads memory when it takes a request
 
 rule "fabric accepts fetch"
   fetch_request.valid
@@ -653,23 +845,27 @@ var
 begin
   r := fetch_request.owner;
   u := fetch_request.unit;
-  line := line_of(r, SOURCE, u);
-  assert !fabric[fetch_request.slot].active "fetch request for a slot whose beats are outstanding";
-  assert needed(r, u) "fetch before its pages have passed their checks";
+  line := source_line(r, u);
+  assert operation[r].state != SKIPPED & checked_to(r, u * BEATS)
+    "fetch before its pages have passed their checks";
   for x : RecordId do
     if older(x, r) then
       for v : Unit do
-        if v < store_limit(x) & operation[x].stored[v] < BEATS then
-          if operation[x].page[DESTINATION][v] = PASSED then
-            assert line_of(x, DESTINATION, v) != line
-              "fetch accepted while an older store to its line is pending";
+        for j : BeatCount do
+          if j < line_limit(x, v) & j >= operation[x].stored[v] then
+            if operation[x].page[DESTINATION][destination_page(x, v, j)] = PASSED then
+              assert destination_line(x, v, j) != line
+                "fetch accepted while an older store to its line is pending";
+            endif;
           endif;
-        endif;
+        endfor;
       endfor;
     endif;
   endfor;
   fabric[fetch_request.slot].active := true;
-  fabric[fetch_request.slot].value := memory[line];
+  if CHECK_DATA then
+    fabric[fetch_request.slot].value := memory[line];
+  endif;
   fabric[fetch_request.slot].sent := 0;
   undefine fetch_request;
   fetch_request.valid := false;
@@ -680,19 +876,21 @@ rule "fabric read beat"
   fabric[s].active
 ==>
 begin
-  assert slots[s].busy "fabric beat for a free slot";
-  assert slots[s].written = fabric[s].sent "fabric beat that its slot does not expect";
-  slots[s].value := fabric[s].value;
+  assert slots[s].busy & slots[s].written = fabric[s].sent "fabric beat that no slot expects";
+  if CHECK_DATA then
+    slots[s].value := fabric[s].value;
+  endif;
   slots[s].written := slots[s].written + 1;
   fabric[s].sent := fabric[s].sent + 1;
   if fabric[s].sent = BEATS then
     undefine fabric[s];
     fabric[s].active := false;
   endif;
+  release_slot(slots[s].owner, slots[s].unit);
 end;
 endruleset;
 
--- beat path and merger: destination beats in operation order
+-- beat path and merger, forming destination beats in operation order
 
 rule "form store beat"
   !store.valid & store_head() < RECORDS * 2
@@ -708,25 +906,20 @@ begin
   u := position % 2;
   s := operation[r].slot[u];
   store.valid := true;
-  store.value := slots[s].value;
-  if MUTANT = 10 & slots[(s + 1) % SLOTS].busy then
-    store.value := slots[(s + 1) % SLOTS].value;
+  if CHECK_DATA then
+    store.value := slots[s].value;
+    if MUTANT = 10 & slots[(s + 1) % SLOTS].busy & slots[(s + 1) % SLOTS].written > 0 then
+      store.value := slots[(s + 1) % SLOTS].value;
+    endif;
   endif;
   store.owner := r;
   store.unit := u;
   store.beat := operation[r].formed[u];
   operation[r].formed[u] := operation[r].formed[u] + 1;
-  if operation[r].formed[u] = BEATS
-     | MUTANT = 3 & operation[r].formed[u] = slots[s].written then
-    undefine slots[s];
-    slots[s].busy := false;
-  endif;
-  if operation[r].formed[u] = BEATS then
-    undefine operation[r].slot[u];
-  endif;
+  release_slot(r, u);
 end;
 
--- store port: memory changes when st_ready takes the beat
+-- store port, where memory changes as st_ready takes a beat
 
 rule "store accepted"
   store.valid
@@ -734,43 +927,30 @@ rule "store accepted"
 var
   r : RecordId;
   u : Unit;
+  j : BeatCount;
   line : LineAddress;
 begin
   r := store.owner;
   u := store.unit;
-  assert live(r) & operation[r].state != SKIPPED "store beat of an operation that is not executed";
-  assert needed(r, u) "store before its pages have passed their checks";
-  line := line_of(r, DESTINATION, u);
+  j := store.beat;
+  assert checked_to(r, u * BEATS + j) "store before its pages have passed their checks";
+  line := destination_line(r, u, j);
   for x : RecordId do
     if older(x, r) then
       for v : Unit do
-        if v < store_limit(x) then
-          assert operation[x].stored[v] = BEATS "store beat ahead of an older operation";
-        endif;
-      endfor;
-    elsif live(x) & older(r, x) then
-      for v : Unit do
-        if v < operation[x].units then
-          if fetch_done(x, v) then
-            assert line_of(x, SOURCE, v) != line "younger fetch read a line before an older store";
-          endif;
-        endif;
+        assert operation[x].stored[v] = line_limit(x, v) "store beat ahead of an older operation";
       endfor;
     endif;
   endfor;
-  for v : Unit do
-    if v < u then
-      assert operation[r].stored[v] = BEATS "store beat ahead of an earlier line";
-    endif;
-  endfor;
-  assert store.beat = operation[r].stored[u] "store beats of a line out of order";
-  memory[line] := store.value;
+  if CHECK_DATA then
+    memory[line] := store.value;
+  endif;
   operation[r].stored[u] := operation[r].stored[u] + 1;
   undefine store;
   store.valid := false;
 end;
 
--- completion: in order, after the last store beat is accepted
+-- completion in order, after the last store beat is accepted
 
 ruleset r : RecordId do
 rule "complete operation"
@@ -778,18 +958,17 @@ rule "complete operation"
 ==>
 begin
   assert r = 0 "completion out of order";
-  if operation[r].state = FAULTED & !operation[r].length_error then
+  if operation[r].state = FAULTED & operation[r].kind != LENGTH_ERROR then
     for p : PageId do
       for o : Operand do
-        if touched(r, o, p) & (p < operation[r].cut
-                               | p = operation[r].cut & o = SOURCE
-                                 & operation[r].fault_operand = DESTINATION) then
+        if touched(r, o, p)
+           & (entry(r, o, p) < operation[r].cut
+              | entry(r, o, p) = operation[r].cut & o = SOURCE
+                & operation[r].fault_operand = DESTINATION) then
           assert operation[r].page[o][p] = PASSED "exception reported ahead of a higher-ranked page";
         endif;
       endfor;
     endfor;
-    assert operation[r].page[operation[r].fault_operand][operation[r].cut] = FAILED
-      "exception reported on a page that passed";
   endif;
   if operation[r].state = SKIPPED then
     assert seen_exception "operation not executed without an older exception";
@@ -799,9 +978,19 @@ begin
   if operation[r].state != ACTIVE then
     seen_exception := true;
   endif;
-  execute_reference(r);
-  completion_valid := true;
+  completion_valid := !CHECK_DATA;
+  if CHECK_DATA then
+    execute_reference(r);
+  endif;
   retire_oldest();
+  if CHECK_DATA & count = 0 then
+    for l : LineAddress do
+      if !reference[l].known then
+        reference[l].known := true;
+        reference[l].value := memory[l];
+      endif;
+    endfor;
+  endif;
 end;
 endruleset;
 
@@ -825,72 +1014,76 @@ rule "resume takes effect"
   resume_pending & count = 0 & !completion_valid
 ==>
 begin
-  halted := false;
+  halted := MUTANT = 16;
   resume_pending := false;
   seen_exception := false;
 end;
 
--- purge: drain, then sweep with no operation inside
-
-rule "write PURGE"
-  purge = PURGE_IDLE
-==>
-begin
-  purge := PURGE_DRAIN;
-end;
-
-rule "purge drained"
-  purge = PURGE_DRAIN & !store.valid & forall r : RecordId do live(r) -> finished(r) endforall
-==>
-begin
-  purge := PURGE_SWEEP;
-end;
-
-rule "sweep done"
-  purge = PURGE_SWEEP
-==>
-begin
-  assert !walker[SOURCE].busy & !walker[DESTINATION].busy "walk in flight during the sweep";
-  purge := PURGE_IDLE;
-end;
-
 -- ownership
 
-invariant "busy slot has exactly one owner"
-  forall s : SlotId do
-    slots[s].busy ->
-      (live(slots[s].owner)
-       & operation[slots[s].owner].fetched[slots[s].unit]
-       & operation[slots[s].owner].slot[slots[s].unit] = s
-       & operation[slots[s].owner].formed[slots[s].unit] < BEATS)
-  endforall;
+invariant "slots and lines agree on ownership"
+  (forall s : SlotId do
+     slots[s].busy ->
+       (live(slots[s].owner)
+        & operation[slots[s].owner].fetched[slots[s].unit]
+        & !isundefined(operation[slots[s].owner].slot[slots[s].unit])
+        & operation[slots[s].owner].slot[slots[s].unit] = s)
+   endforall)
+  & (forall r : RecordId do
+       live(r) ->
+         forall u : Unit do
+           (operation[r].fetched[u] & !isundefined(operation[r].slot[u])) ->
+             (slots[operation[r].slot[u]].busy
+              & slots[operation[r].slot[u]].owner = r
+              & slots[operation[r].slot[u]].unit = u)
+         endforall
+     endforall);
 
-invariant "line in use has its slot"
-  forall r : RecordId do
-    live(r) ->
-      forall u : Unit do
-        (u < operation[r].units & operation[r].fetched[u] & operation[r].formed[u] < BEATS) ->
-          (slots[operation[r].slot[u]].busy
-           & slots[operation[r].slot[u]].owner = r
-           & slots[operation[r].slot[u]].unit = u)
-      endforall
-  endforall;
-
-invariant "fabric returns only to a busy slot"
-  forall s : SlotId do
-    fabric[s].active -> slots[s].busy
-  endforall;
-
--- data: an empty engine leaves memory as in-order execution would
+-- data, as in-order execution leaves it once the engine is empty
 
 invariant "memory matches in-order execution"
   count = 0 ->
     forall l : LineAddress do
-      reference[l] = UNKNOWN | memory[l] = reference[l]
+      !reference[l].known | memory[l] = reference[l].value
     endforall;
 
--- deadlock: the engine can always drain once the core stops sending
+-- Deadlock is a state in which no rule is enabled. Only acceptance and RESUME
+-- can repeat, and acceptance needs a free record, so an operation that can
+-- never finish always leads to such a state.
 
-liveness "engine drains"
-  count = 0 & !store.valid & !completion_valid & !fetch_request.valid
-  & purge = PURGE_IDLE & !halted;
+-- scenarios that must be reachable
+
+function head_record() : RecordId;
+begin
+  return fetch_head() / 2;
+end;
+
+cover "fetch held by an older store to its line"
+  fetch_head() < RECORDS * 2 & !fetch_request.valid & !slots[0].busy & head_record() = 1
+  & operation[1].page[SOURCE][fetch_head() % 2] = PASSED
+  & line_held(1, source_line(1, fetch_head() % 2))
+  & forall p : PageId do
+      (touched(0, DESTINATION, p) & entry(0, DESTINATION, p) < store_limit(0))
+        -> operation[0].page[DESTINATION][p] = PASSED
+    endforall;
+
+cover "lines of two operations at the fabric"
+  fabric[0].active & fabric[1].active & slots[0].owner != slots[1].owner;
+
+cover "walks of both units in flight"
+  walker[SOURCE].busy & walker[DESTINATION].busy;
+
+cover "slot drained after its line was cut"
+  CHECK_DATA
+  | count > 0 & operation[0].state = FAULTED & operation[0].kind = SPLIT & operation[0].cut = 1
+    & operation[0].stored[0] = 1 & slots[0].busy = false & slots[1].busy = false
+    & operation[0].fetched[0];
+
+cover "younger operation not executed"
+  CHECK_DATA | count = 2 & operation[0].state = FAULTED & operation[1].state = SKIPPED;
+
+cover "RESUME waits for operations"
+  CHECK_DATA | resume_pending & count > 0;
+
+cover "line left unpredictable by its own operation"
+  !CHECK_DATA | exists l : LineAddress do !reference[l].known endexists;

@@ -278,7 +278,7 @@ package xmv_model_pkg;
           result.pages.push_back('{side: side[0], space: space[side], vpn: va[side][63:12]});
           if (int'(va[side][11:0]) + int'(op.len) > PAGE_BYTES)
             result.pages.push_back('{side: side[0], space: space[side],
-                                     vpn: va[side][63:12] + 52'd1});
+                                   vpn: va[side][63:12] + 52'd1});
         end
       end
 
