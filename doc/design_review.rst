@@ -177,5 +177,56 @@ the first floorplan is 325.620 by 130.140 um (Hulun-XMV specification, Sizes and
 Protocol model findings
 -----------------------
 
-Each counterexample that the protocol models find becomes a row here and a test. The models'
-findings, and what had to be decided to write them, are listed in Hulun-XMV protocol models.
+The models found no counterexample against the design as built (``make model``, all three
+checks pass). Each row below is a rule whose breach the models showed to fail, with the case
+file that replays it in the testbench (test=hold reads the cases in tests/cases). The models'
+sizes, run times and decisions are in Hulun-XMV protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A younger operation fetches a line of an older operation's destination page before that
+       page is translated, and is later not executed.
+     - high
+     - Misses block in operation order, decisions are taken in order, and the fetch pointer
+       passes only decided operations (review finding R2).
+     - line_hold_untranslated_page, halt_after_late_fault
+   * - Younger operations take every slot ahead of an older one waiting on its walk.
+     - high
+     - Slots are taken in operation order and decisions in order, so a younger operation can
+       be at most one slot ahead (second review case S3).
+     - slot_starvation, test=slots
+   * - A cut operation frees a slot before all eight beats of its line have arrived, and a late
+       beat lands in a free or reused slot.
+     - high
+     - A slot is released only after its eighth beat has arrived.
+     - slot_release_after_cut
+   * - A walk started after an exception leaves a fault answer unused, or brings back a
+       translation from before a purge sweep.
+     - medium
+     - No walk starts for an operation younger than an exception.
+     - no_walk_after_exception, purge_after_halt, purge_after_remap, fault_flag_used_once
+   * - Lines beyond line 0 are fetched before the operation is decided, so lines past a cut are
+       fetched.
+     - medium
+     - Only line 0 may go before the decision.
+     - fetch_waits_for_lower_pages
+   * - A lower-ranked fault is reported while a higher-ranked page is still being walked.
+     - medium
+     - The decision waits for every walk of the operation.
+     - exception_rank_late_walk
+   * - A refill takes its way from LRU bits that a hit is still updating.
+     - low
+     - Holds because at least four edges pass from a miss to its refill; the RTL assertion
+       lru_settled_before_refill guards it.
+     - refill_during_lookup, miss_under_miss_same_page
+   * - An operation accepted during the sweep after reset, or a fetch of a line with a store
+       still pending, breaks order.
+     - low
+     - op_ready stays low during the sweep, and the line hold covers pending stores.
+     - op_after_reset, line_hold_store_pending

@@ -13,3 +13,4 @@ beats, in order. The block is one flat ASAP7 level, ``xmv``, closed at 1.0 GHz.
    interface
    integration
    design_review
+   protocol_models
