@@ -361,8 +361,11 @@ Left out
 Test cases
 ----------
 
-Each counterexample has a directed case in ``tests/cases`` (format in its README). The cases
-are written for the top-level testbench and have not been run yet.
+Each counterexample has a directed case in ``tests/cases`` (format in its README). The
+testbench's run test=hold replays every case listed in ``tests/cases/cases.list`` and checks
+its expectations, and all of them pass (``make sim``). The case ``op_after_reset`` cannot
+write an entry into both ways of a set from outside the design, so it preloads one way only,
+and a sweep that missed the other way would not show there.
 
 .. list-table::
    :header-rows: 1

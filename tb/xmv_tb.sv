@@ -224,6 +224,32 @@ module xmv_tb;
     longint      ready_at;
   endclass
 
+  // one line of a case file, split into words
+  class case_line;
+    int    number;
+    string words[$];
+  endclass
+
+  // one operation of a case run, with what the ports showed of it
+  class case_op;
+    tb_op        entry;
+    logic [5:0]  tag;
+    bit          in_engine;
+    bit          completed;
+    bit          presented;
+    longint      accept_cycle;
+    longint      presented_cycle;
+    longint      complete_cycle;
+    cpl_t        cpl;
+    int          lines_matched;
+    longint      fetch_cycles[$];
+    logic [39:0] fetch_lines[$];
+    longint      suspect_cycles[$];
+    logic [39:0] suspect_lines[$];
+    longint      store_cycles[$];
+    logic [39:0] store_lines[$];
+  endclass
+
   typedef struct {
     int low_pct;
     int low_min;

@@ -188,6 +188,7 @@
     walk_busy[1] = 0;
     cached_page.delete();
     model.halted = 0;
+    case_note_reset();
     count_ops = 0;
     count_beats = 0;
     count_exceptions = 0;
@@ -257,6 +258,7 @@
     end
     if (record_handshakes)
       handshake_cycles.push_back(cycle);
+    case_note_accept(entry);
   endfunction
 
   // completion sink
@@ -280,6 +282,7 @@
     head = inflight[0];
     if (!head.presented) begin
       head.presented = 1;
+      case_note_presented(head);
       if (seen != head.result.cpl)
         fail($sformatf("completion %s, expected %s for operation %0d (%s)", cpl_text(seen),
                        cpl_text(head.result.cpl), head.index, op_text(head.result.op)));
@@ -294,6 +297,7 @@
         fail($sformatf("completion of operation %0d accepted at the edge of its last store beat",
                        head.index));
       void'(inflight.pop_front());
+      case_note_completion(head, seen);
       if (head.result.store_beats.size() > 0)
         finished_waiting--;
       completed_count++;
@@ -354,6 +358,7 @@
       drive.walk_rsp_key = walk_current.key;
       drive.walk_rsp_fp = walk_current.fp;
       if (walk_rsp_ready) begin
+        case_note_walk_answer(walk_current);
         if (!walk_current.fault && !purge_window)
           cached_page[set_key(walk_current.side, walk_current.space, walk_current.vpn)] =
               page_key(walk_current.side, walk_current.space, walk_current.vpn);
@@ -400,6 +405,7 @@
       if (walk_jitter > 0)
         latency += $urandom_range(walk_jitter);
       answer.ready_at = cycle + (latency < 1 ? 1 : latency);
+      case_note_walk_request(answer);
       walk_queue.push_back(answer);
     end
   endfunction
@@ -422,6 +428,7 @@
         fail($sformatf("fetch uses slot %0d out of ring order, expected %0d", fab_req_id,
                        fab_next_id));
       fab_next_id = (int'(fab_req_id) + 1) % 32;
+      case_note_fetch(fab_req_id, fab_req_addr);
       if (fetch_line.size() == 0)
         fail($sformatf("fetch of line %0h that no operation needs", fab_req_addr));
       else begin
@@ -466,12 +473,17 @@
       return;
     pick = -1;
     if (!fab_interleave) begin
-      if (fab_pending[0].start <= cycle)
-        pick = 0;
+      // lines return in request order, passing over a held line
+      for (int i = 0; i < fab_pending.size(); i++)
+        if (!fabric_line_held(fab_pending[i])) begin
+          if (fab_pending[i].start <= cycle)
+            pick = i;
+          break;
+        end
     end else begin
       active = 0;
       foreach (fab_pending[i])
-        if (fab_pending[i].start <= cycle) begin
+        if (fab_pending[i].start <= cycle && !fabric_line_held(fab_pending[i])) begin
           active++;
           if (pick < 0 || fab_pending[i].served < fab_pending[pick].served)
             pick = i;
@@ -488,6 +500,7 @@
     if (measure_active)
       fab_beat_cycle[{line.line, 3'(line.next)}] = cycle;
     line.served = cycle;
+    case_note_beat(line.id);
     line.next++;
     if (line.next == 8) begin
       fab_busy_id[line.id] = 0;
@@ -529,6 +542,7 @@
       return;
     end
     head = store_queue[0];
+    case_note_store(head, beat);
     expected = head.result.store_beats[head.stored_beats];
     if (beat != expected.addr || mask != expected.mask)
       fail($sformatf("store beat %0h mask %h, expected beat %0h mask %h (beat %0d of operation %0d, %s)",
@@ -671,6 +685,7 @@
     fabric_data_step();
     op_source_step();
     snapshot_outputs();
+    case_step();
   endfunction
 
   // AHB-Lite transfer ended: response rules against the clk domain's reset
