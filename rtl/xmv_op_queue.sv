@@ -600,7 +600,7 @@ module xmv_op_queue
 
   // invariants
   // They hold once reset has acted. Only they read reset_seen, so synthesis drops it.
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -193,8 +193,22 @@ module xmv_store_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
+  // The request register loads through a clock gate, so that the line buffer's take decision
+  // drives one gate enable. Whether it loads the next beat or a new plan is known from flops.
+  logic stepping;
+  logic request_clk;
+
+  assign stepping = request_valid && !request_info.last;
+
+  xmv_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (step || start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (stepping) begin
       request_low_beat <= step_low_beat;
       request_high_beat <= step_high_beat;
       request_read_low <= !rotated;
@@ -207,7 +221,7 @@ module xmv_store_port
       request_info.last <= step_last;
       beats_left <= beats_left - 8'd1;
       dest_beat <= step_dest_beat;
-    end else if (start) begin
+    end else begin
       request_low_beat <= head_plan.low_beat;
       request_high_beat <= head_plan.high_beat;
       request_read_low <= head_plan.read_low;
@@ -246,60 +260,99 @@ module xmv_store_port
     end
   end
 
+  // assertions wait for the first reset, because flops start with any value in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       issue_with_credit: assert (!(beat_issue && !output_credit))
         else $error("store port beat issued without an output credit");
     end
   end
 
   // output skid
+  // Every merged beat is written into the ring at the write pointer, whether or not the output
+  // register takes it at once, so that no skid register waits on st_ready. The ring's state
+  // follows the output register one cycle late: a load that st_ready allowed is seen through the
+  // registered acceptance, and the read pointer and valid flags are corrected by it.
+  logic [SKID_ENTRIES-1:0]        write_select;
+  logic [SKID_ENTRIES-1:0]        read_select;
+  logic [SKID_ENTRIES-1:0]        waiting;
+  logic                           had_candidate;
+  logic                           accepted;
+  logic                           advanced;
+  logic [SKID_ENTRIES-1:0]        head_select;
   logic [SKID_ENTRIES-1:0]        entry_valid;
   logic [SKID_ENTRIES-1:0][47:5]  entry_address;
   logic [SKID_ENTRIES-1:0][255:0] entry_data;
   logic [SKID_ENTRIES-1:0][31:0]  entry_mask;
   logic [SKID_ENTRIES-1:0]        entry_last;
-  logic [2:0]                     write_pointer;
-  logic [2:0]                     read_pointer;
   logic                           head_valid;
   logic                           candidate_valid;
   logic                           candidate_last;
+  logic [47:5]                    candidate_address;
+  logic [255:0]                   candidate_data;
+  logic [31:0]                    candidate_mask;
   logic                           output_full;
-  logic                           output_free;
-  logic                           load;
-  logic                           skid_push;
-  logic                           skid_pop;
-  logic [SKID_ENTRIES-1:0]        entry_load;
+  logic                           free_load;
+  logic                           ready_load;
+  logic                           bypass;
+  logic [SKID_ENTRIES-1:0]        entry_set;
+  logic [SKID_ENTRIES-1:0]        entry_clear;
 
-  assign head_valid = entry_valid[read_pointer];
+  assign advanced = accepted && had_candidate;
+  assign head_select = advanced ? {read_select[SKID_ENTRIES-2:0], read_select[SKID_ENTRIES-1]}
+                                : read_select;
+  assign entry_valid = waiting & ~(advanced ? read_select : '0);
+  assign head_valid = |(entry_valid & head_select);
   assign candidate_valid = head_valid || beat_valid;
-  assign candidate_last = head_valid ? entry_last[read_pointer] : beat_last;
-  assign output_free = !output_full || (st_valid && st_ready);
-  assign load = output_free && candidate_valid;
-  assign skid_pop = load && head_valid;
-  assign skid_push = beat_valid && (head_valid || !load);
 
   always_comb begin
+    candidate_last = 1'b0;
+    candidate_address = '0;
+    candidate_data = '0;
+    candidate_mask = '0;
     for (int e = 0; e < SKID_ENTRIES; e++) begin
-      entry_load[e] = skid_push && write_pointer == 3'(e);
+      candidate_last |= head_select[e] && entry_last[e];
+      candidate_address |= head_select[e] ? entry_address[e] : '0;
+      candidate_data |= head_select[e] ? entry_data[e] : '0;
+      candidate_mask |= head_select[e] ? entry_mask[e] : '0;
+    end
+    if (!head_valid) begin
+      candidate_last = beat_last;
+      candidate_address = beat_address;
+      candidate_data = beat_data;
+      candidate_mask = beat_mask;
     end
   end
 
+  // loads of the output register: into an empty register, or behind an accepted beat
+  assign free_load = !output_full && candidate_valid;
+  assign ready_load = st_valid && candidate_valid;
+  assign bypass = free_load && !head_valid;
+  assign entry_set = (beat_valid && !bypass) ? write_select : '0;
+  assign entry_clear = (free_load && head_valid) ? head_select : '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_select <= SKID_ENTRIES'(1);
+      read_select <= SKID_ENTRIES'(1);
+      waiting <= '0;
+      had_candidate <= 1'b0;
     end else begin
-      for (int e = 0; e < SKID_ENTRIES; e++) begin
-        entry_valid[e] <= entry_load[e] || (entry_valid[e] && !(skid_pop && read_pointer == 3'(e)));
+      if (beat_valid) begin
+        write_select <= {write_select[SKID_ENTRIES-2:0], write_select[SKID_ENTRIES-1]};
       end
-      if (skid_push) begin
-        write_pointer <= (write_pointer == 3'(SKID_ENTRIES - 1)) ? 3'd0 : write_pointer + 3'd1;
-      end
-      if (skid_pop) begin
-        read_pointer <= (read_pointer == 3'(SKID_ENTRIES - 1)) ? 3'd0 : read_pointer + 3'd1;
-      end
+      read_select <= free_load ? {head_select[SKID_ENTRIES-2:0], head_select[SKID_ENTRIES-1]}
+                               : head_select;
+      waiting <= (entry_valid & ~entry_clear) | entry_set;
+      had_candidate <= candidate_valid;
     end
   end
 
@@ -312,7 +365,7 @@ module xmv_store_port
 
     xmv_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load[e]),
+      .enable      (beat_valid && write_select[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -330,61 +383,104 @@ module xmv_store_port
     assign entry_last[e] = last;
   end
 
+  // With seven credits a beat never arrives while all six entries still wait for the register.
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      skid_never_overflows: assert (!(skid_push && entry_valid[write_pointer] && !(skid_pop && read_pointer == write_pointer)))
+    if (reset_seen && !rst) begin
+      skid_never_overflows: assert (!(beat_valid && &entry_valid))
         else $error("store port output skid overflow");
+      skid_select_one_hot: assert ($onehot(write_select) && $onehot(read_select))
+        else $error("store port output skid pointers not one-hot");
     end
   end
 
   // store output register
   // An operation's last beat may wait here with st_valid low until a completion record is free,
-  // so that the register still counts as one of the seven places.
-  logic st_last;
-  logic admit;
-
-  assign admit = load ? (!candidate_last || cpl_room) : (output_full && !st_valid && cpl_room);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      output_full <= 1'b0;
-      st_valid <= 1'b0;
-    end else begin
-      output_full <= load || (output_full && !(st_valid && st_ready));
-      st_valid <= admit || (st_valid && !st_ready);
-    end
-  end
-
-  // The register loads through a clock gate so that st_ready drives one gate enable rather than
-  // the select of every output bit.
+  // so that the register still counts as one of the seven places. st_ready reaches only two clock
+  // gate enables and the acceptance flag: the register loads through its gate, and st_valid and
+  // output_full sit behind a gate that opens unless a valid beat is held, so that their next
+  // values come from flops alone.
+  logic output_enable;
+  logic state_enable;
   logic output_clk;
+  logic state_clk;
+
+  assign output_enable = free_load || rst || (ready_load && st_ready);
+  assign state_enable = st_ready || !st_valid || rst;
 
   xmv_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (output_enable),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
+  xmv_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   always_ff @(posedge output_clk) begin
-    st_addr <= head_valid ? entry_address[read_pointer] : beat_address;
-    st_data <= head_valid ? entry_data[read_pointer] : beat_data;
-    st_mask <= head_valid ? entry_mask[read_pointer] : beat_mask;
-    st_last <= candidate_last;
+    st_addr <= candidate_address;
+    st_data <= candidate_data;
+    st_mask <= candidate_mask;
   end
 
-  // events for control
-  always_ff @(posedge clk) begin
+  logic st_last;
+
+  always_ff @(posedge output_clk) begin
     if (rst) begin
-      beat_accepted <= 1'b0;
-      last_accepted <= 1'b0;
-      last_in_skid <= 1'b0;
+      st_last <= 1'b0;
     end else begin
-      beat_accepted <= st_valid && st_ready;
-      last_accepted <= st_valid && st_ready && st_last;
-      last_in_skid <= admit && (load ? candidate_last : st_last);
+      st_last <= candidate_last;
     end
   end
+
+  // Behind the state gate a held valid beat has been accepted, so the register either takes the
+  // candidate or empties; otherwise it may take a candidate or admit its waiting last beat.
+  logic load;
+  logic admit;
+
+  assign load = candidate_valid && (st_valid || !output_full);
+  assign admit = load ? (!candidate_last || cpl_room) : (output_full && !st_valid && cpl_room);
+
+  always_ff @(posedge state_clk) begin
+    if (rst) begin
+      output_full <= 1'b0;
+      st_valid <= 1'b0;
+    end else begin
+      output_full <= load || (output_full && !st_valid);
+      st_valid <= admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= st_valid && st_ready;
+    end
+  end
+
+  // events for control, from the registered acceptance
+  // A beat is new at st_* when st_valid rose or the previous beat was accepted.
+  logic presented;
+  logic presented_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      presented <= 1'b0;
+      presented_last <= 1'b0;
+    end else begin
+      presented <= st_valid;
+      presented_last <= st_valid && st_last;
+    end
+  end
+
+  assign beat_accepted = accepted;
+  assign last_accepted = accepted && presented_last;
+  assign last_in_skid = st_valid && st_last && (accepted || !presented);
 
   // lines of the beats not yet accepted
   for (genvar e = 0; e < SKID_ENTRIES; e++) begin : g_hold
