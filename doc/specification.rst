@@ -126,9 +126,11 @@ line request every 8 cycles, one completion per operation, and at most one walk 
 per unit). A one-entry skid in front of the ``fab_req_*`` register keeps the next request
 ready meanwhile.
 
-On the store port, ``st_ready`` selects whether the ``st_*`` register holds or advances, and
-with it the enable of that register's clock gate and the pointers of the output skid behind
-it. Everything further back uses the registered acceptance. The store port issues a line
+On the store port, ``st_ready`` drives two clock-gate enables (the ``st_*`` data register and
+its valid state) and one gate into the acceptance flop, at most two levels of logic in all.
+Every merged beat is written into the output skid, and the skid's pointers and valid flags
+catch up a cycle later from the registered acceptance, so nothing behind the ``st_*``
+register waits on the pin. The store port issues a line
 buffer read only when it holds a credit for a place in the ``st_*`` register or the six-entry
 output skid. A credit returns in the cycle after the registered acceptance, so the loop from
 a read to the reuse of its credit is 7 cycles, and the 7 places (``HOLD_BEATS``) let the beats
@@ -644,8 +646,8 @@ budget and the 30 ps setup uncertainty.
 Inside 420 to 520 ps there is room for one flop's clock-to-output or setup and the wire to the
 pin, and nothing else. That is why every port is registered next to its pin and why
 ``fab_req_ready``, ``walk_req_ready`` and ``cpl_ready`` reach only flops. ``st_ready`` goes
-further, to the hold or advance of the ``st_*`` register, its clock gate enable and the output
-skid pointers, and that path has to fit in the 420 ps left inside for ``st_*``. With a minimum
+one step further, to two clock-gate enables of the ``st_*`` register and the acceptance flop,
+and that path has to fit in the 420 ps left inside for ``st_*``. With a minimum
 external delay of 0, each input needs a path at least as long as the flop's hold time plus the
 8 ps hold uncertainty, which the hold repair at the fast corner provides.
 
