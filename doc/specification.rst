@@ -1085,6 +1085,10 @@ bench check, which gave the same values.
      - 5,500 um2 (estimate)
      - about 8,100 um2, the core at 46.0% less the macros
      - first floorplan, ``make floorplan``
+   * - setup slack at the slow corner after placement, ideal clocks
+     - at least -50 ps
+     - +5.7 ps (+11.1 ps before setup repair), current RTL
+     - placement P5, ``make place`` (runs)
    * - density of each region
      - see Floorplan
      - not yet recorded, although the first placement (``make place``) exists
