@@ -10,8 +10,8 @@ ci-signoff:
 ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
          check-withdrawn-selftest check-logs-selftest early
 
-check-logs: $(R)/place.odb
-	flow/check_logs.sh $(B)/floorplan.log $(B)/place.log
+check-logs: $(RESULTS_DIR)/place.odb
+	flow/check_logs.sh $(BUILD_DIR)/floorplan.log $(BUILD_DIR)/place.log
 
 check-logs-selftest:
 	@if flow/check_logs.sh tests/cases/unmatched_constraint.log; then \
