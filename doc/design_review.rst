@@ -104,8 +104,12 @@ here passes in ``make sim``, where all twelve runs pass, and in the sign-off ben
        the M6 tracks over each column are budgeted against the power straps.
      - First placement and global route, with the density and congestion maps of the buffer
        region in runs/
-     - The first placement is made (``make place``). Its density map is not yet in runs/, and
-       congestion is not yet run, because there is no global route yet.
+     - Run on placement P5 (``make place``, then ``make maps``, which routes a copy globally).
+       The two channels are 46.6% and 45.4% full, their mean usage is 53% horizontal and 71%
+       vertical, and no gcell in the buffer region overflows. The global route's total overflow
+       is 2, both in the strip south of column 2. Maps and figures in runs/maps and
+       runs/congestion.rst. The M6 tracks over each column were not counted against their
+       budget.
    * - R9
      - The 35 um strip under the translation macros was to hold the queue, read registers, first
        crossbar stage, priority, walker port and AHB-Lite slave, about 63% before the tree and
@@ -115,7 +119,8 @@ here passes in ``make sim``, where all twelve runs pass, and in the sign-off ben
      - The queue, fault priority and completion unit move to the north-east under their pins,
        and the AHB-Lite slave to the south-east.
      - The same placement run, with the density of each region recorded in runs/
-     - The first placement is made. The density of each region is not yet recorded in runs/.
+     - Run on placement P5. The strip under the translation macros is 50.8% full and the east
+       third 22.7%, with no overflowing gcell in either (runs/maps/regions.txt).
    * - S1
      - Software remaps page V from frame F1 to F2 while the core runs. The cached entry keeps
        hitting, so moves still use F1, and nothing can remove the entry short of a reset.

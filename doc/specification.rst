@@ -1091,12 +1091,14 @@ bench check, which gave the same values.
      - placement P5, ``make place`` (runs)
    * - density of each region
      - see Floorplan
-     - not yet recorded, although the first placement (``make place``) exists
-     -
+     - line buffer channels 46.6% and 45.4%, strip under the translation macros 50.8%, east
+       third 22.7%
+     - placement P5, ``make maps`` (runs/maps/regions.txt)
    * - congestion over the line buffer
      - see Floorplan
-     - not yet run, because there is no global route yet
-     -
+     - no overflowing gcell in the buffer region; total global-route overflow 2, south of
+       column 2
+     - placement P5, ``make maps`` (runs/congestion.rst)
    * - clock tree insertion delay and skew
      -
      - not yet run

@@ -5,8 +5,9 @@ Every run below was made with ``make place`` (synthesis, floorplan, scan-flop sw
 and detailed placement) at 1.0 GHz, unless its record says otherwise. Timing is the slow
 corner with ideal clocks, scan flops, clock gates, 5% derates (10% on the SRAM macros),
 30 ps setup and 8 ps hold uncertainty, and placement parasitics. No run has reached the
-clock tree or routing yet, so the DRC count is not available (n/a) and overflow is the
-global placement's final overflow, not a routing figure.
+clock tree or detailed routing yet, so the DRC count is not available (n/a). Overflow is
+the global placement's final overflow, except where a global route was made (P5: total
+routing overflow 2, in runs/congestion.rst).
 
 .. list-table::
    :header-rows: 1

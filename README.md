@@ -34,6 +34,7 @@ registers in [doc/interface.rst](doc/interface.rst), and the review table in
 | Line and branch coverage | at least 90% | 99.8% and 98.8% | `signoff --only coverage` (runs/bench.rst) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants` (runs/bench.rst) |
 | Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` (doc/protocol_models.rst) |
+| Routing congestion, line buffer and translation strip | no overflow | global route of P5: total overflow 2, none in those regions | `make maps` (runs/congestion.rst) |
 | Setup and hold in both modes at SS and FF after routing | no violation | not run: no clock tree or routing yet | |
 | Static IR drop | at most 3% per rail | not run: no routed grid yet | |
 | DRC and LVS | clean | not run: no GDS yet | |
