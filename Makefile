@@ -13,9 +13,10 @@ B := $(BUILD_DIR)
 R := $(RESULTS_DIR)
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+export CORE_WIDTH CORE_HEIGHT ROUTING_ADJUSTMENT HOLD_MARGIN MIN_CLOCK_LAYER FILL_CELLS GDS_ALLOW_EMPTY
 export DESIGN_NAME BUILD_DIR RESULTS_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_NAMES SLOW_LIB_FILES FAST_LIB_FILES DRIVER_LIB_SLOW DRIVER_LIB_FAST DONT_USE_CELLS SYNTH_LIB_FILES DFF_LIB_FILE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA PRIMARY_VT_TAG TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_IN_FF SDC_FUNC SDC_SHIFT RTL_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_HALO TAP_CELL_NAME TAP_DISTANCE PIN_ORDER_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY PLACE_PAD SCAN_FLOP_PATTERN
 
-.PHONY: FORCE platform synth floorplan place check-withdrawn check-withdrawn-selftest \
+.PHONY: FORCE platform synth floorplan place cts grt route gds clock-report check-withdrawn check-withdrawn-selftest \
         check-floorplan check-floorplan-selftest early
 FORCE:
 
@@ -49,7 +50,7 @@ $(R)/synth.v: $(B)/synth.stamp
 synth: $(R)/synth.v
 
 # floorplan, pins, taps, power grid and scan flops
-FLOORPLAN_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO \
+FLOORPLAN_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO \
                      TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 FLOORPLAN_SCRIPTS = flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl $(PIN_ORDER_FILE)
 $(B)/floorplan.stamp: $(R)/synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FUNC) $(PLATFORM_STAMP) FORCE
@@ -60,8 +61,8 @@ $(R)/floorplan.odb: $(B)/floorplan.stamp
 floorplan: $(R)/floorplan.odb
 
 # global and detailed placement
-PLACE_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_DENSITY PLACE_PAD NUM_CORES PLACE_IMAGE
-$(B)/place.stamp: $(R)/floorplan.odb flow/load.tcl flow/place.tcl flow/layout_image.py $(SDC_FUNC) FORCE
+PLACE_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_DENSITY PLACE_PAD NUM_CORES PLACE_IMAGE ROUTING_ADJUSTMENT
+$(B)/place.stamp: $(R)/floorplan.odb flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC_FUNC) FORCE
 	$(call content_stamp,$(PLACE_SETTINGS))
 $(R)/place.odb: $(B)/place.stamp
 	$(OPENROAD) -log $(B)/place.log flow/place.tcl
@@ -69,6 +70,59 @@ $(R)/place.odb: $(B)/place.stamp
 	$(PYTHON_EXE) flow/layout_image.py $(R)/place.def $(PLACE_IMAGE) $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/place_image.log
 place: $(R)/place.odb
+
+# clock trees and timing repair
+CTS_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_PAD NUM_CORES HOLD_MARGIN
+$(B)/cts.stamp: $(R)/place.odb flow/load.tcl flow/cts.tcl $(SDC_FUNC) FORCE
+	$(call content_stamp,$(CTS_SETTINGS))
+$(R)/cts.odb: $(B)/cts.stamp
+	$(OPENROAD) -log $(B)/cts.log flow/cts.tcl
+	flow/check_withdrawn.sh $(R)/cts.v
+cts: $(R)/cts.odb
+
+# global route with repair; detailed routing starts only without overflow
+GRT_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS NUM_CORES HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+               MIN_CLOCK_LAYER ROUTING_ADJUSTMENT
+$(B)/grt.stamp: $(R)/cts.odb flow/load.tcl flow/global_route.tcl $(SDC_FUNC) FORCE
+	$(call content_stamp,$(GRT_SETTINGS))
+$(R)/grt.odb: $(B)/grt.stamp
+	$(OPENROAD) -log $(B)/global_route.log flow/global_route.tcl
+	flow/check_overflow.sh $(B)/global_route.log
+grt: $(R)/grt.odb
+
+# detailed route, filler cells and the final database, netlist and picture
+ROUTE_SETTINGS = NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS ROUTE_IMAGE
+$(B)/route.stamp: $(R)/grt.odb flow/load.tcl flow/detail_route.tcl flow/layout_image.py $(SDC_FUNC) FORCE
+	$(call content_stamp,$(ROUTE_SETTINGS))
+$(R)/final.odb: $(B)/route.stamp
+	$(OPENROAD) -log $(B)/detail_route.log flow/detail_route.tcl
+	flow/check_withdrawn.sh $(R)/final.v
+	$(PYTHON_EXE) flow/layout_image.py $(R)/final.def $(ROUTE_IMAGE) $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/route_image.log
+route: $(R)/final.odb
+
+# GDS, streamed by KLayout from the final DEF with the cells' layouts; the SRAMs have none
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(B)/klayout.lyt: $(PLATFORM_STAMP)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)) --reference-dir $(abspath $(R))
+$(R)/final.gds: $(R)/final.odb $(B)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(R)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/gds.log
+	@if grep -q "ERROR\|Traceback" $(B)/gds.log; then echo "gds: errors in $(B)/gds.log"; rm -f $@; exit 1; fi
+gds: $(R)/final.gds
+
+# clock trees at each corner: skew, insertion delay and arrivals at the port registers
+CLOCK_DB ?= $(R)/final.odb
+CLOCK_CORNERS = SS TT FF
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt)
+	flow/clock_summary.py $^
+$(B)/clock_%.rpt: $(CLOCK_DB) flow/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	  CLOCK_LIBS="$(call corner_libs,$*) $(MACRO_LIBS) $(subst _SS_,_$*_,$(DRIVER_LIB_SLOW))" \
+	  CLOCK_SPEF=$(wildcard build/signoff/xmv/parasitics/$*.spef) \
+	  $(OPENROAD) -log $(B)/clock_$*.log flow/clock_report.tcl
 
 # checks
 NETLISTS = $(wildcard $(R)/*.v)

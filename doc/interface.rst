@@ -724,7 +724,7 @@ the domain is in reset.
      - ``op_ready`` stays 0 for the 256-cycle sweep and rises between 256 and 264 cycles after
        ``rst_n`` is first sampled high.
    * - ``cpl_*``
-     - ``cpl_valid`` 0. Completions not yet accepted are dropped.
+     - ``cpl_valid`` 0 and ``cpl_status`` 0. Completions not yet accepted are dropped.
      - The first completion belongs to the first operation accepted after reset.
    * - ``walk_req_*``
      - ``walk_req_valid`` 0.

@@ -167,7 +167,125 @@ verdict [expr {[llength $flops] > 0 && [llength $plain] == 0}] \
 foreach flop [lrange $plain 0 9] {
     puts "    $flop"
 }
-puts "check_floorplan: note  scan chains are not stitched at this stage and are not checked"
+# scan: sixteen clk chains and one hclk chain, from scan_in[k] to scan_out[k], through every flop
+# once, balanced within a domain, and none ending on the first stage of a synchronizer
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# the next SI pins or output ports on a net, through buffers
+proc chain_next {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+set chain_errors {}
+set chained {}
+set lengths {clk {} hclk {}}
+for {set k 0} {$k < 17} {incr k} {
+    set port [$block findBTerm "scan_in\[$k\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_errors "scan_in\[$k\] is missing or unconnected"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set domains {}
+    set last ""
+    while 1 {
+        set next [chain_next $net]
+        if {[llength $next] != 1} {
+            lappend chain_errors "chain $k: [llength $next] scan loads after [expr {$last eq "" ? "scan_in\[$k\]" : [$last getName]}]"
+            break
+        }
+        set next [lindex $next 0]
+        if {[string match *dbBTerm* $next]} {
+            if {[$next getName] ne "scan_out\[$k\]"} {
+                lappend chain_errors "chain $k ends on [$next getName]"
+            }
+            break
+        }
+        set flop [$next getInst]
+        if {[dict exists $chained [$flop getName]]} {
+            lappend chain_errors "chain $k passes [$flop getName] twice or shares it"
+            break
+        }
+        dict set chained [$flop getName] $k
+        dict set domains [clock_port $flop] 1
+        incr length
+        set last $flop
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend chain_errors "chain $k: [$flop getName] has no QN net"
+            break
+        }
+    }
+    set domain [expr {$k < 16 ? "clk" : "hclk"}]
+    if {[dict keys $domains] ne [list $domain]} {
+        lappend chain_errors "chain $k is clocked from [dict keys $domains], not $domain alone"
+    }
+    if {$last ne "" && [regexp {(^|\.)u_\w*sync\w*\.(first_stage|rst_n_first)} [$last getName]]} {
+        lappend chain_errors "chain $k ends on the synchronizer stage [$last getName]"
+    }
+    dict lappend lengths $domain $length
+}
+set unchained [expr {[llength $flops] - [dict size $chained]}]
+foreach domain {clk hclk} {
+    set domain_lengths [dict get $lengths $domain]
+    if {[llength $domain_lengths] && [tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] > 1} {
+        lappend chain_errors "$domain chains are unbalanced: $domain_lengths"
+    }
+}
+verdict [expr {[llength $chain_errors] == 0 && $unchained == 0}] \
+    "17 scan chains, clk lengths [dict get $lengths clk], hclk [dict get $lengths hclk], $unchained flops outside them"
+foreach error [lrange $chain_errors 0 9] {
+    puts "    $error"
+}
 
 # signal layers up to the specification's top layer
 set limits [open signoff/xmv.limits.toml]

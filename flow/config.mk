@@ -3,7 +3,7 @@
 DESIGN_NAME = xmv
 BUILD_DIR ?= build/flow
 RESULTS_DIR ?= $(BUILD_DIR)/results
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 # platform
 PLATFORM_DIR ?= build/platform/asap7
@@ -60,6 +60,9 @@ SDC_SHIFT = constraints/xmv_shift.sdc
 CORE_UTILIZATION = 46
 CORE_ASPECT_RATIO = 2.5
 CORE_MARGIN = 1.08
+# outline fixed at RTL freeze (um): die 328.914 x 132.840
+CORE_WIDTH = 326.754
+CORE_HEIGHT = 130.680
 PLACE_SITE = asap7sc7p5t
 MACRO_HALO = 2.0
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
@@ -75,3 +78,11 @@ PLACE_DENSITY = 0.62
 PLACE_PAD = 1
 SCAN_FLOP_PATTERN = SDFH*
 PLACE_IMAGE ?= runs/xmv_place.png
+ROUTING_ADJUSTMENT = 0.25
+
+# clock tree and routing; the hold margin (ps) covers the step from estimated to extracted wires
+HOLD_MARGIN = 10
+MIN_CLOCK_LAYER = M4
+FILL_CELLS = FILLER_ASAP7_75t_$(PRIMARY_VT_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG)
+ROUTE_IMAGE ?= runs/xmv_routed.png
+GDS_ALLOW_EMPTY = fakeram.*

@@ -48,7 +48,19 @@ set height [expr {2 * $row_height * round($height / (2 * $row_height))}]
 set width [expr {$site_width * round($core_area / $height / $site_width)}]
 puts [format "floorplan: cells %.1f um2 (synthesis %.1f, scan %+.1f), macros %.1f um2" \
     $cell_area $synth_area [expr {$scanned_area - $unscanned_area}] $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, %.1f um2" $width $height [expr {$width * $height}]]
+puts [format "floorplan: core from the synthesized area %.3f x %.3f um" $width $height]
+
+# From RTL freeze on, the outline is fixed and the synthesized area only sets the utilization.
+if {$::env(CORE_WIDTH) ne ""} {
+    set width $::env(CORE_WIDTH)
+    set height $::env(CORE_HEIGHT)
+}
+set starting [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: core %.3f x %.3f um, %.1f um2, starting utilization %.1f%%" \
+    $width $height [expr {$width * $height}] $starting]
+if {abs($starting - $::env(CORE_UTILIZATION)) > 1.0} {
+    error "floorplan: the starting utilization is more than a point away from $::env(CORE_UTILIZATION)%"
+}
 
 # The margin keeps the outer rails and their vias inside the die.
 set margin $::env(CORE_MARGIN)

@@ -26,7 +26,16 @@ if {![info exists input_db]} {
     link_design $::env(DESIGN_NAME)
 }
 
-read_sdc $::env(SDC_FUNC)
+# The flow times the functional constraints with scan_en left free, so that the shift paths
+# from QN to SI get hold repair too. The two modes set it by case analysis at sign-off. Setup
+# from scan_en counts only in shift, at 100 MHz, so the flow does not hold it to 1 GHz.
+# The constraints are read again once the clock tree is built.
+proc flow_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+flow_constraints
 
 # parasitic estimates; the kit leaves M8 and M9 without resistance
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -4,7 +4,7 @@ set input_db $::env(RESULTS_DIR)/floorplan.odb
 source flow/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 # The netlist's tie cells get one copy per load. The SI tie net keeps its single cell, because
 # stitching replaces it.
@@ -16,14 +16,13 @@ repair_tie_fanout [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CE
 global_placement -timing_driven -routability_driven -skip_io -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
-# Scan chains are stitched by location here, before any timing repair.
+# scan chains by location, before any timing repair
+unset_dont_touch [get_nets scan_si_low]
+source flow/scan_stitch.tcl
 
-# port buffers; buffer_ports leaves out scan_en, which is under case analysis
+# port buffers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
-set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net [$scan_enable_net getName] \
-    -buffer_name input_scan_en
 
 # slew, capacitance and fanout repair
 repair_design

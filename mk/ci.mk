@@ -1,14 +1,19 @@
-# Continuous integration: sign-off of the sources and bench, placement at 1.0 GHz and the floorplan checks
+# Continuous integration: sign-off of the sources, bench and coverage, placement at 1.0 GHz, the floorplan
+# and scan checks, and the four-state and Vt checks
 
-.PHONY: ci ci-signoff ci-flow check-logs check-logs-selftest
+.PHONY: ci ci-signoff ci-flow ci-vt-mix check-logs check-logs-selftest
 
 ci: ci-signoff ci-flow
 
 ci-signoff:
-	signoff run signoff/xmv.toml --only lock,design,bench,mutants
+	signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage
 
 ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
-         check-withdrawn-selftest check-logs-selftest early
+         check-withdrawn-selftest check-logs-selftest early fourstate fourstate-selftest \
+         ci-vt-mix vt-mix-selftest
+
+ci-vt-mix: $(RESULTS_DIR)/place.odb
+	$(MAKE) vt-mix NETLIST=$(RESULTS_DIR)/place.v
 
 check-logs: $(RESULTS_DIR)/place.odb
 	flow/check_logs.sh $(BUILD_DIR)/floorplan.log $(BUILD_DIR)/place.log

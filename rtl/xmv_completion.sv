@@ -155,19 +155,24 @@ module xmv_completion
     end
   end
 
+  // The gate also opens in reset, so that cpl_status is never unknown once reset has acted.
   xmv_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (send),
+    .enable      (send || rst),
     .test_enable (scan_en),
     .gated_clk   (output_gated_clk)
   );
 
   always_ff @(posedge output_gated_clk) begin
-    cpl_tag <= head.record.tag;
-    cpl_status <= head.record.status;
-    cpl_src_addr <= {head.record.src_addr[63:13] + 51'(head.src_carry), head.record.src_addr[12:0]};
-    cpl_dst_addr <= {head.record.dst_addr[63:13] + 51'(head.dst_carry), head.record.dst_addr[12:0]};
-    cpl_len <= head.record.len;
+    if (rst) begin
+      cpl_status <= 4'd0;
+    end else begin
+      cpl_tag <= head.record.tag;
+      cpl_status <= head.record.status;
+      cpl_src_addr <= {head.record.src_addr[63:13] + 51'(head.src_carry), head.record.src_addr[12:0]};
+      cpl_dst_addr <= {head.record.dst_addr[63:13] + 51'(head.dst_carry), head.record.dst_addr[12:0]};
+      cpl_len <= head.record.len;
+    end
   end
 
   // counter events

@@ -1,0 +1,77 @@
+# Clock trees at one corner: skew, insertion delay, and the clock arrival at every register on a port path
+
+read_db $::env(CLOCK_DB)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(CLOCK_LIBS) {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+if {$::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
+set corner $::env(CLOCK_CORNER)
+
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+
+# registers on port paths: those that an input reaches and those that reach an output
+proc clock_pins_of {pins} {
+    set found {}
+    foreach pin $pins {
+        set inst [get_cells -of_objects $pin]
+        if {[llength [get_lib_cells -of_objects $inst -filter "is_sequential == 1"]] == 0} {
+            continue
+        }
+        foreach clock_pin [get_pins -of_objects $inst -filter "is_clock == 1"] {
+            dict set found [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    return [dict values $found]
+}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk hclk rst_n scan_en}} {
+        lappend data_inputs $port
+    }
+}
+set capture [clock_pins_of [all_fanout -from $data_inputs -endpoints_only -flat]]
+set launch [clock_pins_of [all_fanin -to [all_outputs] -startpoints_only -flat]]
+
+# mean arrival over every register, as port budgets count from it
+set sums {}
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+        continue
+    }
+    set clock [get_full_name [lindex $clocks 0]]
+    set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    dict incr counts $clock
+    dict set sums $clock [expr {[dict exists $sums $clock] ? [dict get $sums $clock] + $time : $time}]
+}
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "# clock arrival (ps) at the registers on port paths, corner $corner, written by flow/clock_report.tcl"
+dict for {clock sum} $sums {
+    puts $report [format "mean %s %.1f %d" $clock [expr {$sum / [dict get $counts $clock]}] [dict get $counts $clock]]
+}
+puts $report "# side clock min max pin"
+foreach side {capture launch} {
+    foreach pin [set $side] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0} {
+            continue
+        }
+        set clock [get_full_name [lindex $clocks 0]]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        puts $report [format "%s %s %.1f %.1f %s" $side $clock $early $late [get_full_name $pin]]
+    }
+}
+close $report
+puts "clock_report: [llength $capture] capture and [llength $launch] launch registers on port paths at $corner"

@@ -1,0 +1,123 @@
+# Hulun-XMV clock trees: clk and hclk, the SRAM clock pins hung on the register tree, then timing repair
+
+set input_db $::env(RESULTS_DIR)/place.odb
+source flow/load.tcl
+set block [ord::get_db_block]
+
+# The tree builder would put the twenty SRAM clock pins on a macro tree of their own, clocked
+# well apart from the registers. They leave the clock net until the register tree stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getName] ne "clk"} {
+            error "cts: [$inst getName] is not clocked by the clk port"
+        }
+        $pin disconnect
+        lappend sram_pins $pin
+    }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# Clock wires are estimated on M5, which carries the tree's long runs, not at the platform's
+# average of all layers.
+set_wire_rc -clock -layer M5
+
+# The tree builder's dummy loads name an SLVT inverter that it then cannot place (CTS-0118), so
+# it balances without them.
+set tag $::env(PRIMARY_VT_TAG)
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
+    -buf_list [list BUFx4_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag BUFx12_ASAP7_75t_$tag] \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Each SRAM clock pin joins the ungated leaf net of clk nearest to it, so that it is clocked
+# with its neighbouring registers.
+proc cts_ungated_leaves {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+            set out [$inst findITerm Y]
+            if {[$out getNet] ne "NULL"} {
+                lappend leaves {*}[cts_ungated_leaves [$out getNet]]
+            }
+        } elseif {[string match $::env(SCAN_FLOP_PATTERN) $master]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+set leaf_points {}
+foreach net [cts_ungated_leaves [[$block findBTerm clk] getNet]] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend leaf_points [list $net $x $y]
+        }
+    }
+}
+if {![llength $leaf_points]} {
+    error "cts: no ungated leaf of the clk tree"
+}
+foreach pin $sram_pins {
+    lassign [$pin getAvgXY] found px py
+    set best ""
+    set best_distance -1
+    foreach point $leaf_points {
+        lassign $point net x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "cts: %s clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# Port budgets count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup first, then hold at both corners with a margin for the routed parasitics
+repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_verilog $::env(RESULTS_DIR)/cts.v
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
