@@ -42,7 +42,7 @@ proc cts_ungated_leaves {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+        if {[string match BUF* $master]} {
             set out [$inst findITerm Y]
             if {[$out getNet] ne "NULL"} {
                 lappend leaves {*}[cts_ungated_leaves [$out getNet]]
@@ -57,14 +57,19 @@ proc cts_ungated_leaves {net} {
     return $leaves
 }
 
-set leaf_points {}
-foreach net [cts_ungated_leaves [[$block findBTerm clk] getNet]] {
+proc cts_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend leaf_points [list $net $x $y]
+            return $iterm
         }
     }
+    return ""
+}
+
+set leaf_points {}
+foreach net [cts_ungated_leaves [[$block findBTerm clk] getNet]] {
+    lassign [[cts_driver $net] getAvgXY] found x y
+    lappend leaf_points [list $net $x $y]
 }
 if {![llength $leaf_points]} {
     error "cts: no ungated leaf of the clk tree"
@@ -98,9 +103,13 @@ report_clock_skew -hold
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup first, then hold at both corners with a margin for the routed parasitics
+write_db $::env(RESULTS_DIR)/cts_unrepaired.odb
+
+# Setup first, then hold at both corners with a margin for the routed parasitics. Hold repair
+# may use the kit's delay cells, which the platform's list bars with the other *xp* cells.
 repair_timing -setup -setup_margin 0 -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$tag]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
