@@ -71,9 +71,13 @@ $(R)/place.odb: $(B)/place.stamp
 	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/place_image.log
 place: $(R)/place.odb
 
+# the scan chains as stitched, written with the placed database
+$(B)/scan_chains_place.rpt: $(R)/place.odb
+	@test -s $@
+
 # clock trees and timing repair
 CTS_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_PAD NUM_CORES HOLD_MARGIN
-$(B)/cts.stamp: $(R)/place.odb flow/load.tcl flow/cts.tcl $(SDC_FUNC) FORCE
+$(B)/cts.stamp: $(R)/place.odb $(B)/scan_chains_place.rpt flow/load.tcl flow/cts.tcl flow/scan_reorder.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(CTS_SETTINGS))
 $(R)/cts.odb: $(B)/cts.stamp
 	$(OPENROAD) -log $(B)/cts.log flow/cts.tcl

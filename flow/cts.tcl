@@ -31,6 +31,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
     -buf_list [list BUFx4_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag BUFx12_ASAP7_75t_$tag] \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+source flow/scan_reorder.tcl
+
 # Each SRAM clock pin joins the ungated leaf net of clk nearest to it, so that it is clocked
 # with its neighbouring registers.
 proc cts_ungated_leaves {net} {
@@ -96,6 +98,8 @@ set ::clock_tree_built 1
 flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+repair_design
 
 puts "cts: before repair"
 report_clock_skew -setup

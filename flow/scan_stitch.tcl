@@ -145,7 +145,7 @@ proc scan_net_of {block iterm name} {
     return $net
 }
 
-set report [open $::env(BUILD_DIR)/scan_chains.rpt w]
+set report [open $::env(BUILD_DIR)/scan_chains_place.rpt w]
 puts $report "# scan chains written by flow/scan_stitch.tcl: chain, port in, port out, length, flops in shift order"
 set k 0
 foreach chain $chains {

@@ -177,7 +177,7 @@ module xmv_line_buffer
   logic              skid_push;
   logic [2:0]        skid_load;
   logic [2:0]        skid_valid_next;
-  logic [2:0]        skid_clk;
+  logic [2:0][3:0]   skid_clk;
 
   assign skid_full = &skid_valid;
 
@@ -234,23 +234,35 @@ module xmv_line_buffer
     end
   end
 
+  // Each entry has one clock gate per lane, all on the same enable. A lane's gate also clocks that
+  // lane's copies of the entry's word and bank, so it drives a small sub-tree beside its column and
+  // is clocked late enough for the copy decision. The beat and bank are clocked by the lane 0 gate.
   for (genvar e = 0; e < 3; e++) begin : g_skid
-    logic         entry_clk;
+    logic [3:0]   entry_clk;
     logic [7:0]   beat;
     logic [3:0]   bank;
     logic [255:0] data;
 
-    xmv_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (skid_copy[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      logic [63:0] lane_data;
 
-    (* keep *) always_ff @(posedge entry_clk) begin
+      xmv_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (skid_copy[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[l])
+      );
+
+      (* keep *) always_ff @(posedge entry_clk[l]) begin
+        lane_data <= fabric_data[64*l +: 64];
+      end
+
+      assign data[64*l +: 64] = lane_data;
+    end
+
+    (* keep *) always_ff @(posedge entry_clk[0]) begin
       beat <= incoming_beat;
       bank <= incoming_bank;
-      data <= fabric_data;
     end
 
     assign skid_clk[e] = entry_clk;
@@ -338,7 +350,7 @@ module xmv_line_buffer
       logic [5:0] entry_word_copy;
       logic [3:0] entry_bank_copy;
 
-      (* keep *) always_ff @(posedge skid_clk[e]) begin
+      (* keep *) always_ff @(posedge skid_clk[e][l]) begin
         entry_word_copy <= incoming_word;
         entry_bank_copy <= incoming_bank;
       end
@@ -449,24 +461,17 @@ module xmv_line_buffer
     end
   end
 
-  // The pending request loads through a clock gate, so that the take decision drives one gate
-  // enable rather than the select of every bit. The read stage below does the same on the issue.
-  logic pending_clk;
-
-  xmv_clock_gate u_pending_gate (
-    .clk         (clk),
-    .enable      (request_take),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk) begin
-    pending_low_beat <= request_low_beat;
-    pending_high_beat <= request_high_beat;
-    pending_read_high <= request_read_high;
-    pending_shift <= request_shift;
-    pending_done_lines <= request_done_lines;
-    pending_info <= request_info;
+  // The pending request is not clock gated, because the take decision arrives late in the cycle
+  // and a gate would be clocked about 200 ps ahead of its flops.
+  always_ff @(posedge clk) begin
+    if (request_take) begin
+      pending_low_beat <= request_low_beat;
+      pending_high_beat <= request_high_beat;
+      pending_read_high <= request_read_high;
+      pending_shift <= request_shift;
+      pending_done_lines <= request_done_lines;
+      pending_info <= request_info;
+    end
   end
 
   // slot release, in ring order

@@ -193,52 +193,47 @@ module xmv_store_port
     end
   end
 
-  // The request register loads through a clock gate, so that the line buffer's take decision
-  // drives one gate enable. Whether it loads the next beat or a new plan is known from flops.
+  // The request register is not clock gated, because the take decision arrives late in the cycle
+  // and a gate would be clocked about 200 ps ahead of its flops. Whether it loads the next beat or
+  // a new plan is known from flops.
   logic stepping;
-  logic request_clk;
 
   assign stepping = request_valid && !request_info.last;
 
-  xmv_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (step || start),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    if (stepping) begin
-      request_low_beat <= step_low_beat;
-      request_high_beat <= step_high_beat;
-      request_read_low <= !rotated;
-      request_read_high <= step_read_high;
-      request_shift <= rotated;
-      request_done_lines <= step_done_lines;
-      request_info.address <= {step_dest_beat[7] ? frame1 : frame0, step_dest_beat[6:0]};
-      request_info.first_byte <= 5'd0;
-      request_info.last_byte <= step_last ? last_byte : 5'd31;
-      request_info.last <= step_last;
-      beats_left <= beats_left - 8'd1;
-      dest_beat <= step_dest_beat;
-    end else begin
-      request_low_beat <= head_plan.low_beat;
-      request_high_beat <= head_plan.high_beat;
-      request_read_low <= head_plan.read_low;
-      request_read_high <= head_plan.read_high;
-      request_shift <= 1'b0;
-      request_done_lines <= head_plan.done_lines;
-      request_info.address <= {head_plan.frame0, head_plan.dest_beat[6:0]};
-      request_info.rotate <= head_plan.rotate;
-      request_info.first_byte <= head_plan.first_byte;
-      request_info.last_byte <= head_plan.first_last_byte;
-      request_info.last <= head_plan.beats == 8'd0;
-      beats_left <= head_plan.beats;
-      dest_beat <= head_plan.dest_beat;
-      last_byte <= head_plan.last_byte;
-      last_high <= head_plan.last_high;
-      frame0 <= head_plan.frame0;
-      frame1 <= head_plan.frame1;
+  always_ff @(posedge clk) begin
+    if (step || start) begin
+      if (stepping) begin
+        request_low_beat <= step_low_beat;
+        request_high_beat <= step_high_beat;
+        request_read_low <= !rotated;
+        request_read_high <= step_read_high;
+        request_shift <= rotated;
+        request_done_lines <= step_done_lines;
+        request_info.address <= {step_dest_beat[7] ? frame1 : frame0, step_dest_beat[6:0]};
+        request_info.first_byte <= 5'd0;
+        request_info.last_byte <= step_last ? last_byte : 5'd31;
+        request_info.last <= step_last;
+        beats_left <= beats_left - 8'd1;
+        dest_beat <= step_dest_beat;
+      end else begin
+        request_low_beat <= head_plan.low_beat;
+        request_high_beat <= head_plan.high_beat;
+        request_read_low <= head_plan.read_low;
+        request_read_high <= head_plan.read_high;
+        request_shift <= 1'b0;
+        request_done_lines <= head_plan.done_lines;
+        request_info.address <= {head_plan.frame0, head_plan.dest_beat[6:0]};
+        request_info.rotate <= head_plan.rotate;
+        request_info.first_byte <= head_plan.first_byte;
+        request_info.last_byte <= head_plan.first_last_byte;
+        request_info.last <= head_plan.beats == 8'd0;
+        beats_left <= head_plan.beats;
+        dest_beat <= head_plan.dest_beat;
+        last_byte <= head_plan.last_byte;
+        last_high <= head_plan.last_high;
+        frame0 <= head_plan.frame0;
+        frame1 <= head_plan.frame1;
+      end
     end
   end
 
@@ -395,61 +390,47 @@ module xmv_store_port
 
   // store output register
   // An operation's last beat may wait here with st_valid low until a completion record is free,
-  // so that the register still counts as one of the seven places. st_ready reaches only two clock
-  // gate enables and the acceptance flag: the register loads through its gate, and st_valid and
-  // output_full sit behind a gate that opens unless a valid beat is held, so that their next
-  // values come from flops alone.
+  // so that the register still counts as one of the seven places. The output and state registers
+  // are not clock gated, because st_ready arrives late in the cycle and a gate would be clocked
+  // about 200 ps ahead of its flops. Their enables go to the hold multiplexers instead.
   logic output_enable;
   logic state_enable;
-  logic output_clk;
-  logic state_clk;
 
   assign output_enable = free_load || rst || (ready_load && st_ready);
-  assign state_enable = st_ready || !st_valid || rst;
+  assign state_enable = st_ready || !st_valid;
 
-  xmv_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_enable),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  xmv_clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (state_enable),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    st_addr <= candidate_address;
-    st_data <= candidate_data;
-    st_mask <= candidate_mask;
+  always_ff @(posedge clk) begin
+    if (output_enable) begin
+      st_addr <= candidate_address;
+      st_data <= candidate_data;
+      st_mask <= candidate_mask;
+    end
   end
 
   logic st_last;
 
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       st_last <= 1'b0;
-    end else begin
+    end else if (output_enable) begin
       st_last <= candidate_last;
     end
   end
 
-  // Behind the state gate a held valid beat has been accepted, so the register either takes the
-  // candidate or empties; otherwise it may take a candidate or admit its waiting last beat.
+  // When the state register loads with a valid beat held, that beat has been accepted, so the
+  // register either takes the candidate or empties. Otherwise it may take a candidate or admit its
+  // waiting last beat.
   logic load;
   logic admit;
 
   assign load = candidate_valid && (st_valid || !output_full);
   assign admit = load ? (!candidate_last || cpl_room) : (output_full && !st_valid && cpl_room);
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       output_full <= 1'b0;
       st_valid <= 1'b0;
-    end else begin
+    end else if (state_enable) begin
       output_full <= load || (output_full && !st_valid);
       st_valid <= admit;
     end

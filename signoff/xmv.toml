@@ -20,14 +20,14 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # The integration notes ask for at least this density of feeds; the drop is judged at them.
 [power]
 sources.VDD = [
-    ["M9", 6.08, 22.0], ["M9", 49.28, 22.0], ["M9", 92.48, 22.0], ["M9", 135.68, 22.0], ["M9", 178.88, 22.0], ["M9", 222.08, 22.0], ["M9", 265.28, 22.0], ["M9", 308.48, 22.0],
-    ["M9", 6.08, 66.0], ["M9", 49.28, 66.0], ["M9", 92.48, 66.0], ["M9", 135.68, 66.0], ["M9", 178.88, 66.0], ["M9", 222.08, 66.0], ["M9", 265.28, 66.0], ["M9", 308.48, 66.0],
-    ["M9", 6.08, 110.0], ["M9", 49.28, 110.0], ["M9", 92.48, 110.0], ["M9", 135.68, 110.0], ["M9", 178.88, 110.0], ["M9", 222.08, 110.0], ["M9", 265.28, 110.0], ["M9", 308.48, 110.0],
-]
-sources.VSS = [
     ["M9", 16.88, 22.0], ["M9", 60.08, 22.0], ["M9", 103.28, 22.0], ["M9", 146.48, 22.0], ["M9", 189.68, 22.0], ["M9", 232.88, 22.0], ["M9", 276.08, 22.0], ["M9", 319.28, 22.0],
     ["M9", 16.88, 66.0], ["M9", 60.08, 66.0], ["M9", 103.28, 66.0], ["M9", 146.48, 66.0], ["M9", 189.68, 66.0], ["M9", 232.88, 66.0], ["M9", 276.08, 66.0], ["M9", 319.28, 66.0],
     ["M9", 16.88, 110.0], ["M9", 60.08, 110.0], ["M9", 103.28, 110.0], ["M9", 146.48, 110.0], ["M9", 189.68, 110.0], ["M9", 232.88, 110.0], ["M9", 276.08, 110.0], ["M9", 319.28, 110.0],
+]
+sources.VSS = [
+    ["M9", 6.08, 22.0], ["M9", 49.28, 22.0], ["M9", 92.48, 22.0], ["M9", 135.68, 22.0], ["M9", 178.88, 22.0], ["M9", 222.08, 22.0], ["M9", 265.28, 22.0], ["M9", 308.48, 22.0],
+    ["M9", 6.08, 66.0], ["M9", 49.28, 66.0], ["M9", 92.48, 66.0], ["M9", 135.68, 66.0], ["M9", 178.88, 66.0], ["M9", 222.08, 66.0], ["M9", 265.28, 66.0], ["M9", 308.48, 66.0],
+    ["M9", 6.08, 110.0], ["M9", 49.28, 110.0], ["M9", 92.48, 110.0], ["M9", 135.68, 110.0], ["M9", 178.88, 110.0], ["M9", 222.08, 110.0], ["M9", 265.28, 110.0], ["M9", 308.48, 110.0],
 ]
 
 [files]
