@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 export CORE_WIDTH CORE_HEIGHT ROUTING_ADJUSTMENT HOLD_MARGIN MIN_CLOCK_LAYER FILL_CELLS GDS_ALLOW_EMPTY
 export DESIGN_NAME BUILD_DIR RESULTS_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_NAMES SLOW_LIB_FILES FAST_LIB_FILES DRIVER_LIB_SLOW DRIVER_LIB_FAST DONT_USE_CELLS SYNTH_LIB_FILES DFF_LIB_FILE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA PRIMARY_VT_TAG TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_IN_FF SDC_FUNC SDC_SHIFT RTL_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_HALO TAP_CELL_NAME TAP_DISTANCE PIN_ORDER_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY PLACE_PAD SCAN_FLOP_PATTERN
 
-.PHONY: FORCE platform synth floorplan place cts grt route gds clock-report tcl check-withdrawn check-withdrawn-selftest \
+.PHONY: FORCE platform synth floorplan place cts grt route gds clock-report tcl views check-withdrawn check-withdrawn-selftest \
         check-floorplan check-floorplan-selftest early
 FORCE:
 
@@ -127,6 +127,19 @@ $(B)/clock_%.rpt: $(CLOCK_DB) flow/clock_report.tcl
 	  CLOCK_LIBS="$(call corner_libs,$*) $(MACRO_LIBS) $(subst _SS_,_$*_,$(DRIVER_LIB_SLOW))" \
 	  CLOCK_SPEF=$(wildcard build/signoff/xmv/parasitics/$*.spef) \
 	  $(OPENROAD) -log $(B)/clock_$*.log flow/clock_report.tcl
+
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each mode, each
+# Liberty written in a session of its own, since several loaded corners mix their delays
+VIEW_DIR = $(B)/views
+VIEW_CORNERS = SS TT FF
+views: $(R)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/xmv_$(corner).lib)
+	cp $(R)/final.gds $(VIEW_DIR)/xmv.gds
+	ls -l $(VIEW_DIR)
+$(VIEW_DIR)/xmv_%.lib: $(R)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_FIRST=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
+	  VIEW_LIBS="$(call corner_libs,$*) $(MACRO_LIBS) $(subst _SS_,_$*_,$(DRIVER_LIB_SLOW))" \
+	  $(OPENROAD) -log $(B)/views_$*.log flow/views.tcl
 
 # checks
 NETLISTS = $(wildcard $(R)/*.v)

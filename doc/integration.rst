@@ -167,9 +167,12 @@ traffic, then read OPS_DONE, BEATS, EXCEPTIONS, WALKS and LINES.
 Power and floorplan
 -------------------
 
-The supply pins are on M9. The block's static IR-drop limit of 3% per rail is measured from its
-own M9 pins, so the chip grid's drop down to those pins adds to it and must be budgeted at the
-chip level. The plan estimates 72 to 92 mW at the typical corner, of which 52 mW comes from the
+The supply pins are the M9 straps, 1.6 um wide at a pitch of 21.6 um, VSS at x = 6.08 um and
+VDD at x = 16.88 um from the die's west edge, alternating, each over the block's full height.
+The block's static IR-drop figure is measured from feed points on every second strap of each
+rail (43.2 um apart) at y = 22, 66 and 110 um, 24 points a rail. The chip must feed the M9
+straps at least that densely, from its bumps or its own grid. The drop from the bumps down to
+those points adds to the block's own and must be budgeted at the chip level. The plan estimates 72 to 92 mW at the typical corner, of which 52 mW comes from the
 macros at the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``. These
 are estimates until the power run exists.
 
@@ -183,8 +186,27 @@ Scan
 
 The block has seventeen scan chains. Chains 0 to 15 are on ``clk`` and chain 16 on ``hclk``, and no
 chain mixes the two. In ``shift`` the chip drives ``scan_en`` high and both clocks at 10 ns. The
-SRAM macros are not in the chains, so a ``rst_n`` reset must follow any scan session. Chain
-lengths are known only once the chains are stitched after placement.
+SRAM macros are not in the chains, so a ``rst_n`` reset must follow any scan session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Polarity
+   * - 0 to 15
+     - ``clk``
+     - 780 or 781 (12,486 flops in all)
+     - inverted where the length is odd
+   * - 16
+     - ``hclk``
+     - 89
+     - inverted
+
+Every scan flop has only an inverted output, so a chain of odd length delivers its input
+inverted. ``build/flow/scan_chains.rpt`` lists each chain's flops in shift order; it is
+written when the chains are reordered by clock leaf after the tree is built.
 
 
 Hand-off views

@@ -126,8 +126,9 @@ line request every 8 cycles, one completion per operation, and at most one walk 
 per unit). A one-entry skid in front of the ``fab_req_*`` register keeps the next request
 ready meanwhile.
 
-On the store port, ``st_ready`` drives two clock-gate enables (the ``st_*`` data register and
-its valid state) and one gate into the acceptance flop, at most two levels of logic in all.
+On the store port, ``st_ready`` drives the load enable of the ``st_*`` data register and of its
+valid state, and one gate into the acceptance flop, at most two levels of logic before the
+register's hold multiplexers.
 Every merged beat is written into the output skid, and the skid's pointers and valid flags
 catch up a cycle later from the registered acceptance, so nothing behind the ``st_*``
 register waits on the pin. The store port issues a line
@@ -497,9 +498,40 @@ The plan took 48,000 cells at about 0.11 um2 (5,280 um2), rounded up. The first 
 The area is not. The first floorplan (``make floorplan``) sizes the core from the synthesized
 area grown by the scan flops, and it gave a core of 325.620 by 130.140 um at 46.0% utilization
 and an aspect ratio of 2.50, against the plan's 303 by 121 um. The long axis runs west to
-east, and the core is 482 rows of 0.27 um. The outline is fixed at RTL freeze. The four
+east, and the core is 482 rows of 0.27 um. The four
 withdrawn 64x256 banks covered 6,224 um2, so the rebank saves about 450 um2 of macro area but
 adds twelve macros, with their halos and channels.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that carries this section. Its last changes came from the
+first full pass through clock tree and routing: ``cpl_status`` is reset, because the four-state
+reset simulation found it unknown until the first completion, and the store port's request,
+output and state registers and the line buffer's pending register take their load enables
+on the D side, with four clock gates on each line-buffer skid entry, because their gated clocks
+arrived about 200 ps ahead of the registers and the enables missed by up to 220 ps. From here
+on an RTL change needs a reason from a report, a review or a failing test.
+
+The frozen RTL synthesizes to 49,263 standard cells, of which 12,575 are flops and 67 clock
+gates, besides the 20 macros (``make synth``). The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 328.914 by 132.840 um, 43,693 um2
+   * - core
+     - 326.754 by 130.680 um, 42,700 um2, 1.08 um inside the die on every side
+   * - aspect ratio (core)
+     - 2.50 to 1, long axis west to east
+   * - starting utilization
+     - 46.2% of the core (cells with scan flops, and macros; 46.6% with the taps)
+
+The floorplan script takes the core from ``CORE_WIDTH`` and ``CORE_HEIGHT`` and fails if the
+starting utilization moves more than one point from 46%.
 
 Line buffer capacity and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,8 +678,10 @@ budget and the 30 ps setup uncertainty.
 Inside 420 to 520 ps there is room for one flop's clock-to-output or setup and the wire to the
 pin, and nothing else. That is why every port is registered next to its pin and why
 ``fab_req_ready``, ``walk_req_ready`` and ``cpl_ready`` reach only flops. ``st_ready`` goes
-one step further, to two clock-gate enables of the ``st_*`` register and the acceptance flop,
-and that path has to fit in the 420 ps left inside for ``st_*``. With a minimum
+one step further, to the load enables of the ``st_*`` register and the acceptance flop, and
+that path has to fit in the 420 ps left inside for ``st_*``. These registers are not clock
+gated: once the tree is built a gate is clocked about 200 ps ahead of the registers that it
+gates, and an enable from a pin with 550 ps of input delay cannot meet it. With a minimum
 external delay of 0, each input needs a path at least as long as the flop's hold time plus the
 8 ps hold uncertainty, which the hold repair at the fast corner provides.
 
@@ -824,7 +858,8 @@ tree of their own, because the registers that drive each macro and capture its o
 beside it. The macros take the ungated clock and use ``ce_in`` as their access enable.
 
 Clock gates through ``xmv_clock_gate`` enable the wide register groups. Their test enable is
-``scan_en``, so every gate is open during shift. The first synthesis has 54 of them.
+``scan_en``, so every gate is open during shift. The first synthesis had 54 of them, and the
+frozen RTL has 67.
 
 .. list-table::
    :header-rows: 1
@@ -1067,16 +1102,17 @@ bench check, which gave the same values.
      - ``test=workload``
    * - standard cells
      - about 48,000
-     - 48,452 at ``QUEUE_DEPTH`` 8, with 12,181 flops and 54 clock gates
-     - first synthesis, ``make synth``
+     - 49,263 at ``QUEUE_DEPTH`` 8, with 12,575 flops and 67 clock gates (frozen RTL; the first
+       synthesis had 48,452)
+     - ``make synth``
    * - SRAM macros
      - 20
      - 20
-     - first synthesis, ``make synth``
+     - ``make synth``
    * - SLVT share of cells
      - at most 32%
      - 14.2% after synthesis
-     - first synthesis, ``make synth``
+     - ``make synth``
    * - core outline
      - about 303 by 121 um at 46%
      - 325.620 by 130.140 um, aspect 2.50, 46.0% utilization

@@ -19,28 +19,88 @@ set corner $::env(CLOCK_CORNER)
 report_clock_skew -setup -digits 1
 report_clock_latency -digits 1
 
-# registers on port paths: those that an input reaches and those that reach an output
-proc clock_pins_of {pins} {
-    set found {}
-    foreach pin $pins {
-        set inst [get_cells -of_objects $pin]
-        if {[llength [get_lib_cells -of_objects $inst -filter "is_sequential == 1"]] == 0} {
+# registers on port paths: those that an input reaches and those that reach an output, found
+# through the combinational cells of the database
+set block [ord::get_db_block]
+
+proc is_register {inst} {
+    return [string match $::env(SCAN_FLOP_PATTERN) [[$inst getMaster] getName]]
+}
+
+proc is_stop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [string match ICG* [$master getName]]}]
+}
+
+proc clock_pin_of {inst} {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} [$inst getName]]/CLK]
+    if {[llength $pin] != 1} {
+        error "clock_report: no clock pin on [$inst getName]"
+    }
+    return $pin
+}
+
+set capture {}
+set launch {}
+set seen {}
+set nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk hclk rst_n scan_en} && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+    }
+}
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        foreach clock_pin [get_pins -of_objects $inst -filter "is_clock == 1"] {
-            dict set found [get_full_name $clock_pin] $clock_pin
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        if {[is_register $inst]} {
+            lappend capture [clock_pin_of $inst]
+        } elseif {![is_stop $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
         }
     }
-    return [dict values $found]
 }
-set data_inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk hclk rst_n scan_en}} {
-        lappend data_inputs $port
+
+set seen {}
+set nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
     }
 }
-set capture [clock_pins_of [all_fanout -from $data_inputs -endpoints_only -flat]]
-set launch [clock_pins_of [all_fanin -to [all_outputs] -startpoints_only -flat]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        if {[is_register $inst]} {
+            lappend launch [clock_pin_of $inst]
+        } elseif {![is_stop $inst]} {
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+                    lappend nets [$in getNet]
+                }
+            }
+        }
+    }
+}
 
 # mean arrival over every register, as port budgets count from it
 set sums {}

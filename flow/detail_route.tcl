@@ -12,7 +12,6 @@ if {![grt::have_routes]} {
 }
 
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 64 -verbose 1
 
 # every row filled, then the supply pins of the new cells joined

@@ -4,7 +4,7 @@
 # nearly every shift path joins two flops on one leaf net and needs no hold buffer. The leaves
 # of a chain run up the west half of its stripe and down the east half, as at stitching, so
 # that both ends stay near the scan ports. The chain's input net and the buffer in front of its
-# output port are kept; buffers that served only the old shift paths are removed.
+# output port are kept. Buffers that served only the old shift paths are removed.
 
 set block [ord::get_db_block]
 set band_height [expr {4 * 0.270 * [$block getDefUnits]}]
@@ -48,25 +48,16 @@ puts $report "# scan chains reordered by flow/scan_reorder.tcl: chain, port in, 
 set k 0
 set cross_leaf 0
 foreach chain $chains {
-    # the chain's ends: the net into its first SI, and the buffer pin that leads to scan_out[k]
+    # The chain's ends: the net into its first SI, and the input of the buffer that drives
+    # scan_out[k]. Only that buffer is moved. Buffers between it and the old last flop can also
+    # drive functional loads, so they stay on their nets, and the cleanup below removes them
+    # only if nothing else is left on them.
     set head_net [[[lindex $chain 0] findITerm SI] getNet]
-    set net [[$block findBTerm "scan_out\[$k\]"] getNet]
-    set tail_pin ""
-    while 1 {
-        set driver [reorder_driver $net]
-        if {$driver eq ""} {
-            error "scan_reorder: scan_out\[$k\] has no driver"
-        }
-        set inst [$driver getInst]
-        if {[string match $::env(SCAN_FLOP_PATTERN) [[$inst getMaster] getName]]} {
-            break
-        }
-        set tail_pin [$inst findITerm A]
-        set net [$tail_pin getNet]
+    set driver [reorder_driver [[$block findBTerm "scan_out\[$k\]"] getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "scan_reorder: scan_out\[$k\] is not driven by a buffer"
     }
-    if {$tail_pin eq "" || $inst ne [lindex $chain end]} {
-        error "scan_reorder: scan_out\[$k\] is not buffered from the chain's last flop"
-    }
+    set tail_pin [[$driver getInst] findITerm A]
 
     # leaves, each with the mean place of its flops
     set leaves {}

@@ -44,18 +44,23 @@ reason = "asynchronous reset pin, taken only by the two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.req", "u_regs.hs_ack", "u_reset_sync.rst"]
-reason = "request and acknowledge of the four-phase register handshake, and the clk-domain reset seen by the AHB-Lite slave"
+from = ["req_reg", "ack_reg"]
+reason = "request and acknowledge of the four-phase register handshake (u_ahb_slave.req and u_regs.hs_ack in the RTL), each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg"]
+reason = "the clk-domain reset (u_reset_sync.rst), seen by the AHB-Lite slave through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata"]
-reason = "held from a cycle before the request rises until the acknowledge falls, and taken only on the access that the synchronized request starts"
+from = ["req_addr[*]_reg", "req_write_reg", "req_wdata[*]_reg"]
+reason = "handshake address, write flag and data (u_ahb_slave.req_addr, req_write, req_wdata): held from a cycle before the request rises until the acknowledge falls, and taken only on the access that the synchronized request starts"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hs_rdata"]
-reason = "held while the acknowledge is high, and taken only when the synchronized acknowledge rises"
+from = ["ack_rdata[*]_reg"]
+reason = "read data of the handshake (u_regs.hs_rdata): held while the acknowledge is high, and taken only when the synchronized acknowledge rises"
 
 # scan ports stand in the RTL and are stitched after placement
 [[inserted]]
@@ -66,5 +71,5 @@ reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_
 
 [[allow]]
 what = "unread_input"
-names = ["haddr[1:0]", "htrans[0]"]
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "only word transfers are taken, and NONSEQ and SEQ transfers are handled alike"

@@ -1,0 +1,107 @@
+Clock tree runs
+===============
+
+The clock tree stage (``make cts``, flow/cts.tcl) builds the ``clk`` and ``hclk`` trees on the
+placed block with the stitched scan chains, hangs the twenty SRAM clock pins on the register
+tree, reads the functional constraints again so that port budgets count from the built tree,
+and repairs setup and then hold at the slow and fast corners. All three runs below started
+from the same placed database (commit a460967, setup slack -15.6 ps at the slow corner with
+ideal clocks, on ``scan_out[0]``).
+
+C1: hold repair stopped
+-----------------------
+
+The tree itself was built (``-sink_clustering_enable``, BUFx4, x8 and x12 in LVT, clock wires
+estimated on M5), and the SRAM pins were hung on the nearest ungated leaf, 6 to 31 um from its
+buffer. Before repair the tool reported::
+
+   worst slack max -219.8
+   worst slack min -99.4
+
+Setup repair brought the ten failing clock-gate enables to -110.2 ps. Hold repair then
+stopped the stage::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 11751 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+C2: SRAM clock pins two levels above the leaf
+---------------------------------------------
+
+To clock the SRAMs ahead of the registers that write them, their pins were hung on the net two
+levels above the nearest leaf. Those nets' buffers stood up to 91 um away, and the SRAM clock
+arrived at 711.9 ps against 374.1 ps at the earliest register (setup skew 367.8 ps, worst hold
+-283.5 ps). The run was stopped and the change dropped.
+
+C3: leaf hang, delay cells for hold
+-----------------------------------
+
+As C1, with the kit's HB delay cells allowed for hold repair (the platform's ``*xp*`` pattern
+bars them) and up to 40% new buffers. After repair::
+
+   [INFO RSZ-0046] Found 8871 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10071 hold buffers.
+   worst slack max -113.5
+   tns max -117.8
+   worst slack min -9.7
+   Design area 21653 um^2 51% utilization.
+
+The clock gates are clocked about 200 ps before the registers that they gate (231 ps against
+477 ps at the slow corner), because each gated sub-tree takes that long. The worst setup paths
+all end on a gate's ENA pin, whose setup is 57 to 61 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate enable
+     - Slack before repair (ps)
+     - Start of the path
+   * - ``u_store_port.u_request_gate``
+     - -219.9
+     - ``output_credit_reg``, ten gate levels through the beat issue
+   * - ``u_store_port.u_output_gate``
+     - -216.7
+     - ``st_ready`` (550 ps input delay)
+   * - ``u_line_buffer.u_pending_gate``
+     - -191.1
+     - ``output_credit_reg``
+   * - ``u_line_buffer.g_skid[2].u_gate``
+     - -115.0
+     - ``u_line_buffer.fabric_high[5]_reg``
+
+Of the hold buffers, 6,007 sat directly in front of an SI pin: the chains, stitched by place
+before the tree existed, join flops on different leaves, gated and ungated, whose clocks differ
+by up to 140 ps.
+
+Fixes that followed
+-------------------
+
+- The chains are reordered by clock leaf right after the tree is built (flow/scan_reorder.tcl).
+  Tried on the C3 database, it left 2,517 of 12,575 shift paths between leaves, removed 5,555
+  buffers that had served only the old shift paths, and the reordered netlist passed the scan
+  flush on all 17 chains.
+- The registers behind the request, output, state and pending gates lose their clock gates
+  and take their enables on the D side, and each line-buffer skid entry gets four gates of a
+  quarter of its bits (commit c7b5803, which became the frozen RTL).
+
+C4: frozen RTL, chains reordered by leaf
+----------------------------------------
+
+The same flow from synthesis on, at commit c7b5803 (49,263 cells, 67 clock gates). Placement
+ended at -11.5 ps of setup with ideal clocks (-203.2 before repair, 339 endpoints, most of them
+``st_data`` bits behind the new hold multiplexers that ``st_ready`` selects). After the tree::
+
+   scan_reorder: 17 chains reordered by leaf, 2361 shift paths between leaves, 1 buffers removed
+   worst slack max -81.4
+   worst slack min -67.8
+   [INFO RSZ-0046] Found 3648 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5353 hold buffers.
+   worst slack max -41.3
+   tns max -6062.0
+   worst slack min -27.3
+   Design area 21240 um^2 50% utilization.
+
+Against C3, the hold endpoints fell from 8,871 to 3,648 and the hold buffers from 10,071 to
+5,353, and no clock-gate enable is among the failing paths. The worst setup paths now end on
+``st_data`` bits, from ``st_ready`` through the buffer tree that drives the 334 hold-multiplexer
+selects, 41 ps short; the global route stage repairs them further.
