@@ -77,10 +77,12 @@ $(B)/scan_chains_place.rpt: $(R)/place.odb
 
 # clock trees and timing repair
 CTS_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_PAD NUM_CORES HOLD_MARGIN
-$(B)/cts.stamp: $(R)/place.odb $(B)/scan_chains_place.rpt flow/load.tcl flow/cts.tcl flow/scan_reorder.tcl $(SDC_FUNC) FORCE
+$(B)/cts.stamp: $(R)/place.odb $(B)/scan_chains_place.rpt flow/load.tcl flow/cts.tcl flow/scan_reorder.tcl \
+                flow/cts_repair.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(CTS_SETTINGS))
 $(R)/cts.odb: $(B)/cts.stamp
 	$(OPENROAD) -log $(B)/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(B)/cts_repair.log flow/cts_repair.tcl
 	flow/check_withdrawn.sh $(R)/cts.v
 cts: $(R)/cts.odb
 
@@ -95,11 +97,12 @@ $(R)/grt.odb: $(B)/grt.stamp
 grt: $(R)/grt.odb
 
 # detailed route, filler cells and the final database, netlist and picture
-ROUTE_SETTINGS = NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS ROUTE_IMAGE
+ROUTE_SETTINGS = ROUTE_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS ROUTE_IMAGE
 $(B)/route.stamp: $(R)/grt.odb flow/load.tcl flow/detail_route.tcl flow/layout_image.py $(SDC_FUNC) FORCE
 	$(call content_stamp,$(ROUTE_SETTINGS))
 $(R)/final.odb: $(B)/route.stamp
-	$(OPENROAD) -log $(B)/detail_route.log flow/detail_route.tcl
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(B)/detail_route.log \
+	  flow/detail_route.tcl
 	flow/check_withdrawn.sh $(R)/final.v
 	$(PYTHON_EXE) flow/layout_image.py $(R)/final.def $(ROUTE_IMAGE) $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/route_image.log
