@@ -1,5 +1,7 @@
 include = "signoff/xmv.limits.toml"
 design = "design.json"
+# 49,000 cells and 20 macros: every tool gets three times its usual time
+patience = 3
 
 [[mode]]
 name = "func"
