@@ -212,7 +212,9 @@ written when the chains are reordered by clock leaf after the tree is built.
 Hand-off views
 --------------
 
-None of the hand-off views exists yet. Each is to be built by the Makefile from a clean checkout.
+``make views`` builds the views from the routed database into ``build/flow/views``, each Liberty
+file in an OpenROAD session of its own, since with several corners loaded a model gets the slow
+corner's delays at the fast one. None of them has been built from a routed database yet.
 
 .. list-table::
    :header-rows: 1
@@ -222,22 +224,23 @@ None of the hand-off views exists yet. Each is to be built by the Makefile from 
      - Content
      - State
    * - GDS
-     - layout of the block
+     - layout of the block (``xmv.gds``), the SRAMs as empty cells of their LEF names
      - not yet built
    * - LEF
-     - abstract with pins, blockages and supply pins
+     - abstract with pins, blockages and supply pins (``xmv.lef``)
      - not yet built
    * - Liberty
-     - timing model of the block at each corner
+     - timing model at SS, TT and FF (``xmv_SS.lib`` and so on), written without the ports' driving
+       cell
      - not yet built
    * - netlist
-     - final Verilog netlist with scan
+     - final Verilog netlist with scan (``xmv.v``)
      - not yet built
    * - SPEF
-     - extracted parasitics
+     - parasitics from the kit's extraction rules (``xmv.spef``)
      - not yet built
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - constraints for ``func`` and ``shift`` as timed on the routed block
      - not yet built
 
 The kit's Liberty for both SRAM macros is a single typical model, so the block's timing model is

@@ -1,13 +1,14 @@
 Hulun-XMV runs
 ==============
 
-Every run below was made with ``make place`` (synthesis, floorplan, scan-flop swap, global
-and detailed placement) at 1.0 GHz, unless its record says otherwise. Timing is the slow
-corner with ideal clocks, scan flops, clock gates, 5% derates (10% on the SRAM macros),
-30 ps setup and 8 ps hold uncertainty, and placement parasitics. No run has reached the
-clock tree or detailed routing yet, so the DRC count is not available (n/a). Overflow is
-the global placement's final overflow, except where a global route was made (P5: total
-routing overflow 2, in runs/congestion.rst).
+Runs P1 to P5 were made with ``make place`` (synthesis, floorplan, scan-flop swap, global and
+detailed placement) at 1.0 GHz, before scan stitching. Runs C1 to C4 continue with the scan
+chains and the clock trees (``make cts``), R1 and R2 with global and detailed routing
+(``make grt``, ``make route``). Timing is the slow corner for setup and the fast corner for
+hold, with scan flops, clock gates, 5% derates (10% on the SRAM macros), 30 ps setup and 8 ps
+hold uncertainty, ideal clocks up to placement and propagated clocks after the tree, and
+placement or global-route parasitics. Overflow is the global placement's final overflow up to P5 and the global route's
+total overflow from R1 on. DRC is the detailed router's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +68,46 @@ routing overflow 2, in runs/congestion.rst).
      - n/a
      - 20,129
 
+   * - C3
+     - commit 7d9c1fa
+     - clock tree with repair
+     - -113.5
+     - -117.8
+     - -9.7
+     - n/a
+     - n/a
+     - 21,653
+   * - C4
+     - commit 1130d75 (frozen RTL)
+     - clock tree with repair
+     - -83.5
+     - -18,741.8
+     - -57.2
+     - n/a
+     - n/a
+     - 21,335
+   * - R1
+     - commit 7d9c1fa
+     - detailed route, stopped in its second iteration
+     - -54.3 (global route)
+     - -54.3
+     - +4.5
+     - 0
+     - 26,584 after the first iteration
+     - 21,720
+   * - R2
+     - commit 1130d75 (frozen RTL)
+     - global route with repair; detailed route running
+     - -73.3 (global route)
+     - -12,615.4
+     - +5.2
+     - 0
+     - 27,911 after the first iteration
+     - 21,416
+
 P1 to P3 were made while the RTL was still changing, and only their reported figures were
 kept. Hold is negative before the clock tree because the hold repair belongs to the clock
-tree stage.
+tree stage. C1 and C2, which did not finish, are described in cts.rst.
 
 Records:
 
@@ -78,3 +116,8 @@ Records:
 - bench.rst: the first bench runs on the full RTL, mutants and coverage
 - congestion.rst: density and congestion of the line buffer and the strip under the
   translation macros (review findings R8 and R9)
+- cts.rst: the clock tree runs C1 to C4, the SRAM clock pins, hold repair and the clock-gate
+  enables that led to the last RTL changes
+- route.rst: the routing runs R1 and R2
+- signoff.rst: the checks of ``signoff`` run on the tree's databases before routing, and the
+  fault in the scan reorder that they found

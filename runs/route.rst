@@ -30,3 +30,27 @@ iteration in 40.8 minutes at 8 threads and 26 GB::
 It was stopped there, 12.7 minutes into the second iteration, to give the machine to the
 frozen RTL's run: two detailed routes of this size do not fit in memory side by side. R1 has
 no routed database, GDS or sign-off figures.
+
+R2: frozen RTL
+--------------
+
+The C4 database (commit 1130d75, frozen RTL) went through ``make grt`` in 20 minutes at 8
+threads. Global routing ended without overflow on its first pass::
+
+   Total          5211468       1237240           23.74%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 845905 um
+
+Repair at the global-route parasitics::
+
+   worst slack max -93.9        (before repair)
+   worst slack min -23.1
+   [INFO RSZ-0038] Inserted 44 buffers in 24 nets.
+   [INFO RSZ-0051] Resized 715 instances: 247 up, 0 up match, 0 down, 468 VT
+   [INFO RSZ-0032] Inserted 773 hold buffers.
+   worst slack max -73.3        (after repair and legalization)
+   tns max -12615.4
+   worst slack min 5.2
+   Design area 21416 um^2 50% utilization.
+
+The remaining setup misses are the ``st_data`` bits, whose hold multiplexers ``st_ready``
+selects through a buffer tree of 334 loads, 72 to 73 ps short at the slow corner.
