@@ -54,3 +54,29 @@ Repair at the global-route parasitics::
 
 The remaining setup misses are the ``st_data`` bits, whose hold multiplexers ``st_ready``
 selects through a buffer tree of 334 loads, 72 to 73 ps short at the slow corner.
+
+The worst of these paths, read on the tree's database with placement parasitics at the slow
+corner::
+
+   484.9  1034.9 v input external delay          (reference register's clock, plus 550 ps)
+    23.4  1058.2 v st_ready (in)
+    ...   1441.7 v st_data[119]_reg/D            (13 cells, 407 ps)
+   418.2  1418.2   clock network delay (propagated)
+  -30.0  -19.2     uncertainty and setup
+                 -72.7   slack (VIOLATED)
+
+Two thirds of the miss is the clock: the input delay counts from a register clocked at 484.9
+ps, while the capture register is clocked at 418.2 ps, and the mean over every register at
+this corner is 427.6 ps (flow/clock_report.tcl). The flow's session holds the slow and the fast
+corner at once, and the reference register that the constraints pick must suit both; sign-off
+times one corner at a time. With both registers at the mean the path, 407 ps from the pin,
+would still miss its 401 ps by about 6 ps.
+
+Detailed routing at 12 threads::
+
+   [INFO DRT-0199]   Number of violations = 27911.   (first iteration, 33 minutes)
+   [INFO DRT-0199]   Number of violations = 5323.    (second, 47 minutes)
+   [INFO DRT-0199]   Number of violations = 4204.    (third, 29 minutes)
+
+The count fell slowly after the second iteration, and no violation report is written before the
+router ends, so the kinds and places of the remaining violations are not known.

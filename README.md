@@ -92,7 +92,8 @@ placement, clock trees, global and detailed routing, filler cells, GDS), runs
 project's own checks: the scan flush through all 17 chains, the four-state reset
 simulation, the Vt mix of the final netlist, the withdrawn-macro check on every netlist, the
 floorplan and scan-chain check, and the clock report at each corner, each with its
-self-test. It takes about three hours on 12 cores and fails if any of them fails.
+self-test, and fails if any of them fails. It has not yet been run to its end: in R2 the
+detailed route alone ran for over 90 minutes at 12 threads (runs/route.rst).
 
 Other targets: `make sim` (the twelve testbench runs, or `make sim TEST=name`), `make model`
 (the two protocol models), `make synth`, `make floorplan`, `make place`, `make cts`,
