@@ -44,6 +44,7 @@ failing test.
 | Line and branch coverage | at least 90% | 99.8% and 98.8% | `signoff --only coverage`, frozen RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants`, frozen RTL |
 | Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` (doc/protocol_models.rst) |
+| Clock trees, `clk` | port registers near the mean arrival (ASAP7: 5% of the period or 30 ps) | insertion 357 to 540 ps at SS; port registers within 37.3, 31.2 and 28.7 ps of the mean at SS, TT and FF | `make clock-report` on the tree's database of R2, placement parasitics |
 | Global route | no overflow | 0, 845,905 um of wire | R2 (runs/route.rst) |
 | Setup, slow corner, after the tree | no violation | -73.3 ps at global route (`st_data`, from `st_ready`) | R2, OpenROAD's estimate |
 | Hold, fast corner, after the tree | no violation | +5.2 ps at global route | R2, OpenROAD's estimate |
