@@ -7,8 +7,9 @@ chains and the clock trees (``make cts``), R1 and R2 with global and detailed ro
 (``make grt``, ``make route``). Timing is the slow corner for setup and the fast corner for
 hold, with scan flops, clock gates, 5% derates (10% on the SRAM macros), 30 ps setup and 8 ps
 hold uncertainty, ideal clocks up to placement and propagated clocks after the tree, and
-placement or global-route parasitics. Overflow is the global placement's final overflow up to P5 and the global route's
-total overflow from R1 on. DRC is the detailed router's count of violations.
+placement or global-route parasitics. Overflow is the global placement's final overflow up to
+P5 and the global route's total overflow from R1 on. DRC is the detailed router's count of
+violations.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,6 @@ total overflow from R1 on. DRC is the detailed router's count of violations.
      - 0.1031
      - n/a
      - 20,129
-
    * - C3
      - commit 7d9c1fa
      - clock tree with repair
@@ -97,12 +97,12 @@ total overflow from R1 on. DRC is the detailed router's count of violations.
      - 21,720
    * - R2
      - commit 1130d75 (frozen RTL)
-     - global route with repair; detailed route running
+     - global route with repair; detailed route stopped in its fourth iteration
      - -73.3 (global route)
      - -12,615.4
      - +5.2
      - 0
-     - 27,911 after the first iteration
+     - 4,204 after the third iteration
      - 21,416
 
 P1 to P3 were made while the RTL was still changing, and only their reported figures were
