@@ -9,7 +9,7 @@ order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 49,000 
 SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, because the
 64x256 macro that it was planned on has been withdrawn.
 
-![Placed block](runs/xmv_place.png)
+![Placed block, run R2](runs/xmv_place.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
