@@ -17,7 +17,7 @@ export CORE_WIDTH CORE_HEIGHT ROUTING_ADJUSTMENT HOLD_MARGIN MIN_CLOCK_LAYER FIL
 export DESIGN_NAME BUILD_DIR RESULTS_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_NAMES SLOW_LIB_FILES FAST_LIB_FILES DRIVER_LIB_SLOW DRIVER_LIB_FAST DONT_USE_CELLS SYNTH_LIB_FILES DFF_LIB_FILE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA PRIMARY_VT_TAG TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_IN_FF SDC_FUNC SDC_SHIFT RTL_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_HALO TAP_CELL_NAME TAP_DISTANCE PIN_ORDER_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY PLACE_PAD SCAN_FLOP_PATTERN
 
 .PHONY: FORCE platform synth floorplan place cts grt route gds clock-report tcl views check-withdrawn check-withdrawn-selftest \
-        check-floorplan check-floorplan-selftest early
+        check-floorplan check-floorplan-selftest check-overflow-selftest clock-report-selftest early
 FORCE:
 
 # A stage reruns when the content of its inputs or its settings change, never on dates.
@@ -153,6 +153,16 @@ check-withdrawn-selftest:
 	@if flow/check_withdrawn.sh tests/cases/withdrawn_macro.v; then \
 	  echo "check_withdrawn passed a netlist that names the withdrawn macro"; exit 1; \
 	else echo "check_withdrawn failed on tests/cases/withdrawn_macro.v, as it must"; fi
+
+check-overflow-selftest:
+	@if flow/check_overflow.sh tests/cases/global_route_overflow.log; then \
+	  echo "check_overflow passed a route with overflow"; exit 1; \
+	else echo "check_overflow failed on tests/cases/global_route_overflow.log, as it must"; fi
+
+clock-report-selftest:
+	@if flow/clock_summary.py tests/cases/clock_FF.rpt; then \
+	  echo "clock_summary passed a report without hclk figures"; exit 1; \
+	else echo "clock_summary failed on tests/cases/clock_FF.rpt, as it must"; fi
 
 check-floorplan: $(R)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl

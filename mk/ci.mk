@@ -10,7 +10,7 @@ ci-signoff:
 
 ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
          check-withdrawn-selftest check-logs-selftest early fourstate fourstate-selftest \
-         ci-vt-mix vt-mix-selftest
+         ci-vt-mix vt-mix-selftest check-overflow-selftest clock-report-selftest
 
 ci-vt-mix: $(RESULTS_DIR)/place.odb
 	$(MAKE) vt-mix NETLIST=$(RESULTS_DIR)/place.v

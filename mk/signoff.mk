@@ -5,7 +5,8 @@
 # target fails at the end if any of them failed.
 
 OWN_CHECKS = scan-flush scan-flush-selftest fourstate fourstate-selftest vt-mix vt-mix-selftest \
-             check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest clock-report
+             check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest clock-report \
+             clock-report-selftest check-overflow-selftest
 
 .PHONY: signoff signoff-run own-checks
 

@@ -97,12 +97,12 @@ violations.
      - 21,720
    * - R2
      - commit 1130d75 (frozen RTL)
-     - global route with repair; detailed route stopped in its fourth iteration
+     - detailed route, stopped in its twelfth iteration
      - -73.3 (global route)
      - -12,615.4
      - +5.2
      - 0
-     - 4,204 after the third iteration
+     - 12, unchanged since the sixth iteration
      - 21,416
 
 P1 to P3 were made while the RTL was still changing, and only their reported figures were

@@ -72,11 +72,23 @@ corner at once, and the reference register that the constraints pick must suit b
 times one corner at a time. With both registers at the mean the path, 407 ps from the pin,
 would still miss its 401 ps by about 6 ps.
 
-Detailed routing at 12 threads::
+Detailed routing at 12 threads, each iteration with the count at its end::
 
-   [INFO DRT-0199]   Number of violations = 27911.   (first iteration, 33 minutes)
-   [INFO DRT-0199]   Number of violations = 5323.    (second, 47 minutes)
-   [INFO DRT-0199]   Number of violations = 4204.    (third, 29 minutes)
+   Start 0th optimization iteration.     Number of violations = 27911.   (33 minutes)
+   Start 1st optimization iteration.     Number of violations = 5323.    (47 minutes)
+   Start 2nd optimization iteration.     Number of violations = 4204.    (29 minutes)
+   Start 3rd optimization iteration.     Number of violations = 214.     (about 20 minutes)
+   Start 4th optimization iteration.     Number of violations = 24.
+   Start 5th guides tiles iteration.     Number of violations = 12.
+   Start 6th guides tiles iteration.     Number of violations = 12.
+   Start 7th stubborn tiles iteration.   Number of violations = 12.      (6 minutes)
+   Start 10th guides tiles iteration.    Number of violations = 12.
+   Start 11th stubborn tiles iteration.
 
-The count fell slowly after the second iteration, and no violation report is written before the
-router ends, so the kinds and places of the remaining violations are not known.
+Twelve violations stayed from the sixth iteration on, and the router, allowed 64 iterations,
+would have gone on for about another hour at six minutes a stubborn-tiles iteration. The run
+was stopped in its twelfth iteration, 2 hours 20 minutes after it started, to land within the
+working session. The router writes its violation report only when it ends, so the kind and
+place of the twelve are not known. R2 therefore has no routed database, GDS or sign-off run.
+The next run should bound the iterations (a count that stops once the total holds), ask for a
+report at each iteration, and fix the cause of what is left.

@@ -62,13 +62,16 @@ reference model and the two protocol models; constraints for `func` and `shift`;
 through synthesis, floorplan, scan stitching by location, placement, clock trees with the scan
 chains reordered by clock leaf, and global routing without overflow; the project's own checks
 (floorplan and scan chains, withdrawn macro, four-state reset, Vt mix, scan flush, clock
-report), each seen to fail on a bad input. On the tree's database of R2, signoff's `gatesim`,
-`equiv`, `rtl`, `structure` and `crossings` pass.
+report, global-route overflow), each seen to fail on a bad input. On the tree's database of R2,
+signoff's `gatesim`, `equiv`, `rtl`, `structure` and `crossings` pass.
 
-Open: detailed routing of R2 had not finished when this was written, so there is no routed
-database, GDS, hand-off view or whole `signoff run` yet. At global route the `st_data` bits
-miss setup by up to 73 ps at the slow corner: `st_ready` selects their 334 hold multiplexers
-through a buffer tree that does not fit in its 420 ps. Every open item stands in
+Open: detailed routing of R2 brought the router's count from 27,911 to 12 violations in its
+first six iterations, but those twelve stayed, and the run was stopped in its twelfth
+iteration, so there is no routed database, GDS, hand-off view or whole `signoff run` yet
+(runs/route.rst). At global route the `st_data` bits miss setup by up to 73 ps at the slow
+corner. About 6 ps of that is the path from `st_ready` through its 334-load select tree, and
+the rest is the reference register for the port budgets, which the flow picks for two corners
+at once while sign-off times one at a time (runs/route.rst). Every open item stands in
 `signoff/pending` with its figure and cause. The locked limit `cells = 96000` is twice the
 specification's planned 48,000 cells, and is listed there too. The 32-byte move rate (8.226
 cycles) is above the fabric bound of 8 that the specification derives, and the cause is not
@@ -84,7 +87,8 @@ It runs `signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage`
 synthesis, floorplan, scan stitching and placement at 1.0 GHz (failing on an unconstrained
 endpoint, a constraint that matches nothing, an illegal placement or an unconnected
 supply), the floorplan and scan-chain check, the withdrawn-macro check, the four-state
-reset simulation and the Vt-mix check, each with its self-test, and
+reset simulation and the Vt-mix check, each with its self-test, the self-tests of the
+clock report and the overflow check, and
 `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, scan,
@@ -94,7 +98,7 @@ project's own checks: the scan flush through all 17 chains, the four-state reset
 simulation, the Vt mix of the final netlist, the withdrawn-macro check on every netlist, the
 floorplan and scan-chain check, and the clock report at each corner, each with its
 self-test, and fails if any of them fails. It has not yet been run to its end: in R2 the
-detailed route alone ran for over 90 minutes at 12 threads (runs/route.rst).
+detailed route alone ran for 2 hours 20 minutes at 12 threads without finishing (runs/route.rst).
 
 Other targets: `make sim` (the twelve testbench runs, or `make sim TEST=name`), `make model`
 (the two protocol models), `make synth`, `make floorplan`, `make place`, `make cts`,
