@@ -40,7 +40,7 @@ failing test.
 | Aspect ratio | about 2.5:1 | 2.50 | same |
 | Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly | `make check-floorplan`; `make scan-flush` on the tree's netlist of R2 |
 | Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` cycles | `make fourstate` |
-| SLVT share | at most 32% of cells | 10.1% (11.5% placed) | `make vt-mix` on the tree's netlist of R2 |
+| SLVT share | at most 32% of cells | 10.1% (11.4% placed) | `make vt-mix` on the tree's netlist of R2; CI on the placed netlist |
 | Line and branch coverage | at least 90% | 99.8% and 98.8% | `signoff --only coverage`, frozen RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants`, frozen RTL |
 | Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` (doc/protocol_models.rst) |
