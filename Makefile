@@ -104,9 +104,12 @@ $(R)/final.odb: $(B)/route.stamp
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(B)/detail_route.log \
 	  flow/detail_route.tcl
 	flow/check_withdrawn.sh $(R)/final.v
-	$(PYTHON_EXE) flow/layout_image.py $(R)/final.def $(ROUTE_IMAGE) $(PLATFORM_DIR)/KLayout/asap7.lyp \
+route: $(R)/final.odb $(ROUTE_IMAGE)
+
+# picture of the routed block
+$(ROUTE_IMAGE): $(R)/final.odb flow/route_image.py
+	$(PYTHON_EXE) flow/route_image.py $(R)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/route_image.log
-route: $(R)/final.odb
 
 # GDS, streamed by KLayout from the final DEF with the cells' layouts; the SRAMs have none
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

@@ -84,7 +84,7 @@ ROUTING_ADJUSTMENT = 0.25
 HOLD_MARGIN = 10
 MIN_CLOCK_LAYER = M4
 # Detailed routing is most of the run and has the machine to itself.
-ROUTE_CORES = 12
+ROUTE_CORES = 14
 FILL_CELLS = FILLER_ASAP7_75t_$(PRIMARY_VT_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG)
 ROUTE_IMAGE ?= runs/xmv_routed.png
 GDS_ALLOW_EMPTY = fakeram.*
