@@ -85,7 +85,7 @@ here passes in ``make sim``, where all twelve runs pass, and in the sign-off ben
        lines. The specification states the fabric-bound rates, and the targets apply to
        line-aligned sources.
      - ``test=workload`` prints ``move256_unaligned_cycles`` and ``move32_cycles``
-     - printed 16.000 and 8.226
+     - printed 16.000 and 8.000
    * - R7
      - Once entries were freed early, ``cpl_ready`` low for 30 cycles during 256-byte traffic left
        the fourth finished operation with no place for its completion.

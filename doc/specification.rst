@@ -635,9 +635,10 @@ operation one cycle later. The short-move rate is therefore one per 56 to 63 cyc
 per 8 cycles, which it does at 8 entries for any beat. A 256-byte move reaches the fabric
 bound at 8 entries as well.
 
-``test=workload`` measured ``move256_unaligned_cycles`` at 16.000, the fabric bound, and
-``move32_cycles`` at 8.226 for 32-byte moves spread over all eight beats of their lines, which
-is 0.226 cycles above the fabric bound.
+``test=workload`` measured ``move256_unaligned_cycles`` at 16.000 and ``move32_cycles`` at
+8.000, both at the fabric bound. The 32-byte moves of that test take their store beats from
+source beat 0 to 7 in turn, so their operations are accepted 9 cycles apart seven times and 1
+cycle apart once in every eight. The rate is therefore taken over whole rounds of eight moves.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1098,7 +1099,7 @@ bench check, which gave the same values.
      - ``test=workload``
    * - ``move32_cycles``
      - 8 (fabric bound)
-     - 8.226
+     - 8.000
      - ``test=workload``
    * - standard cells
      - about 48,000

@@ -64,7 +64,7 @@ on commit 69f706f (out folder build/signoff/ci_check)::
      - 16.000
      - fabric bound 16
    * - bench_move32_cycles
-     - 8.226
+     - 8.000 (8.226 before the window fix below)
      - fabric bound 8
    * - lines_percent
      - 99.8
@@ -85,5 +85,12 @@ reading the RTL and probing the condition in all runs and eight random seeds; th
 not prove it. A survivor of seed 2 (``ce`` stuck at 1 on one line-buffer macro) changes only
 unmasked store bytes, which the interface leaves undefined, so no check was added for it.
 
-Weakness: ``move32_cycles`` is 0.226 above the fabric bound that the specification derives,
-and the cause has not been found.
+``move32_cycles`` first read 8.226, 0.226 above the fabric bound. A cycle trace of
+``test=workload`` showed no stall anywhere: ``fab_rd_valid`` was high in each of the 384 cycles
+of the 32-byte section, the fetch unit never held a line, and operation k+8 was accepted exactly
+64 cycles after operation k. Move k stores one beat taken from source beat k mod 8, so the
+store beats, and the handshakes that follow them, come 9 cycles apart seven times and 1 cycle
+apart once in every eight. The window from handshake 16 to 47 spans 31 gaps, 28 of 9 cycles and
+3 of 1 (255 / 31 = 8.226). It now runs from handshake 15 to 47, four whole rounds, and gives
+8.000 (``make sim TEST=workload``). The other two rates have even gaps, so their windows
+stay.

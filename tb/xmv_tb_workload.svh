@@ -84,7 +84,10 @@
     for (int k = 0; k < 48; k++)
       push_op(shared_op((k % 8) * 256 + (k % 8) * 32, (8 + k % 8) * 256 + ((k / 8) % 8) * 32, 32));
     wait_idle();
-    print_figure("move32_cycles", handshake_rate(16, 47));
+
+    // These moves are accepted 9 cycles apart with one 1-cycle gap in every eight, so the rate
+    // spans 32 handshakes, four whole rounds of eight, to give their mean.
+    print_figure("move32_cycles", handshake_rate(15, 47));
     record_handshakes = 0;
     source_limit = 0;
 

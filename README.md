@@ -33,7 +33,7 @@ failing test.
 | Beat latency, fabric to store pins | at most 9 cycles | 8 | same |
 | Issue latency, operation to first fetch | at most 8 cycles | 8 | same |
 | Unaligned-source 256-byte moves | fabric bound 16 cycles | 16.000 | same |
-| 32-byte moves | fabric bound 8 cycles | 8.226 | same |
+| 32-byte moves | fabric bound 8 cycles | 8.000 | same |
 | Cells, QUEUE_DEPTH 8 | about 48,000 | 49,263 (first synthesis 48,606) | `make synth` at RTL freeze (runs/synthesis.rst) |
 | SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | `make synth`, `make check-withdrawn` |
 | Starting utilization | 46% | 46.2% (core 326.754 x 130.680 um) | R2, `make check-floorplan` |
@@ -73,9 +73,7 @@ corner. About 6 ps of that is the path from `st_ready` through its 334-load sele
 the rest is the reference register for the port budgets, which the flow picks for two corners
 at once while sign-off times one at a time (runs/route.rst). Every open item stands in
 `signoff/pending` with its figure and cause. The locked limit `cells = 96000` is twice the
-specification's planned 48,000 cells, and is listed there too. The 32-byte move rate (8.226
-cycles) is above the fabric bound of 8 that the specification derives, and the cause is not
-known yet.
+specification's planned 48,000 cells, and is listed there too.
 
 ## Test command
 
