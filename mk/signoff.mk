@@ -8,6 +8,9 @@ OWN_CHECKS = scan-flush scan-flush-selftest fourstate fourstate-selftest vt-mix 
              check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest clock-report \
              clock-report-selftest check-overflow-selftest
 
+# signoff runs its checks side by side; it has the machine to itself
+SIGNOFF_JOBS ?= 12
+
 .PHONY: signoff signoff-run own-checks
 
 signoff: $(RESULTS_DIR)/final.gds
@@ -20,7 +23,7 @@ signoff: $(RESULTS_DIR)/final.gds
 	echo "make signoff: signoff and every own check ran; the verdict is the last line of signoff-run"
 
 signoff-run: $(RESULTS_DIR)/final.gds
-	signoff run signoff/xmv.toml --record -j $(NUM_CORES) 2>&1 | tee $(BUILD_DIR)/signoff.log
+	signoff run signoff/xmv.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD_DIR)/signoff.log
 
 own-checks:
 	@failed=""; \
