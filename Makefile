@@ -96,20 +96,26 @@ $(R)/grt.odb: $(B)/grt.stamp
 	flow/check_overflow.sh $(B)/global_route.log
 grt: $(R)/grt.odb
 
-# detailed route, filler cells and the final database, netlist and picture
-ROUTE_SETTINGS = ROUTE_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS ROUTE_IMAGE
-$(B)/route.stamp: $(R)/grt.odb flow/load.tcl flow/detail_route.tcl flow/layout_image.py $(SDC_FUNC) FORCE
+# detailed route
+ROUTE_SETTINGS = ROUTE_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+$(B)/route.stamp: $(R)/grt.odb flow/load.tcl flow/detail_route.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(ROUTE_SETTINGS))
-$(R)/final.odb: $(B)/route.stamp
+$(R)/route.odb: $(B)/route.stamp
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(B)/detail_route.log \
 	  flow/detail_route.tcl
+
+# filler cells and the final database, netlist and constraints
+FILL_SETTINGS = FILL_CELLS
+$(B)/fill.stamp: $(R)/route.odb flow/load.tcl flow/fill.tcl $(SDC_FUNC) FORCE
+	$(call content_stamp,$(FILL_SETTINGS))
+$(R)/final.odb: $(B)/fill.stamp
+	$(OPENROAD) -log $(B)/fill.log flow/fill.tcl
 	flow/check_withdrawn.sh $(R)/final.v
 route: $(R)/final.odb $(ROUTE_IMAGE)
 
 # picture of the routed block
 $(ROUTE_IMAGE): $(R)/final.odb flow/route_image.py
-	$(PYTHON_EXE) flow/route_image.py $(R)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/route_image.log
+	$(PYTHON_EXE) flow/route_image.py $(R)/final.def $@ $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(B)/route_image.log
 
 # GDS, streamed by KLayout from the final DEF with the cells' layouts; the SRAMs have none
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

@@ -85,6 +85,7 @@ HOLD_MARGIN = 10
 MIN_CLOCK_LAYER = M4
 # Detailed routing is most of the run and has the machine to itself.
 ROUTE_CORES = 14
-FILL_CELLS = FILLER_ASAP7_75t_$(PRIMARY_VT_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The filler placer fills a gap only with cells of its neighbours' implant, so every Vt needs fillers.
+FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 ROUTE_IMAGE ?= runs/xmv_routed.png
 GDS_ALLOW_EMPTY = fakeram.*

@@ -1,4 +1,4 @@
-# Hulun-XMV detailed route, filler cells and the final database
+# Hulun-XMV detailed route
 
 set input_db $::env(RESULTS_DIR)/grt.odb
 set ::clock_tree_built 1
@@ -18,13 +18,3 @@ detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(B
     -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
 write_db $::env(RESULTS_DIR)/route.odb
 
-# every row filled, then the supply pins of the new cells joined
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
-    $::env(RESULTS_DIR)/final.v
-write_sdc $::env(RESULTS_DIR)/final.sdc
