@@ -1,0 +1,20 @@
+name,figure,value
+xmv,bench_beat_latency_cycles,8
+xmv,bench_beats_per_cycle,1
+xmv,bench_issue_latency_cycles,8
+xmv,bench_move256_cycles,8
+xmv,bench_move256_unaligned_cycles,16
+xmv,bench_move32_cycles,8
+xmv,cell_area_um2,9842.99
+xmv,core_area_um2,42700.2
+xmv,die_area_um2,43692.9
+xmv,excepted_endpoints,420
+xmv,exceptions,14
+xmv,hold_slack_ns,-0.007249
+xmv,max_delays_ns,1
+xmv,period_ns,1
+xmv,power_mw,129.489
+xmv,setup_slack_ns,-0.049238
+xmv,synth_cells,49263
+xmv,timed_endpoints,54940
+xmv,wire_length_um,715015
