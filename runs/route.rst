@@ -90,5 +90,77 @@ would have gone on for about another hour at six minutes a stubborn-tiles iterat
 was stopped in its twelfth iteration, 2 hours 20 minutes after it started, to land within the
 working session. The router writes its violation report only when it ends, so the kind and
 place of the twelve are not known. R2 therefore has no routed database, GDS or sign-off run.
-The next run should bound the iterations (a count that stops once the total holds), ask for a
-report at each iteration, and fix the cause of what is left.
+R3 routes the same global route again with a bounded search.
+
+R3: R2's global route, routed to the end
+----------------------------------------
+
+R2's ``grt.odb`` was routed again at 14 threads with ``-droute_end_iter 8`` and a violation
+report after each iteration (commit a79a13a). The router took the same path as in R2, to the
+same counts, in 1 hour 47 minutes and 33.5 GB at its peak::
+
+   Start 0th optimization iteration.     Number of violations = 27911.   (29 minutes)
+   Start 1st optimization iteration.     Number of violations = 5323.    (30 minutes)
+   Start 2nd optimization iteration.     Number of violations = 4204.    (20 minutes)
+   Start 3rd optimization iteration.     Number of violations = 214.     (13 minutes)
+   Start 4th optimization iteration.     Number of violations = 24.      (3 minutes)
+   Start 5th guides tiles iteration.     Number of violations = 12.      (4 minutes)
+   Start 6th guides tiles iteration.     Number of violations = 12.
+   Start 7th stubborn tiles iteration.   Number of violations = 12.      (7 minutes)
+
+The twelve are all of one kind::
+
+   violation type: Metal Spacing
+       srcs: inst:u_line_buffer.u_bank1_lane0.u_ram net:u_line_buffer.u_bank2_lane0.rdata\[0\]
+       bbox = (26.7940, 66.4320) - (26.8180, 66.4800) on Layer M4
+
+The line buffer's macros stand in four columns of four, each macro 21.6 um tall, and the
+floorplan stacks them at a pitch of exactly 21.6 um, so they abut. ``rd_out[0]`` lies on M4
+0.048 um above the macro's lower edge, and the macro below blocks M4 up to that edge, so the
+wire that leaves the pin is 0.048 um from the neighbour's blockage. Each of the four columns
+has three such joints, which makes twelve. No router setting can clear them: the floorplan
+must leave a gap between stacked macros of at least the M4 spacing. The SRAM views have no
+layout, so the GDS does not show this, but a real macro's metal would. The violations stand
+in signoff/pending until the floorplan changes, which reruns the flow from the floorplan.
+
+The filler step then stopped::
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+The filler placer fills a gap only with cells of its neighbours' implant, and the flow gave it
+LVT fillers alone. The fillers now come in both Vts, and filling is a stage of its own
+(``flow/fill.tcl``), so that a change to it does not rerun the detailed route. ``route.odb``
+was kept: the commands that made it are those of the split ``flow/detail_route.tcl``, and its
+stamp was recomputed for the new script, so that make took the database as current. Filling placed 626,545 cells in 1.5 minutes.
+KLayout streamed the GDS in 33 seconds. Its top cell holds the routing vias (for example
+425,016 ``VIA_VIA23`` and 187,362 ``VIA_VIA12`` instances) and the 20 macros as empty cells.
+
+R4: repair of the routed block (stopped)
+----------------------------------------
+
+After R3's sign-off run, a repair stage between the detailed route and the fill was tried on
+R3's ``route.odb``: extraction with the kit's rules, ``repair_design`` with a 15 ps slew
+margin, setup and hold repair, legalization of the new and resized cells only, removal of the
+wires of the 232 nets on those cells, an incremental global route and a detailed route. The
+extraction in the flow read setup -56.5 ps and hold -1.5 ps against sign-off's -49.2 and
+-7.2 ps, and 47 slew violations like sign-off. Repair then made::
+
+   [INFO RSZ-0038] Inserted 106 buffers in 80 nets.
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0051] Resized 6 instances: 3 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+
+The setup figure that repair reported after its changes (-6.9 ps) cannot be trusted, because
+the changed nets lost their extracted parasitics and were timed with no wire at all.
+
+The first attempt stopped in ``check_placement`` on the placement padding, which the global
+route stage's legalization does not keep. The second reached the detailed route, which
+counted 1,159,697 violations at 30% of its first iteration and 33.6 GB::
+
+   Completing 20% with 0 violations.
+   Completing 30% with 1159697 violations.
+
+It was stopped there. The router evidently routed far more than the 232 nets whose wires were
+removed, on top of the wires that were kept. A repair round on a routed database needs that
+understood first, on a small part of the block, before it becomes a stage of the flow. The
+stage was therefore left out of the flow, and R3 stays the routed result.

@@ -41,9 +41,130 @@ On the tree's database of the final attempt::
    PASS  gatesim      24 of 24 items passed, 515 s
    PASS  rtl          6 of 6 items passed, 631 s
 
-Whole run
----------
+Whole run on R3
+---------------
 
-No whole run has been made yet: the detailed route of R2 had not finished when this record was
-written (runs/route.rst). Every check that needs the routed database or the GDS stands in
-signoff/pending.
+``make signoff`` ran ``signoff run signoff/xmv.toml --record -j 12`` on R3's routed database,
+GDS and synthesized netlist, in both modes at SS, TT and FF, in 40 minutes. The pending list
+was still the one written before routing, so every check that passed on a row of it failed
+with ``nothing fails under the pending row ... remove the row``. These are not misses of the
+design, and the rows were removed after the run. The verdict::
+
+   SIGNOFF FAIL xmv (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, placement, macros, grid, antenna, power, drc, lvs, corners, parasitics, sdc,
+   constrained, exceptions, record; open: routing, ir, slack, clocks, electrical
+
+The checks that failed on the design itself, by class, with the tool's lines:
+
+Timing (``slack``)::
+
+   fail setup/func/SS: -0.049238 ns (at least 0), st_ready to st_data[119]_reg/D;
+        260 of 26817 endpoints miss, by 5.632 ns in all
+   fail hold/func/SS: -0.001966 ns (at least 0), scan_in[12] to entry_src_last_line[31]_reg/SI;
+        1 of 26813 endpoints miss
+   fail hold/func/FF: -0.007249 ns (at least 0), fab_rd_data[55] to
+        u_line_buffer.fabric_data[55]_reg/D; 6 of 26813 endpoints miss, by 0.01942 ns in all
+
+The shift mode gave the same hold misses, and its setup was met.
+
+Electrical (``electrical``)::
+
+   fail slew/func/SS: 47 pins over; worst _45205_/A 0.3656 ns (at most 0.32)
+
+Clock tree (``clocks``)::
+
+   fail slew/func/TT: 134.53 ps (at most 60), u_line_buffer.g_skid[2].data[32]_reg/CLK;
+        62 of 12575 pins over
+
+Power grid (``ir``)::
+
+   fail drop/VDD: 10.668 % (at most 3), 74.7 mV at u_line_buffer.u_bank1_lane2.u_ram
+   fail drop/VSS: 5.4569 % (at most 3), 38.2 mV at u_line_buffer.u_bank1_lane2.u_ram
+
+Routing (``routing``)::
+
+   fail rules/Metal_Spacing/M4: 12 in .../routing/violations.txt:
+        inst:u_line_buffer.u_bank0_lane0.u_ram and u_line_buffer.u_bank1_lane0.rdata[0]
+        at 26.806 44.856 um, ... and 9 more
+
+Passed on the routed block: lock, size, design, bench, coverage, mutants, goals, and, apart from
+their stale rows, gatesim (24 of 24 bench runs on the final netlist), equiv, rtl, structure,
+crossings, placement, macros, grid, antenna (the kit has no antenna rules), power (129.5 mW),
+drc (45,971 markers in the 15 rules that stock blocks also break, which are not judged),
+lvs (metal and vias traced to the cells' pins, since ASAP7 has no LVS deck), corners,
+parasitics, sdc, constrained and exceptions.
+
+Worst path of each mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func
+     - SS
+     - -49.2
+     - ``st_ready`` to ``st_data[119]_reg``
+     - -2.0
+     - ``scan_in[12]`` to ``entry_src_last_line[31]_reg``
+   * - func
+     - TT
+     - +59.4
+     - ``st_ready`` to ``st_data[119]_reg``
+     - -2.5
+     - ``scan_in[12]`` to ``entry_src_last_line[31]_reg``
+   * - func
+     - FF
+     - +113.2
+     - ``st_ready`` to ``st_data[152]_reg``
+     - -7.2
+     - ``fab_rd_data[55]`` to ``u_line_buffer.fabric_data[55]_reg``
+   * - shift
+     - SS
+     - +436.1
+     - ``rst_n`` to ``u_reset_sync.rst_n_first_reg``
+     - -2.0
+     - ``scan_in[12]`` to ``entry_src_last_line[31]_reg``
+   * - shift
+     - TT
+     - +597.1
+     - ``rst_n`` to ``u_reset_sync.rst_n_first_reg``
+     - -2.5
+     - ``scan_in[12]`` to ``entry_src_last_line[31]_reg``
+   * - shift
+     - FF
+     - +686.8
+     - ``rst_n`` to ``u_reset_sync.rst_n_first_reg``
+     - -7.2
+     - ``fab_rd_data[55]`` to ``u_line_buffer.fabric_data[55]_reg``
+
+Causes:
+
+* Setup. ``st_ready`` arrives 550 ps after the mean clock and selects the hold multiplexers of
+  every ``st_data`` and ``st_mask`` bit in the same cycle, through three gates and a buffer
+  tree of 334 loads. A slow-corner session of its own on R2's global route gives the same
+  -73.3 ps as the flow's two-corner session, so the reference register of the port budgets is
+  not the cause, as runs/route.rst first supposed. The path itself is too long for its
+  budget, and the fix belongs in the store port, which must register ``st_ready`` before it
+  fans out.
+* Hold. Ports with a minimum input delay of 0 reach registers near the pins, and the flow
+  repaired hold at global-route estimates with a 10 ps margin, which the extracted wires
+  used up.
+* Slew. The flow's ``repair_design`` ran at global-route estimates with no slew margin.
+* Clock slew. The skid buffer's lane-0 clock gates drive registers spread over up to 79 um,
+  and the tree builder left their leaf nets long.
+* IR drop. 129 mW on 0.044 mm2. The west half, around the 16 line-buffer macros, drops 50 to
+  75 mV, and the east half 7 to 12 mV (``ir/VDD.voltage.csv`` in 25 by 22 um tiles). The
+  M8 and M9 straps are 1.6 um wide at 0.4 ohm a square, and the M7 straps that join M6 to
+  M8 stand 21.6 um apart.
+* Routing. The twelve M4 spacing violations of runs/route.rst, at the joints of the stacked
+  line-buffer macros.
+
+The run's figures were recorded in runs/signoff.csv (setup -0.049238 ns, hold -0.007249 ns,
+129.49 mW, 715,015 um of wire). The own checks of ``make signoff`` were stopped after the scan
+flush, which passed on R3's netlist (17 chains, 512 bits each), and its self-test, because the
+flow had gained the ECO stage in the meantime.

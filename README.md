@@ -9,7 +9,7 @@ order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 49,000 
 SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, because the
 64x256 macro that it was planned on has been withdrawn.
 
-![Placed block, run R2](runs/xmv_place.png)
+![Routed block, run R3: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -46,34 +46,43 @@ failing test.
 | Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` (doc/protocol_models.rst) |
 | Clock trees, `clk` | port registers near the mean arrival (ASAP7: 5% of the period or 30 ps) | insertion 357 to 540 ps at SS; port registers within 37.3, 31.2 and 28.7 ps of the mean at SS, TT and FF | `make clock-report` on the tree's database of R2, placement parasitics |
 | Global route | no overflow | 0, 845,905 um of wire | R2 (runs/route.rst) |
-| Setup, slow corner, after the tree | no violation | -73.3 ps at global route (`st_data`, from `st_ready`) | R2, OpenROAD's estimate |
-| Hold, fast corner, after the tree | no violation | +5.2 ps at global route | R2, OpenROAD's estimate |
-| Setup and hold in both modes at SS, TT and FF, extracted | no violation | not measured: no routed database | |
-| Static IR drop | at most 3% per rail | not measured: no routed database | |
-| DRC and LVS | clean | not measured: no GDS | |
+| Detailed route | no violation | 12 M4 spacing violations at the joints of the stacked line-buffer macros | R3 (runs/route.rst), `signoff` routing |
+| Setup in both modes at SS, TT and FF, extracted | no violation | -49.2 ps at SS in `func` (`st_ready` to `st_data`, 260 endpoints); met at TT (+59.4) and FF (+113.2) and in `shift` | R3, `signoff` slack (runs/signoff.rst) |
+| Hold in both modes at SS, TT and FF, extracted | no violation | -2.0 ps at SS, -2.5 ps at TT, -7.2 ps at FF (6 endpoints) | R3, `signoff` slack |
+| Slew and capacitance | within Liberty limits | 47 pins over 0.32 ns at SS, worst 0.366 ns | R3, `signoff` electrical |
+| Clock slew | at most 60 ps at TT | 134.5 ps on 62 registers behind the skid buffer's lane-0 clock gates | R3, `signoff` clocks |
+| Power | | 129.5 mW at TT | R3, `signoff` power (workload activity) |
+| Static IR drop | at most 3% per rail | 10.67% on VDD, 5.46% on VSS | R3, `signoff` ir |
+| DRC | no error class beyond a stock block's | pass (45,971 markers, all in the 15 rules that stock blocks break) | R3, `signoff` drc |
+| LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | R3, `signoff` lvs |
+| Whole sign-off run | SIGNOFF PASS | not signed off: see Status | R3, `make signoff` (runs/signoff.rst, runs/signoff.csv) |
 
 ## Status
 
-The block is not signed off.
+The block is not signed off. R3 is routed and streamed to GDS, and `make signoff` has run the
+whole of `signoff run signoff/xmv.toml --record` on it in both modes at SS, TT and FF
+(runs/signoff.rst). Every check of function, structure, crossings, equivalence, placement,
+grid, DRC and LVS passes on the routed block. What fails stands in `signoff/pending` with its
+figure and cause:
 
-Closed: the RTL of every unit with all 20 macros, frozen; the testbench (twelve runs) and
-`signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage`, which pass; the
-reference model and the two protocol models; constraints for `func` and `shift`; the flow
-through synthesis, floorplan, scan stitching by location, placement, clock trees with the scan
-chains reordered by clock leaf, and global routing without overflow; the project's own checks
-(floorplan and scan chains, withdrawn macro, four-state reset, Vt mix, scan flush, clock
-report, global-route overflow), each seen to fail on a bad input. On the tree's database of R2,
-signoff's `gatesim`, `equiv`, `rtl`, `structure` and `crossings` pass.
+- Setup, -49.2 ps at SS on the `st_data` and `st_mask` registers. `st_ready` selects their
+  hold multiplexers through a 334-load tree in the cycle it arrives, and the store port must
+  register it first. That is an RTL change, which this report gives the reason for.
+- Hold, up to -7.2 ps at FF on six port paths, and 47 pins over the slew limit at SS. The
+  flow repaired both at global-route estimates, and the extracted wires are slower.
+- Clock slew, 134.5 ps at TT behind the skid buffer's lane-0 clock gates, whose registers are
+  spread over up to 79 um.
+- Static IR drop, 10.67% on VDD against 3%, worst around the line-buffer macros. The upper
+  mesh needs wider straps there.
+- Twelve M4 spacing violations where the stacked line-buffer macros abut. The floorplan must
+  leave a gap between them.
 
-Open: detailed routing of R2 brought the router's count from 27,911 to 12 violations in its
-first six iterations, but those twelve stayed, and the run was stopped in its twelfth
-iteration, so there is no routed database, GDS, hand-off view or whole `signoff run` yet
-(runs/route.rst). At global route the `st_data` bits miss setup by up to 73 ps at the slow
-corner. About 6 ps of that is the path from `st_ready` through its 334-load select tree, and
-the rest is the reference register for the port budgets, which the flow picks for two corners
-at once while sign-off times one at a time (runs/route.rst). Every open item stands in
-`signoff/pending` with its figure and cause. The locked limit `cells = 96000` is twice the
-specification's planned 48,000 cells, and is listed there too.
+A repair stage on the routed database was tried (R4) and stopped, because its detailed route
+routed far more than the changed nets (runs/route.rst). The fixes above change the floorplan,
+the power grid, the clock tree and one RTL unit, so they need a new run from synthesis.
+`make signoff` has run end to end on the stages kept in `build/`, but not yet from an empty
+build folder; it would take about five hours. The locked limit `cells = 96000` is twice the
+specification's planned 48,000 cells and is listed in `signoff/pending` too.
 
 ## Test command
 
@@ -95,8 +104,8 @@ placement, clock trees, global and detailed routing, filler cells, GDS), runs
 project's own checks: the scan flush through all 17 chains, the four-state reset
 simulation, the Vt mix of the final netlist, the withdrawn-macro check on every netlist, the
 floorplan and scan-chain check, and the clock report at each corner, each with its
-self-test, and fails if any of them fails. It has not yet been run to its end: in R2 the
-detailed route alone ran for 2 hours 20 minutes at 12 threads without finishing (runs/route.rst).
+self-test, and fails if any of them fails. On R3 the detailed route took 1 hour 47 minutes at
+14 threads and 33.5 GB, and the sign-off run 40 minutes.
 
 Other targets: `make sim` (the twelve testbench runs, or `make sim TEST=name`), `make model`
 (the two protocol models), `make synth`, `make floorplan`, `make place`, `make cts`,
