@@ -167,10 +167,11 @@ traffic, then read OPS_DONE, BEATS, EXCEPTIONS, WALKS and LINES.
 Power and floorplan
 -------------------
 
-The supply pins are the M9 straps, 1.6 um wide at a pitch of 21.6 um, VSS at x = 6.08 um and
-VDD at x = 16.88 um from the die's west edge, alternating, each over the block's full height.
-The block's static IR-drop figure is measured from feed points on every second strap of each
-rail (43.2 um apart) at y = 22, 66 and 110 um, 24 points a rail. The chip must feed the M9
+The supply pins are the M9 straps, 1.8 um wide and alternating every 3.6 um, with VSS centred
+at x = 6.08 + 7.2k um and VDD at x = 9.68 + 7.2k um from the die's west edge, each over the
+block's full height. The block's static IR-drop figure is measured from feed points on every
+sixth strap of each rail (43.2 um apart, VSS from x = 6.08 um and VDD from x = 16.88 um) at
+y = 22, 66 and 110 um, 24 points a rail. The chip must feed the M9
 straps at least that densely, from its bumps or its own grid. The drop from the bumps down to
 those points adds to the block's own and must be budgeted at the chip level. The plan estimates 72 to 92 mW at the typical corner, of which 52 mW comes from the
 macros at the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``. These

@@ -126,9 +126,10 @@ line request every 8 cycles, one completion per operation, and at most one walk 
 per unit). A one-entry skid in front of the ``fab_req_*`` register keeps the next request
 ready meanwhile.
 
-On the store port, ``st_ready`` drives the load enable of the ``st_*`` data register and of its
-valid state, and one gate into the acceptance flop, at most two levels of logic before the
-register's hold multiplexers.
+On the store port, the next value of each ``st_*`` data bit is formed twice ahead of
+``st_ready``, once for a beat taken and once for a beat held, and ``st_ready`` only selects
+between the two. It also drives the load enable of the valid state and one gate into the
+acceptance flop.
 Every merged beat is written into the output skid, and the skid's pointers and valid flags
 catch up a cycle later from the registered acceptance, so nothing behind the ``st_*``
 register waits on the pin. The store port issues a line
@@ -513,6 +514,12 @@ on the D side, with four clock gates on each line-buffer skid entry, because the
 arrived about 200 ps ahead of the registers and the enables missed by up to 220 ps. From here
 on an RTL change needs a reason from a report, a review or a failing test.
 
+One change has been made since. In the whole sign-off run of R3, ``st_ready`` missed setup at
+SS by 49.2 ps on 260 ``st_data`` and ``st_mask`` bits, through three gates that merged it
+into one load enable ahead of its 334-load buffer tree. The store port now forms each bit's
+next value for both states of ``st_ready`` and lets the pin select between them (Store
+port). The outline below is unchanged.
+
 The frozen RTL synthesizes to 49,263 standard cells, of which 12,575 are flops and 67 clock
 gates, besides the 20 macros (``make synth``). The outline is fixed with it:
 
@@ -679,8 +686,8 @@ budget and the 30 ps setup uncertainty.
 Inside 420 to 520 ps there is room for one flop's clock-to-output or setup and the wire to the
 pin, and nothing else. That is why every port is registered next to its pin and why
 ``fab_req_ready``, ``walk_req_ready`` and ``cpl_ready`` reach only flops. ``st_ready`` goes
-one step further, to the load enables of the ``st_*`` register and the acceptance flop, and
-that path has to fit in the 420 ps left inside for ``st_*``. These registers are not clock
+one step further, to the final select of each ``st_*`` register bit, and its buffer tree of
+about 660 loads has to fit in the 420 ps left inside for ``st_*``. These registers are not clock
 gated: once the tree is built a gate is clocked about 200 ps ahead of the registers that it
 gates, and an enable from a pin with 550 ps of input delay cannot meet it. With a minimum
 external delay of 0, each input needs a path at least as long as the flop's hold time plus the
@@ -790,8 +797,10 @@ east region grows or shrinks with the synthesis count.
      - R0
      - west, destination channel
 
-The macros of a column abut, so a column is 86.4 um tall and is centred between strips of
-about 22 um at the north and south. Facing pairs are 4 um apart back to back, which is two
+The macros of a column stand two rows (0.54 um) apart, because each macro's lowest M4 pin lies
+0.048 um above its edge and would break the M4 spacing against an abutting neighbour's
+blockage. A column is therefore about 88 um tall and is centred between strips of about 21 um
+at the north and south. Facing pairs are 4 um apart back to back, which is two
 halos. The translation macros span y 46 to 130, leaving a strip of about 46 um below them. A
 20 um channel leaves 16 um of rows between the halos, about 1,380 um2 along a column, so the
 roughly 525 um2 of lane write registers, hold buffers and read multiplexers in each channel
@@ -952,7 +961,11 @@ Signals route on M2 to M7. The grid has M1 and M2 rails, M5 (vertical) and M6 (h
 straps, and an M8 and M9 mesh over the whole core with the supply pins on M9. M7 has no mesh of
 its own. It carries only narrow straps under the M9 straps of the same net, which join M6 to
 M8, so that it keeps nearly all of its signal tracks. Over each macro, M5 straps land on the
-macro's horizontal M4 power pins. Cells use LVT and SLVT, with SLVT held to 32% of the cells or
+macro's horizontal M4 power pins. M8 and M9 carry nothing else, and they are no less resistive
+than the lower metals (about 0.4 ohm a square), so their straps are 1.8 um wide, just under
+the deck's 2 um limit, and alternate every 3.6 um. That puts a quarter of each layer on each
+rail, against a fourteenth in the first grid, whose 1.6 um straps at a 21.6 um pitch dropped
+10.7% on VDD in the whole sign-off run of R3. Cells use LVT and SLVT, with SLVT held to 32% of the cells or
 less.
 
 

@@ -81,7 +81,7 @@ PLACE_IMAGE ?= runs/xmv_place.png
 ROUTING_ADJUSTMENT = 0.25
 
 # clock tree and routing; the hold margin (ps) covers the step from estimated to extracted wires
-HOLD_MARGIN = 10
+HOLD_MARGIN = 20
 MIN_CLOCK_LAYER = M4
 # Detailed routing is most of the run and has the machine to itself.
 ROUTE_CORES = 14

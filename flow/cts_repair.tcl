@@ -8,7 +8,7 @@ set tag $::env(PRIMARY_VT_TAG)
 # Port budgets count from the built tree, which the constraints read in load.tcl measure.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 puts "cts: before repair"
 report_clock_skew -setup

@@ -125,12 +125,16 @@ set back_to_back [expr {2 * $halo}]
 set buffer_master [[ord::get_db] findMaster fakeram7_128x64]
 set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
 set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
-set buffer_bottom [expr {$margin + [snap [expr {($height - 4 * $buffer_height) / 2}] $row_height]}]
+
+# Each macro's lowest M4 pin lies 0.048 um above its edge. Abutting macros put that pin against the
+# blockage of the macro below, which breaks the M4 spacing, so stacked banks are two rows apart.
+set stack_pitch [expr {$buffer_height + 2 * $row_height}]
+set buffer_bottom [expr {$margin + [snap [expr {($height - 3 * $stack_pitch - $buffer_height) / 2}] $row_height]}]
 set x [expr {$margin + [snap $buffer_strip $site_width]}]
 foreach lane {0 1 2 3} {
     set orientation [expr {$lane % 2 ? "R0" : "MY"}]
     foreach bank {0 1 2 3} {
-        place_sram [dict get $buffer_macros $lane $bank] $x [expr {$buffer_bottom + $bank * $buffer_height}] $orientation
+        place_sram [dict get $buffer_macros $lane $bank] $x [expr {$buffer_bottom + $bank * $stack_pitch}] $orientation
     }
     set gap [expr {$lane % 2 ? $back_to_back : $buffer_channel}]
     set x [expr {$margin + [snap [expr {$x - $margin + $buffer_width + $gap}] $site_width]}]

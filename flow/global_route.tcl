@@ -21,7 +21,7 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
 # electrical repair, then setup and hold, each followed by an incremental route
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -399,12 +399,22 @@ module xmv_store_port
   assign output_enable = free_load || rst || (ready_load && st_ready);
   assign state_enable = st_ready || !st_valid;
 
+  // The register's next value is formed twice, once for st_ready high and once for low, so that
+  // st_ready only selects between them. Merged into one enable, they put three gates between the
+  // pin and the 331 hold multiplexers. Synthesis folds a plain select back into that enable, so
+  // the select is written as an exclusive-or and both values are kept.
+  localparam int OUTPUT_BITS = 43 + 256 + 32;
+
+  (* keep *) logic [OUTPUT_BITS-1:0] next_if_ready;
+  (* keep *) logic [OUTPUT_BITS-1:0] next_if_stalled;
+
+  assign next_if_ready = (free_load || rst || ready_load) ? {candidate_address, candidate_data, candidate_mask}
+                                                          : {st_addr, st_data, st_mask};
+  assign next_if_stalled = (free_load || rst) ? {candidate_address, candidate_data, candidate_mask}
+                                              : {st_addr, st_data, st_mask};
+
   always_ff @(posedge clk) begin
-    if (output_enable) begin
-      st_addr <= candidate_address;
-      st_data <= candidate_data;
-      st_mask <= candidate_mask;
-    end
+    {st_addr, st_data, st_mask} <= next_if_stalled ^ ({OUTPUT_BITS{st_ready}} & (next_if_ready ^ next_if_stalled));
   end
 
   logic st_last;

@@ -18,7 +18,7 @@ name = "fakeram_256x128"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# The chip feeds each rail on every second M9 strap, 43.2 um apart, and every 44 um along it.
+# The chip feeds each rail on every sixth M9 strap, 43.2 um apart, and every 44 um along it.
 # The integration notes ask for at least this density of feeds; the drop is judged at them.
 [power]
 sources.VDD = [
