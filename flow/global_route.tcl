@@ -29,6 +29,10 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+# Setup repair removes buffers and hold repair adds weak ones, which left a few long wires over
+# the slew limit, so the electrical repair runs once more.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/congestion_repaired.rpt

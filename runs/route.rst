@@ -164,3 +164,55 @@ It was stopped there. The router evidently routed far more than the 232 nets who
 removed, on top of the wires that were kept. A repair round on a routed database needs that
 understood first, on a small part of the block, before it becomes a stage of the flow. The
 stage was therefore left out of the flow, and R3 stays the routed result.
+
+R5: the fixes of R3, from synthesis
+-----------------------------------
+
+R5 starts from an empty build folder with the changes that R3's sign-off run called for
+(commit fd53322): the store port's ``st_ready`` select, the line-buffer macros two rows apart,
+M8 and M9 straps of 1.8 um every 3.6 um, a 20% slew and capacitance margin in
+``repair_design``, and a hold margin of 20 ps. Synthesis gave 51,056 standard cells (7,558 um2),
+1,793 more than at RTL freeze, most of them the two next values of the 331 ``st_*`` bits. The
+starting utilization rose from 46.2% to 46.5% in the fixed outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (R5)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Cell area (um2)
+   * - placement, after repair
+     - -9.3
+     - -12.1
+     - 20,485
+   * - clock tree, after repair (8,478 hold buffers)
+     - -42.0
+     - -64.6
+     - 22,153
+   * - global route, before repair
+     - -102.3
+     - -39.2
+     -
+   * - global route, after repair
+     - +0.3
+     - +9.1
+     - 22,252
+
+The global route needed 14 of its congestion iterations and then had no overflow, with
+875,795 um of wire::
+
+   Total          5211189       1272133           24.41%             0 /  0 /  0
+
+Setup repair at the global-route parasitics cleared all 115 failing endpoints, the
+``st_data`` bits among them, which now meet with 0.7 ps to spare (R2: -73.3 ps at the same
+stage)::
+
+   u_xlate_src.u_way0.u_ram/addr_in[6] (fakeram_256x128) 1398.27 1398.01    0.26 (MET)
+   u_store_port.st_last_reg/D (SDFHx1_ASAP7_75t_L) 1374.25 1373.83    0.42 (MET)
+   st_data[94]_reg/D (SDFHx1_ASAP7_75t_L) 1363.59 1362.85    0.74 (MET)
+
+The first global route left five pins over the slew limit, worst 503.8 ps on a repeater's
+input, because setup repair removed seven buffers and hold repair added 979 weak ones after
+the electrical repair. ``repair_design`` now runs once more after the hold repair, and the
+second global route, with the same timing, had no slew, capacitance or fanout violation.

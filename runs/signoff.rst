@@ -149,8 +149,9 @@ Causes:
   tree of 334 loads. A slow-corner session of its own on R2's global route gives the same
   -73.3 ps as the flow's two-corner session, so the reference register of the port budgets is
   not the cause, as runs/route.rst first supposed. The path itself is too long for its
-  budget, and the fix belongs in the store port, which must register ``st_ready`` before it
-  fans out.
+  budget, and the fix belongs in the store port. ``st_ready`` cannot be registered first,
+  because a beat must transfer in the cycle that ``st_ready`` is high, so the gates between
+  the pin and the hold multiplexers must go (R5).
 * Hold. Ports with a minimum input delay of 0 reach registers near the pins, and the flow
   repaired hold at global-route estimates with a 10 ps margin, which the extracted wires
   used up.
