@@ -1,20 +1,18 @@
 Hulun-XMV integration notes
 ===========================
 
-Each of the chip's eight cores carries one Hulun-XMV, the flat ASAP7 block ``xmv``. Its first
-floorplan (``make floorplan``) has a core of 325.620 by 130.140 um inside a margin of 1.08 um,
-and the outline is fixed at RTL freeze. It sits between the core's operation decoder and table
+Each of the chip's eight cores carries one Hulun-XMV, the flat ASAP7 block ``xmv``. Its outline,
+fixed at RTL freeze, is a die of 328.914 by 132.840 um with a core of 326.754 by 130.680 um
+inside a margin of 1.08 um. It sits between the core's operation decoder and table
 walker on its north edge, the cache fabric on its west edge and the store path on its east
 edge, and it has an AHB-Lite register port and the scan pins on its south edge. The ports,
 handshakes, registers and reset behaviour are specified in Hulun-XMV interface, and the pin
 order in Hulun-XMV specification, Floorplan.
 
-The block is not signed off. The RTL passes the twelve testbench runs of ``make sim`` and the
-sign-off lock, design, bench and coverage checks, and the sign-off mutants check is one
-mutant short of its limit (Hulun-XMV specification, Verification runs). The first synthesis,
-floorplan and placement exist. No clock tree, route, timing, power or IR drop result exists
-yet, so the power figures in this document are the plan's estimates, and the budgets are
-those that the block is designed to.
+The block is not signed off. Its RTL is frozen, and the routed block of run R5 has a GDS and a
+whole sign-off run in both modes at SS, TT and FF (runs/signoff.rst). What that run missed
+stands in ``signoff/pending`` with its figure and cause, and the budgets below are those that
+the block is designed to.
 
 
 Clocks and resets
@@ -173,9 +171,11 @@ block's full height. The block's static IR-drop figure is measured from feed poi
 sixth strap of each rail (43.2 um apart, VSS from x = 6.08 um and VDD from x = 16.88 um) at
 y = 22, 66 and 110 um, 24 points a rail. The chip must feed the M9
 straps at least that densely, from its bumps or its own grid. The drop from the bumps down to
-those points adds to the block's own and must be budgeted at the chip level. The plan estimates 72 to 92 mW at the typical corner, of which 52 mW comes from the
-macros at the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``. These
-are estimates until the power run exists.
+those points adds to the block's own and must be budgeted at the chip level. The plan estimated 72 to 92 mW at the typical corner, of which 52 mW came from the
+macros at the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``.
+Sign-off's power check measured 130.3 mW at TT on the bench's workload for R5, of which
+108.6 mW is in the macros as their Liberty models give it. The static drop from the feed
+points was 2.51% on VDD and 3.36% on VSS, against 3% (runs/signoff.rst).
 
 Signals use M2 to M7 and the block's power mesh uses M8 and M9 over the whole block, so the chip
 routes nothing over it. The pins stay on the edges given in Hulun-XMV specification, Floorplan,
@@ -215,7 +215,8 @@ Hand-off views
 
 ``make views`` builds the views from the routed database into ``build/flow/views``, each Liberty
 file in an OpenROAD session of its own, since with several corners loaded a model gets the slow
-corner's delays at the fast one. None of them has been built from a routed database yet.
+corner's delays at the fast one. They have been built from the routed database of R5. The
+block is not signed off (runs/signoff.rst), so they serve trial integration only.
 
 .. list-table::
    :header-rows: 1
@@ -226,23 +227,26 @@ corner's delays at the fast one. None of them has been built from a routed datab
      - State
    * - GDS
      - layout of the block (``xmv.gds``), the SRAMs as empty cells of their LEF names
-     - not yet built
+     - built (R5)
    * - LEF
      - abstract with pins, blockages and supply pins (``xmv.lef``)
-     - not yet built
+     - built (R5)
    * - Liberty
      - timing model at SS, TT and FF (``xmv_SS.lib`` and so on), written without the ports' driving
        cell
-     - not yet built
+     - built (R5); clock to ``st_valid`` 714, 523 and 414 ps at SS, TT and FF at the
+       smallest load
    * - netlist
      - final Verilog netlist with scan (``xmv.v``)
-     - not yet built
+     - built (R5)
    * - SPEF
-     - parasitics from the kit's extraction rules (``xmv.spef``)
-     - not yet built
+     - parasitics from the kit's extraction rules, one file a corner (``xmv_SS.spef`` and so
+       on), with the kit's via resistances
+     - built (R5); the kit has one extraction corner, so the three files are equal but for
+       their date line
    * - SDC
      - constraints for ``func`` and ``shift`` as timed on the routed block
-     - not yet built
+     - built (R5)
 
 The kit's Liberty for both SRAM macros is a single typical model, so the block's timing model is
 an estimate wherever a path runs through a macro.

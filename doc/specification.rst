@@ -517,8 +517,8 @@ on an RTL change needs a reason from a report, a review or a failing test.
 One change has been made since. In the whole sign-off run of R3, ``st_ready`` missed setup at
 SS by 49.2 ps on 260 ``st_data`` and ``st_mask`` bits, through three gates that merged it
 into one load enable ahead of its 334-load buffer tree. The store port now forms each bit's
-next value for both states of ``st_ready`` and lets the pin select between them (Store
-port). The outline below is unchanged.
+next value for both states of ``st_ready`` and lets the pin select between them (Pipelines).
+The outline below is unchanged.
 
 The frozen RTL synthesizes to 49,263 standard cells, of which 12,575 are flops and 67 clock
 gates, besides the 20 macros (``make synth``). The outline is fixed with it:
@@ -1116,9 +1116,9 @@ bench check, which gave the same values.
      - ``test=workload``
    * - standard cells
      - about 48,000
-     - 49,263 at ``QUEUE_DEPTH`` 8, with 12,575 flops and 67 clock gates (frozen RTL; the first
-       synthesis had 48,452)
-     - ``make synth``
+     - 51,056 at ``QUEUE_DEPTH`` 8, with 12,575 flops and 67 clock gates, after the store port
+       change (49,263 at RTL freeze; the first synthesis had 48,452)
+     - ``make synth``, R5
    * - SRAM macros
      - 20
      - 20
@@ -1149,19 +1149,21 @@ bench check, which gave the same values.
      - no overflowing gcell in the buffer region; total global-route overflow 2, south of
        column 2
      - placement P5, ``make maps`` (runs/congestion.rst)
-   * - clock tree insertion delay and skew
-     -
-     - not yet run
-     -
+   * - clock tree, ``clk``
+     - port registers within 50 ps of the mean arrival
+     - mean arrival 395, 286 and 225 ps at SS, TT and FF; ``st_data[126]_reg`` 56.7 ps after the
+       mean at SS; clock slew up to 81.2 ps at TT
+     - R5, sign-off clocks
    * - static IR drop, VDD and VSS
      - at most 3% (21 mV)
-     - not yet run
-     -
+     - 2.51% (17.6 mV) on VDD, 3.36% (23.5 mV) on VSS
+     - R5, sign-off ir
    * - worst setup and hold slack, each mode and corner
      - 0 or more
-     - not yet run
-     -
+     - setup -3.3 ps at SS in ``func``, +90.0 at TT, +123.9 at FF, met in ``shift``; hold +17.1,
+       +14.6 and +4.7 ps at SS, TT and FF in both modes
+     - R5, sign-off slack
    * - scan chain lengths
-     -
-     - not yet run, because the chains are not yet stitched
-     -
+     - balanced within a domain
+     - 780 or 781 flops on each of the 16 ``clk`` chains, 89 on the ``hclk`` chain
+     - R5, ``make check-floorplan``

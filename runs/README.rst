@@ -3,12 +3,13 @@ Hulun-XMV runs
 
 Runs P1 to P5 were made with ``make place`` (synthesis, floorplan, scan-flop swap, global and
 detailed placement) at 1.0 GHz, before scan stitching. Runs C1 to C4 continue with the scan
-chains and the clock trees (``make cts``), R1 to R3 with global and detailed routing
-(``make grt``, ``make route``), and R3 with the GDS and ``make signoff``. Timing is the slow
+chains and the clock trees (``make cts``), R1 to R5 with global and detailed routing
+(``make grt``, ``make route``), and R3 and R5 with the GDS and ``make signoff``. Timing is the slow
 corner for setup and the fast corner for hold, with scan flops, clock gates, 5% derates (10%
 on the SRAM macros), 30 ps setup and 8 ps hold uncertainty, ideal clocks up to placement and
 propagated clocks after the tree, and placement or global-route parasitics up to R2. From R3
-on it is sign-off's, with extracted parasitics, worst over both modes. Overflow is the global placement's final overflow up to
+on it is sign-off's, with extracted parasitics, worst over both modes, and the cell area is
+the flow's after global route. Overflow is the global placement's final overflow up to
 P5 and the global route's total overflow from R1 on. DRC is the detailed router's count of
 violations.
 
@@ -114,6 +115,24 @@ violations.
      - 0
      - 12 (M4 spacing at the macro joints)
      - 21,416
+   * - R4
+     - as R3
+     - repair of R3's routed database, stopped in its detailed route
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - 1,159,697 at 30% of the first iteration
+     - not kept
+   * - R5
+     - commit fd53322 (store port select after freeze)
+     - GDS and whole sign-off run, from an empty build folder
+     - -3.3 (sign-off, SS)
+     - -6.1
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0
+     - 22,252
 
 P1 to P3 were made while the RTL was still changing, and only their reported figures were
 kept. Hold is negative before the clock tree because the hold repair belongs to the clock
@@ -128,6 +147,6 @@ Records:
   translation macros (review findings R8 and R9)
 - cts.rst: the clock tree runs C1 to C4, the SRAM clock pins, hold repair and the clock-gate
   enables that led to the last RTL changes
-- route.rst: the routing runs R1 to R3
+- route.rst: the routing runs R1 to R5
 - signoff.rst: the checks of ``signoff`` run on the tree's databases before routing, the fault
   in the scan reorder that they found, and the whole sign-off runs on the routed block

@@ -216,3 +216,26 @@ The first global route left five pins over the slew limit, worst 503.8 ps on a r
 input, because setup repair removed seven buffers and hold repair added 979 weak ones after
 the electrical repair. ``repair_design`` now runs once more after the hold repair, and the
 second global route, with the same timing, had no slew, capacitance or fanout violation.
+
+Detailed routing at 14 threads ended without a violation in its sixth iteration, after
+2 hours 16 minutes and 34.6 GB at its peak::
+
+   Start 0th optimization iteration.     Number of violations = 28813.   (40 minutes)
+   Start 1st optimization iteration.     Number of violations = 5341.    (44 minutes)
+   Start 2nd optimization iteration.     Number of violations = 4306.    (29 minutes)
+   Start 3rd optimization iteration.     Number of violations = 184.     (18 minutes)
+   Start 4th optimization iteration.     Number of violations = 6.       (4 minutes)
+   Start 5th guides tiles iteration.     Number of violations = 0.
+
+The twelve M4 spacing violations of R3 are gone with the gap between the stacked macros. The
+routed signal wire is 736,020 um (M2 132,225, M3 227,902, M4 171,207, M5 89,746, M6 98,867,
+M7 16,071) with 833,526 vias. Filling placed 593,744 cells, and KLayout streamed the GDS.
+
+While the sign-off run read R5's final database, ``make views NUM_CORES=2`` was started beside
+it. The thread count is a setting of the placement and clock-tree stages, because their results
+repeat exactly only at a fixed count, so make placed the block again at 2 threads and began a
+new tree. It was stopped in the tree's repair, before it wrote ``cts.odb``. The placement was
+then made again at 8 threads, and its picture came out identical to R5's committed one, so the
+placed database is R5's again. The tree stage's stamp was recomputed from it, and the tree,
+route and final databases, which had not been touched, stayed R5's. The views were then built
+at 8 threads.

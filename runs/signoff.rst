@@ -169,3 +169,116 @@ The run's figures were recorded in runs/signoff.csv (setup -0.049238 ns, hold -0
 129.49 mW, 715,015 um of wire). The own checks of ``make signoff`` were stopped after the scan
 flush, which passed on R3's netlist (17 chains, 512 bits each), and its self-test, because the
 flow had gained the ECO stage in the meantime.
+
+Whole runs on R5
+----------------
+
+``make signoff`` built R5 from an empty build folder (runs/route.rst) and ran
+``signoff run signoff/xmv.toml --record -j 12`` on it, in 33 minutes. The pending list still
+held R3's rows, and the two that R5 fixed failed the run::
+
+   FAIL  electrical   fail pending/*: nothing fails under the pending row xmv:electrical: remove the row
+   FAIL  routing      fail pending/*: nothing fails under the pending row xmv:routing: remove the row
+   SIGNOFF FAIL xmv (not signed off): 23 passed; failed: routing, electrical; open: ir, slack,
+   clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pending list was then rewritten to R5's misses, and the whole run was made again with
+``--record`` (below). A recorded run rewrites runs/signoff.csv with its own figures, so the
+file holds the second R5 run's, and R3's stay in its history.
+
+What R5 still misses, with the tool's lines:
+
+Timing (``slack``)::
+
+   fail setup/func/SS: -0.003288 ns (at least 0), u_op_queue.seq_next_select[2]_reg/QN to
+        u_op_queue.page1_dst_index[0]_reg/D; 2 of 26817 endpoints miss, by 0.006116 ns in all
+
+Clock tree (``clocks``)::
+
+   fail port_skew/func/SS/clk: 0.056691 ns (at most 0.05), st_data[126]_reg/CLK at 0.452,
+        mean 0.3953; 61 of 2588 port registers over
+   fail slew/func/TT: 81.167 ps (at most 60), u_line_buffer.head_slot[0]_reg/CLK;
+        31 of 12575 pins over
+   fail port_skew/func/TT/clk: 0.05149 ns (at most 0.05), st_data[126]_reg/CLK at 0.3374,
+        mean 0.2859; 31 of 2588 port registers over
+
+The shift mode gave the same clock slew.
+
+Power grid (``ir``)::
+
+   fail drop/VSS: 3.3594 % (at most 3), 23.5 mV at u_line_buffer.u_bank2_lane0.u_ram (18.458, 77.136)
+
+VDD dropped 2.51% (17.6 mV), within its 3%.
+
+Passed on R5, besides the checks that passed on R3: ``electrical`` (no pin over a slew,
+capacitance or fanout limit), ``routing`` (no router violation; 736,020 um of signal wire),
+hold in both modes at every corner, and setup at TT and FF. ``drc`` passed with 57,992
+markers in the rules that stock blocks also break. Power is 130.3 mW at TT on the bench's
+workload, 108.6 mW of it in the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func
+     - SS
+     - -3.3
+     - ``u_op_queue.seq_next_select[2]_reg`` to ``u_op_queue.page1_dst_index[0]_reg``
+     - +17.1
+     - ``op_dst_addr[55]`` to ``u_op_queue.entry_dst_addr[375]_reg``
+   * - func
+     - TT
+     - +90.0
+     - ``st_data[124]_reg`` to ``st_data[124]``
+     - +14.6
+     - ``op_src_addr[28]`` to ``u_op_queue.entry_src_addr[156]_reg``
+   * - func
+     - FF
+     - +123.9
+     - ``st_data[124]_reg`` to ``st_data[124]``
+     - +4.7
+     - ``u_line_buffer.g_lane[1].entry_word[16]_reg`` to ``u_line_buffer.u_bank0_lane1.u_ram``
+   * - shift
+     - SS
+     - +416.7
+     - ``rst_n`` to ``u_reset_sync.rst_n_first_reg``
+     - +17.1
+     - as in func
+   * - shift
+     - TT
+     - +577.3
+     - as at SS
+     - +14.6
+     - as in func
+   * - shift
+     - FF
+     - +669.5
+     - as at SS
+     - +4.7
+     - as in func
+
+Against R3, the ``st_ready`` paths went from -49.2 ps to +32.9 ps at SS (worst
+``st_ready`` to ``st_data[78]_reg``), hold from -7.2 ps to +4.7 ps, the slew misses from 47
+to none, VDD's drop from 10.67% to 2.51% and VSS's from 5.46% to 3.36%, and the twelve
+routing violations to none.
+
+Causes of what is left:
+
+* Setup. ``u_op_queue.seq_next_select[2]_reg`` reaches about 70 loads through a chain of
+  BUFx2 buffers, and the same registers feed the translation macros' address, which met by
+  only 0.3 ps at global route. Setup repair ran at global-route estimates without a margin.
+* Clock slew. The 31 pins over 60 ps sit on leaf nets of up to about 100 um under the tree
+  builder's upper levels (``u_line_buffer.head_slot``, the line buffer's candidate registers)
+  and under the translation unit's stage-3 gate, and on the leaves that carry the SRAM clock
+  pins, which the flow hangs on the nearest register leaf without resizing its buffer. The
+  skid buffer's lane-0 gates of R3 are down to 61 ps.
+* Port skew. The ``st_*`` registers at the east edge are clocked up to 57 ps after the mean
+  at SS, and the tree builder does not balance them against it.
+* IR drop. The worst point lies in lane 0's column, 18.5 um from the west edge. The nearest
+  VSS feeds stand at x = 6.08 um, west of the column, while VDD is fed over it at
+  x = 16.88 um. This reading of the voltage map was not tested by a run.

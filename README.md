@@ -9,7 +9,7 @@ order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 49,000 
 SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, because the
 64x256 macro that it was planned on has been withdrawn.
 
-![Routed block, run R3: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
+![Routed block, run R5: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -34,55 +34,52 @@ failing test.
 | Issue latency, operation to first fetch | at most 8 cycles | 8 | same |
 | Unaligned-source 256-byte moves | fabric bound 16 cycles | 16.000 | same |
 | 32-byte moves | fabric bound 8 cycles | 8.000 | same |
-| Cells, QUEUE_DEPTH 8 | about 48,000 | 49,263 (first synthesis 48,606) | `make synth` at RTL freeze (runs/synthesis.rst) |
+| Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 (49,263 at RTL freeze, first synthesis 48,606) | `make synth`, R5 (runs/route.rst) |
 | SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | `make synth`, `make check-withdrawn` |
-| Starting utilization | 46% | 46.2% (core 326.754 x 130.680 um) | R2, `make check-floorplan` |
+| Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | R5, `make floorplan` |
 | Aspect ratio | about 2.5:1 | 2.50 | same |
-| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly | `make check-floorplan`; `make scan-flush` on the tree's netlist of R2 |
-| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` cycles | `make fourstate` |
-| SLVT share | at most 32% of cells | 10.1% (11.4% placed) | `make vt-mix` on the tree's netlist of R2; CI on the placed netlist |
-| Line and branch coverage | at least 90% | 99.8% and 98.8% | `signoff --only coverage`, frozen RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants`, frozen RTL |
+| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly (1,293 shift cycles) | R5, `make check-floorplan`; `make scan-flush` on the final netlist |
+| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` and 245 `hclk` cycles | `make fourstate` in `make signoff` (R5) and CI |
+| SLVT share | at most 32% of cells | 9.7% of the final netlist (12.0% placed) | R5, `make vt-mix` on the final netlist; CI on the placed netlist |
+| Line and branch coverage | at least 90% | 99.8% and 98.8% | R5, `signoff` coverage; CI |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | R5, `signoff` mutants; CI |
 | Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` (doc/protocol_models.rst) |
-| Clock trees, `clk` | port registers near the mean arrival (ASAP7: 5% of the period or 30 ps) | insertion 357 to 540 ps at SS; port registers within 37.3, 31.2 and 28.7 ps of the mean at SS, TT and FF | `make clock-report` on the tree's database of R2, placement parasitics |
-| Global route | no overflow | 0, 845,905 um of wire | R2 (runs/route.rst) |
-| Detailed route | no violation | 12 M4 spacing violations at the joints of the stacked line-buffer macros | R3 (runs/route.rst), `signoff` routing |
-| Setup in both modes at SS, TT and FF, extracted | no violation | -49.2 ps at SS in `func` (`st_ready` to `st_data`, 260 endpoints); met at TT (+59.4) and FF (+113.2) and in `shift` | R3, `signoff` slack (runs/signoff.rst) |
-| Hold in both modes at SS, TT and FF, extracted | no violation | -2.0 ps at SS, -2.5 ps at TT, -7.2 ps at FF (6 endpoints) | R3, `signoff` slack |
-| Slew and capacitance | within Liberty limits | 47 pins over 0.32 ns at SS, worst 0.366 ns | R3, `signoff` electrical |
-| Clock slew | at most 60 ps at TT | 134.5 ps on 62 registers behind the skid buffer's lane-0 clock gates | R3, `signoff` clocks |
-| Power | | 129.5 mW at TT | R3, `signoff` power (workload activity) |
-| Static IR drop | at most 3% per rail | 10.67% on VDD, 5.46% on VSS | R3, `signoff` ir |
-| DRC | no error class beyond a stock block's | pass (45,971 markers, all in the 15 rules that stock blocks break) | R3, `signoff` drc |
-| LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | R3, `signoff` lvs |
+| Clock trees, `clk` | port registers near the mean arrival (ASAP7: 5% of the period or 30 ps) | insertion 318 to 485 ps at SS, 232 to 359 at TT, 184 to 291 at FF; port registers within 56.6, 51.5 and 48.2 ps of the mean | R5, `make clock-report` on the final database with sign-off's extracted parasitics |
+| Global route | no overflow | 0, 875,795 um of wire | R5 (runs/route.rst) |
+| Detailed route | no violation | none; 736,020 um of signal wire | R5 (runs/route.rst), `signoff` routing |
+| Setup in both modes at SS, TT and FF, extracted | no violation | -3.3 ps at SS in `func` (2 endpoints in the operation queue); met at TT (+90.0) and FF (+123.9) and in `shift` | R5, `signoff` slack (runs/signoff.rst) |
+| Hold in both modes at SS, TT and FF, extracted | no violation | met: +17.1, +14.6 and +4.7 ps at SS, TT and FF | R5, `signoff` slack |
+| Slew and capacitance | within Liberty limits | met | R5, `signoff` electrical |
+| Clock slew | at most 60 ps at TT | 81.2 ps, 31 of 12,575 clock pins over | R5, `signoff` clocks |
+| Port-register skew | at most 50 ps from the mean | 56.7 ps at SS and 51.5 ps at TT on `st_data[126]_reg` | R5, `signoff` clocks |
+| Power | | 130.3 mW at TT, 108.6 mW of it in the macros | R5, `signoff` power (workload activity) |
+| Static IR drop | at most 3% per rail | 2.51% on VDD, 3.36% on VSS | R5, `signoff` ir |
+| DRC | no error class beyond a stock block's | pass (57,992 markers, all in the rules that stock blocks break) | R5, `signoff` drc |
+| LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | R5, `signoff` lvs |
 | Whole sign-off run | SIGNOFF PASS | not signed off: see Status | R3, `make signoff` (runs/signoff.rst, runs/signoff.csv) |
 
 ## Status
 
-The block is not signed off. R3 is routed and streamed to GDS, and `make signoff` has run the
-whole of `signoff run signoff/xmv.toml --record` on it in both modes at SS, TT and FF
-(runs/signoff.rst). Every check of function, structure, crossings, equivalence, placement,
-grid, DRC and LVS passes on the routed block. What fails stands in `signoff/pending` with its
-figure and cause:
+The block is not signed off. R5 was built from an empty build folder through every stage to
+GDS with the fixes that R3's sign-off run called for, and `signoff run signoff/xmv.toml
+--record` judged it whole, in both modes at SS, TT and FF (runs/signoff.rst). Function,
+structure, crossings, equivalence, electrical rules, routing, placement, grid, DRC and LVS
+pass, and so does hold at every corner. What fails stands in `signoff/pending` with its figure
+and cause:
 
-- Setup, -49.2 ps at SS on the `st_data` and `st_mask` registers. `st_ready` selects their
-  hold multiplexers through a 334-load tree in the cycle it arrives, and the store port must
-  register it first. That is an RTL change, which this report gives the reason for.
-- Hold, up to -7.2 ps at FF on six port paths, and 47 pins over the slew limit at SS. The
-  flow repaired both at global-route estimates, and the extracted wires are slower.
-- Clock slew, 134.5 ps at TT behind the skid buffer's lane-0 clock gates, whose registers are
-  spread over up to 79 um.
-- Static IR drop, 10.67% on VDD against 3%, worst around the line-buffer macros. The upper
-  mesh needs wider straps there.
-- Twelve M4 spacing violations where the stacked line-buffer macros abut. The floorplan must
-  leave a gap between them.
+- Setup, -3.3 ps at SS on two operation-queue registers behind a long buffer chain, which the
+  flow repaired at global-route estimates without a margin.
+- Clock slew, 81.2 ps at TT on 31 clock pins of long leaf nets and of the leaves that carry
+  the SRAM clock pins, and the `st_*` port registers, clocked up to 56.7 ps after the mean at
+  SS against 50 ps.
+- Static IR drop, 3.36% on VSS against 3%, in the westmost line-buffer column. VDD drops
+  2.51%.
 
-A repair stage on the routed database was tried (R4) and stopped, because its detailed route
-routed far more than the changed nets (runs/route.rst). The fixes above change the floorplan,
-the power grid, the clock tree and one RTL unit, so they need a new run from synthesis.
-`make signoff` has run end to end on the stages kept in `build/`, but not yet from an empty
-build folder; it would take about five hours. The locked limit `cells = 96000` is twice the
-specification's planned 48,000 cells and is listed in `signoff/pending` too.
+The store port's `st_ready` select is the one RTL change since freeze, made for R3's setup
+miss of 49.2 ps. With it, the `st_ready` paths meet with 32.9 ps to spare. The locked limit
+`cells = 96000` is twice the specification's planned 48,000 cells and is listed in
+`signoff/pending` too. The repair stage on a routed database (R4) was stopped and is not part
+of the flow, so the last misses have no ECO stage yet.
 
 ## Test command
 
@@ -104,8 +101,10 @@ placement, clock trees, global and detailed routing, filler cells, GDS), runs
 project's own checks: the scan flush through all 17 chains, the four-state reset
 simulation, the Vt mix of the final netlist, the withdrawn-macro check on every netlist, the
 floorplan and scan-chain check, and the clock report at each corner, each with its
-self-test, and fails if any of them fails. On R3 the detailed route took 1 hour 47 minutes at
-14 threads and 33.5 GB, and the sign-off run 40 minutes.
+self-test, and fails if any of them fails. For R5 the stages were started one target at a time
+from an empty build folder, not as one `make signoff`: synthesis to global route took about
+1.5 hours at 8 threads, the detailed route 2 hours 16 minutes at 14 threads and 34.6 GB, and
+the sign-off run 33 minutes at 12 jobs.
 
 Other targets: `make sim` (the twelve testbench runs, or `make sim TEST=name`), `make model`
 (the two protocol models), `make synth`, `make floorplan`, `make place`, `make cts`,
