@@ -182,9 +182,20 @@ held R3's rows, and the two that R5 fixed failed the run::
    SIGNOFF FAIL xmv (not signed off): 23 passed; failed: routing, electrical; open: ir, slack,
    clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``make signoff`` then ran every own check, and all passed (scan flush through 17 chains in
+1,293 shift cycles, four-state reset, Vt mix 9.7% SLVT, withdrawn macro, floorplan and chains,
+clock report, each self-test failing on its bad input), so it ended with
+``make signoff: failed: signoff-run`` for the verdict alone.
+
 The pending list was then rewritten to R5's misses, and the whole run was made again with
 ``--record`` (below). A recorded run rewrites runs/signoff.csv with its own figures, so the
 file holds the second R5 run's, and R3's stay in its history.
+
+The second run, at 10 jobs into a folder of its own (``--out build/signoff_r5b``), took
+36 minutes, gave the same figures, and ended::
+
+   SIGNOFF OPEN xmv (not signed off): 25 passed; open: ir, slack, clocks; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
 
 What R5 still misses, with the tool's lines:
 

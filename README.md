@@ -56,15 +56,16 @@ failing test.
 | Static IR drop | at most 3% per rail | 2.51% on VDD, 3.36% on VSS | R5, `signoff` ir |
 | DRC | no error class beyond a stock block's | pass (57,992 markers, all in the rules that stock blocks break) | R5, `signoff` drc |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | R5, `signoff` lvs |
-| Whole sign-off run | SIGNOFF PASS | not signed off: see Status | R3, `make signoff` (runs/signoff.rst, runs/signoff.csv) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; ir, slack and clocks are open and listed in `signoff/pending` | R5, `signoff run signoff/xmv.toml --record` (runs/signoff.rst, runs/signoff.csv) |
 
 ## Status
 
 The block is not signed off. R5 was built from an empty build folder through every stage to
 GDS with the fixes that R3's sign-off run called for, and `signoff run signoff/xmv.toml
---record` judged it whole, in both modes at SS, TT and FF (runs/signoff.rst). Function,
-structure, crossings, equivalence, electrical rules, routing, placement, grid, DRC and LVS
-pass, and so does hold at every corner. What fails stands in `signoff/pending` with its figure
+--record` judged it whole, in both modes at SS, TT and FF, with the verdict SIGNOFF OPEN
+(runs/signoff.rst). Function, structure, crossings, equivalence, electrical rules, routing,
+placement, grid, DRC and LVS pass, and so does hold at every corner. `make signoff`'s own
+checks all passed on R5, each with its self-test. What fails stands in `signoff/pending` with its figure
 and cause:
 
 - Setup, -3.3 ps at SS on two operation-queue registers behind a long buffer chain, which the
