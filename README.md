@@ -5,7 +5,7 @@ decoded moves whose source and destination each carry their own address-space ID
 access key, translates both operands in two 2-way translation caches, applies the
 storage-key rules, fetches 256-byte source lines from the cache fabric into an 8 KB line
 buffer, rotates and masks the bytes into 32-byte store beats and reports every operation in
-order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 49,000 cells and 20
+order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 51,000 cells and 20
 SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, because the
 64x256 macro that it was planned on has been withdrawn.
 
@@ -22,7 +22,9 @@ The RTL is frozen at the commit that adds this section. The outline is fixed wit
 328.914 by 132.840 um (43,693 um2), core 326.754 by 130.680 um (42,700 um2), 2.50 to 1 with
 the long axis west to east, at 46.2% starting utilization (Hulun-XMV specification, RTL
 freeze and outline). From here on an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. One has been made since: the store port's `st_ready` select, for the setup miss
+of R3's sign-off run. It left the outline unchanged and raised the starting utilization to
+46.5%.
 
 ## Targets and results
 
