@@ -30,14 +30,14 @@ of R3's sign-off run. It left the outline unchanged and raised the starting util
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | bench test=workload, `signoff --only bench` (runs/bench.rst) |
+| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | bench test=workload; R5, `signoff` bench gave the same figures (runs/bench.rst, runs/signoff.csv) |
 | 256-byte moves, 8 outstanding, 40-cycle fabric | at most 8.0 cycles per move | 8.000 | same |
 | Beat latency, fabric to store pins | at most 9 cycles | 8 | same |
 | Issue latency, operation to first fetch | at most 8 cycles | 8 | same |
 | Unaligned-source 256-byte moves | fabric bound 16 cycles | 16.000 | same |
 | 32-byte moves | fabric bound 8 cycles | 8.000 | same |
 | Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 (49,263 at RTL freeze, first synthesis 48,606) | `make synth`, R5 (runs/route.rst) |
-| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | `make synth`, `make check-withdrawn` |
+| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | R5, `make synth`, `make check-withdrawn` in `make signoff` |
 | Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | R5, `make floorplan` |
 | Aspect ratio | about 2.5:1 | 2.50 | same |
 | Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly (1,293 shift cycles) | R5, `make check-floorplan`; `make scan-flush` on the final netlist |
@@ -45,7 +45,7 @@ of R3's sign-off run. It left the outline unchanged and raised the starting util
 | SLVT share | at most 32% of cells | 9.7% of the final netlist (12.0% placed) | R5, `make vt-mix` on the final netlist; CI on the placed netlist |
 | Line and branch coverage | at least 90% | 99.8% and 98.8% | R5, `signoff` coverage; CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | R5, `signoff` mutants; CI |
-| Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` (doc/protocol_models.rst) |
+| Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` on the frozen RTL's models, not repeated for R5 (doc/protocol_models.rst) |
 | Clock trees, `clk` | port registers near the mean arrival (ASAP7: 5% of the period or 30 ps) | insertion 318 to 485 ps at SS, 232 to 359 at TT, 184 to 291 at FF; port registers within 56.6, 51.5 and 48.2 ps of the mean | R5, `make clock-report` on the final database with sign-off's extracted parasitics |
 | Global route | no overflow | 0, 875,795 um of wire | R5 (runs/route.rst) |
 | Detailed route | no violation | none; 736,020 um of signal wire | R5 (runs/route.rst), `signoff` routing |
