@@ -119,3 +119,8 @@ max = 9
 [[goal]]
 figure = "bench_issue_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 328.914 x 132.840 um at 46% starting utilization, 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 43700
