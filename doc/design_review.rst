@@ -233,5 +233,7 @@ sizes, run times and decisions are in Hulun-XMV protocol models.
    * - An operation accepted during the sweep after reset, or a fetch of a line with a store
        still pending, breaks order.
      - low
-     - op_ready stays low during the sweep, and the line hold covers pending stores.
-     - op_after_reset, line_hold_store_pending
+     - op_ready stays low during the sweep, which clears both ways of every set, and the line
+       hold covers pending stores.
+     - op_after_reset, with both ways of one set in each unit filled before the reset, and
+       line_hold_store_pending

@@ -363,9 +363,10 @@ Test cases
 
 Each counterexample has a directed case in ``tests/cases`` (format in its README). The
 testbench's run test=hold replays every case listed in ``tests/cases/cases.list`` and checks
-its expectations, and all of them pass (``make sim``). The case ``op_after_reset`` cannot
-write an entry into both ways of a set from outside the design, so it preloads one way only,
-and a sweep that missed the other way would not show there.
+its expectations, and all of them pass (``make sim``). Before its reset, the case
+``op_after_reset`` fills both ways of one set in each translation unit through the ports, and
+after the reset each of its four pages must be walked again. A sweep that cleared one way
+only fails the case.
 
 .. list-table::
    :header-rows: 1

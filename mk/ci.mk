@@ -1,9 +1,12 @@
 # Continuous integration: sign-off of the sources, bench and coverage, placement at 1.0 GHz, the floorplan
 # and scan checks, and the four-state and Vt checks
 
-.PHONY: ci ci-signoff ci-flow ci-vt-mix check-logs check-logs-selftest
+.PHONY: ci ci-signoff ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-bench ci-flow
+
+# the fetch unit's proof and the directed cases' own checks, each with its self-test
+ci-bench: fetch-proof fetch-proof-selftest sim-case-selftest
 
 ci-signoff:
 	signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage

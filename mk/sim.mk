@@ -50,3 +50,43 @@ sim: $(SIM_BIN)
 	done <<< "$$runs"; \
 	echo "sim: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Proof that u_fetch.advance needs no !line_first term, and that the fetch unit never reads
+# entry_pass where it differs from a flag set by every decision (make fetch-proof). The RTL's own
+# assertions use $stable, which read_slang does not take, so the proof reads copies without them.
+PROOF_DIR = $(SIM_DIR)/fetch_proof
+PROOF_RTL = xmv_op_queue xmv_fault_priority xmv_fetch
+
+.PHONY: fetch-proof fetch-proof-selftest fetch-proof-sources
+
+fetch-proof-sources:
+	@mkdir -p $(PROOF_DIR)
+	for name in $(PROOF_RTL); do \
+	  sed -E '/^ *[a-z_]+: assert property/d' rtl/$$name.sv > $(PROOF_DIR)/$$name.sv; \
+	  if grep -q 'assert' $(PROOF_DIR)/$$name.sv; then echo "$$name.sv: an assertion is left in the copy"; exit 1; fi; \
+	done
+	cp rtl/xmv_pkg.sv rtl/xmv_clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/xmv_fetch_proof.sv \
+	  tb/xmv_fetch_proof.sby $(PROOF_DIR)/
+
+# Prove and cover must both pass, and a timeout or an undecided induction fails.
+fetch-proof: fetch-proof-sources
+	cd $(PROOF_DIR) && timeout 1800 sby -f xmv_fetch_proof.sby prove cover
+
+# passes only when both checks find their counterexamples
+fetch-proof-selftest: fetch-proof-sources
+	cd $(PROOF_DIR) && timeout 1800 sby -f xmv_fetch_proof.sby selftest selftest_pass
+
+# The case checks must refuse tests/cases/preload_faults.txt (make sim-case-selftest).
+CASE_FAULTS = 'a third preload into one set' 'is preloaded twice' "set of the preload's scratch page" \
+              'preload_faults.txt not run: 5 malformed lines'
+
+.PHONY: sim-case-selftest
+
+sim-case-selftest: $(SIM_BIN)
+	@log=$(SIM_DIR)/case_selftest.log; \
+	$(SIM_BIN) +test=hold +case_list=tests/cases/case_faults.list +period_ns=$(SIM_PERIOD) \
+	  +verilator+quiet > $$log 2>&1 || true; \
+	for message in $(CASE_FAULTS); do \
+	  if ! grep -q "$$message" $$log; then echo "no report of: $$message (see $$log)"; exit 1; fi; \
+	done; \
+	echo "the case checks refused tests/cases/preload_faults.txt, as they must"

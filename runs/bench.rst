@@ -80,10 +80,8 @@ The first mutant draw caught 25 of 30 (limit 26). The bench then gained length-0
 completion stalls, slot-ring pressure with one-beat moves across line ends, a residency check
 on walk requests, four space IDs with their own page tables per random run, a line-hold age
 window, write-skid timing sweeps and exact LRU walk counts after a purge. One survivor of an
-earlier draw (``'!line_first'`` stuck at 1 in ``u_fetch.advance``) was judged unreachable by
-reading the RTL and probing the condition in all runs and eight random seeds; the tool did
-not prove it. A survivor of seed 2 (``ce`` stuck at 1 on one line-buffer macro) changes only
-unmasked store bytes, which the interface leaves undefined, so no check was added for it.
+earlier draw (``!line_first`` stuck at 1 in ``u_fetch.advance``) and one of seed 2 (``ce`` stuck
+at 1 on one line-buffer macro) are taken up under Survivors of other draws below.
 
 ``move32_cycles`` first read 8.226, 0.226 above the fabric bound. A cycle trace of
 ``test=workload`` showed no stall anywhere: ``fab_rd_valid`` was high in each of the 384 cycles
@@ -94,3 +92,154 @@ apart once in every eight. The window from handshake 16 to 47 spans 31 gaps, 28 
 3 of 1 (255 / 31 = 8.226). It now runs from handshake 15 to 47, four whole rounds, and gives
 8.000 (``make sim TEST=workload``). The other two rates have even gaps, so their windows
 stay.
+
+
+Survivors of other draws
+------------------------
+
+The fetch pointer's ``!line_first`` term
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch pointer moves on when ``present && op_decided && !line_valid && (!op_has_beats ||
+(!line_first && line > op_last_line))``. The mutant drops the ``!line_first`` term, so it would
+move the pointer past a decided operation whose first line has not been requested yet, if
+``line > op_last_line`` held there. Reading the RTL and probing the condition in every run and
+at eight random seeds had shown no such cycle, which is not a proof.
+
+``make fetch-proof`` now proves it. The harness (``tb/xmv_fetch_proof.sv``) holds
+``xmv_op_queue``, ``xmv_fault_priority`` and ``xmv_fetch`` as built, at ``QUEUE_DEPTH`` 8, and
+asserts that the condition without the term equals the real one in every cycle after the
+first. It assumes only the following.
+
+* The start state is free and ``rst`` is high in the first cycle. Later resets are free.
+* ``scan_en`` is low.
+* ``src_walk_busy`` and ``dst_walk_busy`` behave as the walk state of ``xmv_xlate``, which is set
+  in the cycle after a miss start and cleared after the refill, itself a free input.
+* Every other input from the rest of the block is free: the operation pins, the translation
+  results and faults, the sweep flags, the completion and store flags, ``slot_release`` and
+  ``fab_req_ready``. The line hold (``u_fetch.conflict``) is cut to a free value, because it only
+  delays a request.
+
+The copies that the proof reads leave out the RTL's own assertions, because ``read_slang`` does
+not take their ``$stable``. The result holds because, while ``line_first`` is set and no line is
+valid, the line register follows the entry's first line one cycle behind, and a decided
+entry's address does not change. The page-1 decision writes a last line no lower than the
+first, because the bytes stored lie between 1 and 4096. Induction needs 29 invariants of the
+queue, the lookup pipeline and the fetch unit besides the assertion, 197 assertions in all
+once the loops over entries and stages are unrolled. With them, smtbmc with yices closes by
+k-induction at depth 2::
+
+   SBY [xmv_fetch_proof_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY [xmv_fetch_proof_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY [xmv_fetch_proof_prove] summary: successful proof by k-induction.
+   SBY [xmv_fetch_proof_cover] summary:   reached cover statement xmv_fetch_proof.decided_line0_waiting at xmv_fetch_proof.sv:405.7-406.84 step 11
+
+The cover shows that the state in which only the term holds the pointer is reached, 11 cycles
+after reset. The two tasks ran in 23 s. ``make fetch-proof-selftest`` gives the page-1 decision
+a free last line and keeps only the main assertion, and bounded model checking then fails it
+at step 11, as it must. Without the free last line the same check passes to depth 24. Before
+the invariants were written, ``abc pdr`` on a first harness without them, and with the walk
+flags free, ran 16 minutes to frame 14 without a verdict and was stopped.
+
+The mutant changes nothing but this condition, so from the second cycle on it goes through
+states that the design itself reaches after a reset, and no test that starts with a reset can
+tell the two apart. The mutant is equivalent.
+
+Both ways of a set at reset (``op_after_reset``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case preloaded one page per translation unit, which the refill after the preload's
+purge put into way 0, so a reset sweep that skipped way 0 showed and one that skipped way 1
+did not. It now preloads two pages into one set of each unit (source set 0x01, destination
+set 0x02), and the LRU bit sends the second refill to the other way. The testbench runs the
+preload moves a second time and fails the case if a preloaded page is walked again, so both
+entries are known to be held when the reset comes. After the reset both operations must walk
+all four pages.
+
+The mutants were copies of ``xmv_xlate`` built into the testbench with ``make sim-build
+SIM_DIR=build/bench_fix/NAME/sim SIM_RTL=...`` and run as ``Vxmv_tb +test=hold
++case_list=LIST``, with a list that names only ``op_after_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Case as before (one way)
+     - Case now (both ways)
+   * - as built
+     - passes
+     - passes
+   * - sweep writes way 0 only (``way1_we`` without ``sweep_active``)
+     - passes
+     - fails with 12 errors. Source 1 0x200 and destination 2 0x300 are not walked, and tag 11
+       stores to line 0x94000, its stale frame, instead of 0x21000.
+   * - sweep writes way 1 only (``way0_we`` without ``sweep_active``)
+     - fails
+     - fails with 12 errors. Source 1 0x100 and destination 2 0x200 are not walked, and tag 10
+       stores to line 0x92000 instead of 0x20000.
+   * - refill way stuck at 0 (``refill_way <= 1'b0``)
+     - not run
+     - fails in the preload, where each of the four pages is walked twice
+
+The last row is the self-test of the second preload round. The new checks on preload lines
+(at most two pages in a set, a page once, none in the set of the preload's scratch page) are
+tested by ``make sim-case-selftest``, which passes only if the testbench refuses
+``tests/cases/preload_faults.txt`` with all three reports.
+
+Unmasked store bytes (seed 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivor of seed 2 holds ``ce`` of ``u_line_buffer.u_bank1_lane1`` at 1, so that macro also
+reads in cycles without a read request, and its output no longer holds the beat read last.
+Hulun-XMV interface, Ports, East edge, gives ``st_data`` as beat data that is meaningful in the
+masked bytes only, and Hulun-XMV interface, Store port, gives a value for the masked bytes
+alone. The unmasked bytes therefore have no defined value, and no check may expect one, so the
+survivor stays listed with that rule as its reason.
+
+To check in simulation that the mutant changes only unmasked bytes, both designs ran all
+twelve runs with a copy of the testbench that prints every accepted store beat. Of 20,542 accepted beats, one beat in
+``test=interleave`` differed, in 8 bytes whose mask bits were clear. No masked byte differed
+anywhere, and every run passed on both designs.
+
+Runs of this change
+~~~~~~~~~~~~~~~~~~~
+
+``make sim SIM_DIR=build/bench_fix/sim`` passed all twelve runs with the figures unchanged,
+and test=hold ran its 14 case files (30 case runs with the sweeps) in about 1 s.
+``signoff run signoff/xmv.toml --only mutants,bench,coverage --out build/bench_fix/signoff -j 4``
+gave::
+
+   PASS  bench        16 of 16 items passed, 125 s
+   PASS  coverage     3 of 3 items passed, 128 s
+   PASS  mutants      2 of 2 items passed, 320 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+   * - bench_beat_latency_cycles, bench_issue_latency_cycles
+     - 8, 8
+     - at most 9, at most 8
+   * - bench_beats_per_cycle
+     - 1.000
+     - at least 1.0
+   * - bench_move256_cycles, bench_move256_unaligned_cycles, bench_move32_cycles
+     - 8.000, 16.000, 8.000
+     - at most 8.0, fabric bounds 16 and 8
+   * - lines_percent, branches_percent
+     - 99.8, 98.8
+     - at least 90
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 100 (20 of 20)
+     - at least 85, 70
+
+The same check with ``--seed 2 --out build/bench_fix/seed2_after`` catches 29 of 30 and 18 of
+20 in control logic (96.7% and 90%), as it did before this change, so its limits are met.
+Besides the ``ce`` mutant it leaves two control mutants, which have not been examined yet:
+``skid_first[3]`` stuck at 0 in the write skid's drain order of ``xmv_line_buffer``, and the
+term ``entry_pass[i] || decision.pass`` stuck at 1 in ``xmv_op_queue``.
+
+``make fetch-proof`` and ``make sim-case-selftest`` are run by hand and are not part of
+``make ci``.

@@ -8,6 +8,7 @@
   localparam logic [15:0] CASE_SCRATCH_SPACE = 16'h0FE1;
   localparam logic [51:0] CASE_SCRATCH_VPN = 52'hF_E100;
   localparam logic [35:0] CASE_SCRATCH_FRAME = 36'hF_E100;
+  localparam logic [7:0]  CASE_SCRATCH_SET = CASE_SCRATCH_VPN[7:0] ^ CASE_SCRATCH_SPACE[7:0];
 
   typedef struct {
     logic [68:0] page;
@@ -28,6 +29,8 @@
   int       case_tag_lines[int];
   bit       case_dry_reset;
   bit       case_dry_preload;
+  bit       case_dry_preload_pages[logic [68:0]];
+  int       case_dry_preload_sets[logic [8:0]];
 
   // one run of a case
   bit          case_recording;
@@ -492,14 +495,16 @@
 
   // Preloaded entries go in through the ports. We map each page to its preload entry and run
   // a 32-byte move over it, so that the walker's answer is refilled into the page's set, and
-  // then restore the case's own table entry. Only the way that the refill picks gets the
-  // entry, because the bench does not write inside the design.
+  // then restore the case's own table entry. The refill takes the way that the LRU bit names,
+  // so two preloads in one set of a unit fill both of its ways. The moves then run a second
+  // time and must not walk, which shows that every preloaded entry is held at once.
   task case_preload();
     logic [68:0] pages[$];
     pte_t        saved[$];
     bit          present[$];
     op_t         src_ops[$];
     op_t         dst_ops[$];
+    op_t         moves[$];
     op_t         op;
     bit          scratch;
 
@@ -554,11 +559,15 @@
       if (scratch)
         model.page_table.map(CASE_SCRATCH_SPACE, CASE_SCRATCH_VPN, CASE_SCRATCH_FRAME, 4'h0, 1'b0);
       push_op(op);
+      moves.push_back(op);
     end
+    wait_idle();
+    foreach (moves[i])
+      push_op(moves[i]);
     wait_idle();
     foreach (pages[i]) begin
       if (!case_preload_walks.exists(pages[i]) || case_preload_walks[pages[i]] != 1)
-        case_miss(case_preloads[i], $sformatf("the preload move walked %s %0d times, expected once, so the entry is not in the cache",
+        case_miss(case_preloads[i], $sformatf("the two rounds of preload moves walked %s %0d times, expected once, so the entry is not held in the cache",
                                               case_page_text(pages[i]),
                                               case_preload_walks.exists(pages[i]) ?
                                               case_preload_walks[pages[i]] : 0));
@@ -595,6 +604,7 @@
   task case_do(case_line line, bit dry);
     logic [63:0] value[8];
     logic [68:0] page;
+    logic [8:0]  set;
     logic [39:0] real_line;
     logic [11:0] addr;
     logic [5:0]  tag;
@@ -623,6 +633,18 @@
             case_number(line, 6, 1, value[2])) begin
           if (dry && case_dry_reset)
             case_error(line, "preload must come before the first reset");
+          set = set_key(page[68], page[67:52], page[51:0]);
+          if (dry && case_dry_preload_pages.exists(page))
+            case_error(line, $sformatf("%s is preloaded twice", case_page_text(page)));
+          if (dry && set[7:0] == CASE_SCRATCH_SET)
+            case_error(line, "the page lies in the set of the preload's scratch page");
+          if (dry && case_dry_preload_sets.exists(set) && case_dry_preload_sets[set] >= 2)
+            case_error(line, "a third preload into one set of a unit, which has two ways");
+          if (dry) begin
+            case_dry_preload_pages[page] = 1;
+            case_dry_preload_sets[set] = case_dry_preload_sets.exists(set) ?
+                                         case_dry_preload_sets[set] + 1 : 1;
+          end
           case_dry_preload = 1;
           if (!dry)
             case_preloads.push_back(line);
@@ -1017,6 +1039,8 @@
       case_vars.delete();
       case_dry_reset = 0;
       case_dry_preload = 0;
+      case_dry_preload_pages.delete();
+      case_dry_preload_sets.delete();
       reset_line = 0;
       op_ready_line = 0;
       foreach (case_lines[i]) begin
