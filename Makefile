@@ -13,10 +13,11 @@ B := $(BUILD_DIR)
 R := $(RESULTS_DIR)
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-export CORE_WIDTH CORE_HEIGHT ROUTING_ADJUSTMENT HOLD_MARGIN MIN_CLOCK_LAYER FILL_CELLS GDS_ALLOW_EMPTY
+export CORE_WIDTH CORE_HEIGHT ROUTING_ADJUSTMENT HOLD_MARGIN SETUP_MARGIN MIN_CLOCK_LAYER FILL_CELLS GDS_ALLOW_EMPTY
+export CTS_SLEW_TARGET PORT_SKEW_TARGET ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW
 export DESIGN_NAME BUILD_DIR RESULTS_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_NAMES SLOW_LIB_FILES FAST_LIB_FILES DRIVER_LIB_SLOW DRIVER_LIB_FAST DONT_USE_CELLS SYNTH_LIB_FILES DFF_LIB_FILE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA PRIMARY_VT_TAG TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS ABC_DRIVER_CELL ABC_LOAD_IN_FF SDC_FUNC SDC_SHIFT RTL_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MACRO_HALO TAP_CELL_NAME TAP_DISTANCE PIN_ORDER_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY PLACE_PAD SCAN_FLOP_PATTERN
 
-.PHONY: FORCE platform synth floorplan place cts grt route gds clock-report tcl views check-withdrawn check-withdrawn-selftest \
+.PHONY: FORCE platform synth floorplan place cts grt route eco gds clock-report tcl check-withdrawn check-withdrawn-selftest \
         check-floorplan check-floorplan-selftest check-overflow-selftest clock-report-selftest early
 FORCE:
 
@@ -76,9 +77,9 @@ $(B)/scan_chains_place.rpt: $(R)/place.odb
 	@test -s $@
 
 # clock trees and timing repair
-CTS_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_PAD NUM_CORES HOLD_MARGIN
+CTS_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_PAD NUM_CORES HOLD_MARGIN SETUP_MARGIN CTS_SLEW_TARGET PORT_SKEW_TARGET
 $(B)/cts.stamp: $(R)/place.odb $(B)/scan_chains_place.rpt flow/load.tcl flow/cts.tcl flow/scan_reorder.tcl \
-                flow/cts_repair.tcl $(SDC_FUNC) FORCE
+                flow/clock_slew.tcl flow/port_registers.tcl flow/cts_repair.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(CTS_SETTINGS))
 $(R)/cts.odb: $(B)/cts.stamp
 	$(OPENROAD) -log $(B)/cts.log flow/cts.tcl
@@ -87,7 +88,7 @@ $(R)/cts.odb: $(B)/cts.stamp
 cts: $(R)/cts.odb
 
 # global route with repair; detailed routing starts only without overflow
-GRT_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS NUM_CORES HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+GRT_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS NUM_CORES HOLD_MARGIN SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                MIN_CLOCK_LAYER ROUTING_ADJUSTMENT
 $(B)/grt.stamp: $(R)/cts.odb flow/load.tcl flow/global_route.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(GRT_SETTINGS))
@@ -103,15 +104,19 @@ $(B)/route.stamp: $(R)/grt.odb flow/load.tcl flow/detail_route.tcl $(SDC_FUNC) F
 $(R)/route.odb: $(B)/route.stamp
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(B)/detail_route.log \
 	  flow/detail_route.tcl
+route: $(R)/route.odb
 
-# filler cells and the final database, netlist and constraints
-FILL_SETTINGS = FILL_CELLS
-$(B)/fill.stamp: $(R)/route.odb flow/load.tcl flow/fill.tcl $(SDC_FUNC) FORCE
-	$(call content_stamp,$(FILL_SETTINGS))
-$(R)/final.odb: $(B)/fill.stamp
-	$(OPENROAD) -log $(B)/fill.log flow/fill.tcl
+# ECO on the routed database: repair at extracted parasitics, incremental detailed route, filler
+# cells, and the final database, netlist and constraints
+ECO_SETTINGS = ROUTE_CORES FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW \
+               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+$(B)/eco.stamp: $(R)/route.odb flow/load.tcl flow/eco.tcl flow/clock_slew.tcl $(SDC_FUNC) FORCE
+	$(call content_stamp,$(ECO_SETTINGS))
+$(R)/final.odb: $(B)/eco.stamp
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(B)/eco.log \
+	  flow/eco.tcl
 	flow/check_withdrawn.sh $(R)/final.v
-route: $(R)/final.odb $(ROUTE_IMAGE)
+eco: $(R)/final.odb $(ROUTE_IMAGE)
 
 # picture of the routed block
 $(ROUTE_IMAGE): $(R)/final.odb flow/route_image.py
@@ -134,24 +139,11 @@ CLOCK_DB ?= $(R)/final.odb
 CLOCK_CORNERS = SS TT FF
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt)
 	flow/clock_summary.py $^
-$(B)/clock_%.rpt: $(CLOCK_DB) flow/clock_report.tcl
+$(B)/clock_%.rpt: $(CLOCK_DB) flow/clock_report.tcl flow/port_registers.tcl
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	  CLOCK_LIBS="$(call corner_libs,$*) $(MACRO_LIBS) $(subst _SS_,_$*_,$(DRIVER_LIB_SLOW))" \
 	  CLOCK_SPEF=$(wildcard build/signoff/xmv/parasitics/$*.spef) \
 	  $(OPENROAD) -log $(B)/clock_$*.log flow/clock_report.tcl
-
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each mode, each
-# Liberty written in a session of its own, since several loaded corners mix their delays
-VIEW_DIR = $(B)/views
-VIEW_CORNERS = SS TT FF
-views: $(R)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/xmv_$(corner).lib)
-	cp $(R)/final.gds $(VIEW_DIR)/xmv.gds
-	ls -l $(VIEW_DIR)
-$(VIEW_DIR)/xmv_%.lib: $(R)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	@mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_FIRST=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
-	  VIEW_LIBS="$(call corner_libs,$*) $(MACRO_LIBS) $(subst _SS_,_$*_,$(DRIVER_LIB_SLOW))" \
-	  $(OPENROAD) -log $(B)/views_$*.log flow/views.tcl
 
 # checks
 NETLISTS = $(wildcard $(R)/*.v)

@@ -495,7 +495,9 @@ Core area and outline
 
 The plan took 48,000 cells at about 0.11 um2 (5,280 um2), rounded up. The first synthesis
 (``make synth``) counted 48,452 standard cells at ``QUEUE_DEPTH`` 8, of which 12,181 are flops and
-54 are clock gates, besides the 20 macros. The count is the plan's, so ``QUEUE_DEPTH`` stays 8.
+54 are clock gates, besides the 20 macros. The count is the plan's, so ``QUEUE_DEPTH`` stays 8. The sign-off limits set the size check's
+``cells`` at 96,000, twice the planned count, because synthesis settings alone move the count by
+about half. The planned 48,000 cells stay the target.
 The area is not. The first floorplan (``make floorplan``) sizes the core from the synthesized
 area grown by the scan flops, and it gave a core of 325.620 by 130.140 um at 46.0% utilization
 and an aspect ratio of 2.50, against the plan's 303 by 121 um. The long axis runs west to
@@ -1032,26 +1034,51 @@ All twelve runs pass in ``make sim``. The sign-off bench check (``signoff run si
 as well. The sign-off coverage check (``signoff run signoff/xmv.toml --only coverage``) passed,
 with line and branch coverage above its 90% limits.
 
-The sign-off mutants check (``--only mutants``) has not passed. At its first run the bench
-caught 25 of 30 mutants of the RTL, one short of the 26 that the limit asks for. The five
-survivors stand as misses of the bench.
+The sign-off mutants check (``--only mutants``) passes. At its first run the bench caught 25
+of 30 mutants of the default draw, one short of the 26 that the limit asks for, and the bench
+then gained the checks listed in Bench on the full RTL, Result. The default draw is now caught
+in full, 30 of 30 and 20 of 20 in control logic, and seed 2 gives 29 of 30 and 18 of 20
+(``signoff run signoff/xmv.toml --only mutants``, and the same with ``--seed 2``). The table
+lists every mutant that has survived a draw and what answers it now.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 18 40 42
 
    * - Unit
-     - Surviving mutant
+     - Mutant
+     - Answer
    * - ``xmv_op_queue``
-     - one entry's head select stuck at 1 in the has-beats flag of the head
+     - one entry's head select stuck at 1 in the has-beats flag of the head (default draw)
+     - caught by ``test=cpl_stall``
    * - ``xmv_op_queue``
-     - bit 2 of one entry's destination space stuck at 0
+     - bit 2 of one entry's destination space stuck at 0 (default draw)
+     - caught by ``test=random +seed=1``
    * - ``xmv_store_port``
      - an inverted bit in the check whether the first read of an operation ends its line
+       (default draw)
+     - caught by ``test=slots``
    * - ``xmv_xlate`` (destination)
-     - bit 84 of the write data of one way (the top tag bit, ``va[63]``) stuck at 1
+     - bit 84 of the write data of one way (the top tag bit, ``va[63]``) stuck at 1 (default
+       draw)
+     - caught by ``test=random +seed=1``
    * - ``xmv_fetch``
-     - ``!line_first`` stuck at 1 in the condition that moves the fetch pointer on
+     - ``!line_first`` stuck at 1 in the condition that moves the fetch pointer on (an earlier
+       draw)
+     - equivalent. ``make fetch-proof`` proves by induction that the condition without the
+       term equals the condition with it in every cycle after the first reset cycle, so no test
+       that starts with a reset can tell the mutant from the design.
+   * - ``xmv_line_buffer``
+     - ``ce`` of the macro ``u_bank1_lane1`` stuck at 1 (seed 2)
+     - survives. It changes only ``st_data`` bytes whose ``st_mask`` bit is 0, which
+       Hulun-XMV interface, Ports, East edge, leaves without meaning, so no check may expect a
+       value there.
+   * - ``xmv_line_buffer``
+     - ``skid_first[3]`` stuck at 0 in ``!skid_wants[b][0]`` (seed 2, control)
+     - survives, not yet examined
+   * - ``xmv_op_queue``
+     - ``entry_pass[i] || decision.pass`` stuck at 1 (seed 2, control)
+     - survives, not yet examined
 
 The figures are defined as follows.
 

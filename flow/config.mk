@@ -80,11 +80,24 @@ SCAN_FLOP_PATTERN = SDFH*
 PLACE_IMAGE ?= runs/xmv_place.png
 ROUTING_ADJUSTMENT = 0.25
 
-# clock tree and routing; the hold margin (ps) covers the step from estimated to extracted wires
+# clock tree and routing. The margins (ps) cover the step from estimated to extracted wires.
 HOLD_MARGIN = 20
+SETUP_MARGIN = 15
+# Clock slew target (ps) at the slow corner on placement estimates. In R5 the slow corner read
+# 1.4 times the typical one, and extraction at most 1.2 times the typical estimate, so 60 ps here
+# keeps every clock pin near 50 ps at TT against the limit of 60.
+CTS_SLEW_TARGET = 60
+# Port registers are balanced to this much (ps) of the mean clock arrival at the slow corner on
+# placement estimates, against the limit of 50 ps at every corner after extraction.
+PORT_SKEW_TARGET = 35
 MIN_CLOCK_LAYER = M4
 # Detailed routing is most of the run and has the machine to itself.
 ROUTE_CORES = 14
+# ECO on the routed block, at extracted parasitics: margins (ps) and the clock slew target at the
+# slow corner, 1.4 times the typical one
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 5
+ECO_CLOCK_SLEW = 75
 # The filler placer fills a gap only with cells of its neighbours' implant, so every Vt needs fillers.
 FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 ROUTE_IMAGE ?= runs/xmv_routed.png

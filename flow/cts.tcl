@@ -2,6 +2,7 @@
 
 set input_db $::env(RESULTS_DIR)/place.odb
 source flow/load.tcl
+source flow/clock_slew.tcl
 set block [ord::get_db_block]
 
 # The tree builder would put the twenty SRAM clock pins on a macro tree of their own, clocked
@@ -33,8 +34,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
 
 source flow/scan_reorder.tcl
 
-# Each SRAM clock pin joins the ungated leaf net of clk nearest to it, so that it is clocked
-# with its neighbouring registers.
+# Each SRAM clock pin joins the nearest ungated leaf net of clk, so that it is clocked with its
+# neighbouring registers. A leaf takes one SRAM at most, since each clock pin is 25 fF, as much
+# as fifty flops.
 proc cts_ungated_leaves {net} {
     set leaves {}
     set registers 0
@@ -59,15 +61,6 @@ proc cts_ungated_leaves {net} {
     return $leaves
 }
 
-proc cts_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 set leaf_points {}
 foreach net [cts_ungated_leaves [[$block findBTerm clk] getNet]] {
     lassign [[cts_driver $net] getAvgXY] found x y
@@ -76,12 +69,16 @@ foreach net [cts_ungated_leaves [[$block findBTerm clk] getNet]] {
 if {![llength $leaf_points]} {
     error "cts: no ungated leaf of the clk tree"
 }
+set taken {}
 foreach pin $sram_pins {
     lassign [$pin getAvgXY] found px py
     set best ""
     set best_distance -1
     foreach point $leaf_points {
         lassign $point net x y
+        if {[dict exists $taken [$net getName]]} {
+            continue
+        }
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$best_distance < 0 || $distance < $best_distance} {
             set best $net
@@ -89,6 +86,7 @@ foreach pin $sram_pins {
         }
     }
     $pin connect $best
+    dict set taken [$best getName] 1
     puts [format "cts: %s clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
         [expr {$best_distance / double([$block getDefUnits])}]]
 }

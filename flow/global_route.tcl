@@ -27,7 +27,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
 # Setup repair removes buffers and hold repair adds weak ones, which left a few long wires over

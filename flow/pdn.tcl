@@ -14,9 +14,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 
-# M6 and M8 run parallel, and pdngen joins them only through M7 straps. These lie under the M9
-# straps of their own net, so they take few of the M7 signal tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.528
+# M6 and M8 run parallel, and pdngen joins them only through M7 straps. Each rail has one every
+# 10.8 um, less than a macro's width of 16.72 um, so that both rails come down over every macro
+# column. At 21.6 um in R5, lanes 0 and 3 of the line buffer had a VDD strap over them but no
+# VSS strap, and VSS dropped 3.36% against 2.51% on VDD.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.528
 
 # M8 and M9 carry nothing else and are as resistive as the lower metals, so their straps are
 # as wide as the deck allows (2 um, less a margin) and one wide gap apart.

@@ -24,6 +24,51 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 
+# Synthesis buffers each high-fanout net as a chain of fanout ten. Behind the queue's operand
+# select that chain was ten buffers deep (198 loads), and the last loads missed setup in R5.
+# Trees deeper than four levels below a cell's output are removed, so that the electrical
+# repair rebuilds them from the placement.
+proc buffer_tree {net depth} {
+    set buffers {}
+    set deepest $depth
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [buffer_tree [[$inst findITerm Y] getNet] [expr {$depth + 1}]] below level
+        lappend buffers [$inst getName] {*}$below
+        set deepest [expr {max($deepest, $level)}]
+    }
+    return [list $buffers $deepest]
+}
+
+set deep_buffers {}
+set deep_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [buffer_tree $net 0] buffers depth
+    if {$depth > 4} {
+        lappend deep_buffers {*}$buffers
+        incr deep_nets
+    }
+}
+puts "place: $deep_nets nets with buffer trees deeper than four levels, [llength $deep_buffers] buffers"
+if {[llength $deep_buffers]} {
+    remove_buffers {*}$deep_buffers
+}
+
 # slew, capacitance and fanout repair
 repair_design
 

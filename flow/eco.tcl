@@ -1,0 +1,132 @@
+# Hulun-XMV ECO on the routed block: repair at extracted parasitics, incremental route, filler cells
+
+set input_db $::env(RESULTS_DIR)/route.odb
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/clock_slew.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Parasitics as sign-off extracts them: the kit's rules, with the via resistances that its
+# setRC.tcl gives only to the estimates. The kit has one extraction corner for both timing corners.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/eco.spef
+read_spef -corner slow $::env(BUILD_DIR)/eco.spef
+read_spef -corner fast $::env(BUILD_DIR)/eco.spef
+
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells and connections before the repair, to find what it touched
+proc eco_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [eco_pins $net]
+    }
+}
+
+# Clock drivers first, since they move the arrivals, then electrical, setup and hold repair by
+# sizing and buffering. The margins are small, since the parasitics are the extracted ones.
+global_route -start_incremental
+repair_clock_slew $::env(ECO_CLOCK_SLEW) {} 0
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+# The routed block was legalized without padding after global route, so none is set here.
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [eco_pins $net])} {
+        dict set touched $name $net
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+if {[dict size $touched]} {
+    detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter 8 -verbose 1
+}
+
+# every row filled, then the supply pins of the new cells joined
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
+    $::env(RESULTS_DIR)/final.v
+write_sdc $::env(RESULTS_DIR)/final.sdc
+
+# timing of the final database at extracted parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
+read_spef -corner slow $::env(BUILD_DIR)/final.spef
+read_spef -corner fast $::env(BUILD_DIR)/final.spef
+puts "eco: after repair"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
