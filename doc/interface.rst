@@ -8,9 +8,8 @@ beats on the east edge. The register slave runs on ``hclk`` at 250 MHz, asynchro
 and has a 32-bit AHB-Lite port on the south edge.
 
 This document gives what is seen at the ports and registers. Cycles are counted as in
-Hulun-XMV specification, Pipelines. The boundary offset b of an operation and its exception
-are defined in Hulun-XMV specification, Exceptions, and the data stored by an operation whose
-operands overlap in Hulun-XMV specification, Ordering.
+Hulun-XMV specification, Pipelines. The rule for an operation whose operands overlap is
+explained with examples in Hulun-XMV specification, Ordering.
 
 
 Conventions
@@ -34,6 +33,7 @@ Every port of the ``clk`` domain except the fabric read data uses valid and read
   output register, so valid is low for at least one cycle after each transfer, and these ports
   carry at most one transfer every two cycles. ``st_*`` can transfer in every cycle.
 * A ready that the engine drives may fall without a transfer (``op_ready`` falls for a purge).
+* A payload output has no meaning while its valid is low.
 * The fabric read data has a valid and no ready. The engine takes every beat that the fabric
   presents, in any cycle, and never loses one.
 
@@ -485,6 +485,61 @@ fewer than two records are free, the next operation's last store beat waits too,
 presented at ``st_*`` until two are free again. Nothing is lost.
 
 
+Exceptions
+----------
+
+Every page that an operand touches has an entry offset, the byte offset in the operation at
+which the operand enters it. The first page is entered at 0 and the second at
+``4096 - va[11:0]``. A page takes a translation exception when the walker answers it with
+``walk_rsp_fault`` high, and otherwise a protection exception when its key rule fails. With the
+operand key K and the page's storage key S and fetch-protect bit FP, a page passes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Operand
+     - The page passes when
+   * - source
+     - K is 0, or K equals S, or FP is 0
+   * - destination
+     - K is 0, or K equals S
+
+Among the pages that take an exception, the one with the lowest entry offset wins, then a
+source page before a destination page, then translation before protection. The winner's entry
+offset is b, and the winner gives the status code. Without an exception b is the length. A length
+above 4096 ranks before every page exception, with b = 0. The result depends only on the
+operation and the translations that it uses, not on when they arrive. A page entered above b may
+or may not be looked up and walked.
+
+For example, a 512-byte move whose source starts at page offset 0xF80 enters its second source
+page at offset 0x80. If the walker answers that page with a fault and no other page fails, the
+first 128 bytes are stored, and the completion carries status 1, both addresses plus 0x80 and a
+length of 384.
+
+
+Translation caches
+------------------
+
+Each translation unit caches pages in 256 sets of two ways, the source unit for source operands
+and the destination unit for destination operands. A page of space ID s and VPN v belongs to set
+``v[7:0] ^ s[7:0]`` of its unit, and a lookup hits when that set holds a valid entry with the same
+space ID and VPN. Each unit looks up the first page of its operand and then, if the operand
+enters it, the second page, subject to the rule for pages above b under Exceptions. An operation
+with length 0 or above 4096 makes no lookup, and neither does an operation accepted while
+halted.
+
+A page that the operand touches and that misses is walked. A response without a fault is written
+into the least recently used way of the set, and the operation is looked up again, so that it
+hits. A hit or a refill makes its way the most recently used. A lookup for an operation that
+completes with status 8, or one that a miss of an older operation cancels, may also count as a
+use. The sweep after reset and the PURGE sweep leave every way invalid, and a refill takes an
+invalid way of its set while there is one.
+
+A fault response is not written. The next operation that touches the page therefore misses and
+walks it again, and it uses a mapping added since then without PURGE.
+
+
 Walker port
 -----------
 
@@ -495,6 +550,10 @@ request to send, the source side goes first. The walker answers each request onc
 delay, on ``walk_rsp_*`` with the side of the request. The two sides may be answered in either
 order. A response with ``walk_rsp_fault`` high has no translation, and its frame, key and
 fetch-protect bit are ignored. A fault is not cached. Any other response is cached.
+
+The engine requests a walk only for a page that an operation touches, after that operation has
+been accepted and before its completion has been accepted. An operation that completes with
+status 8 makes no walk request.
 
 
 Fabric
@@ -507,10 +566,10 @@ after all eight beats of its previous line have arrived.
 
 The fabric returns eight beats for each accepted request, tagged with its id, in address order
 (beat 0 first), at most one beat per cycle. Gaps between beats are allowed, and the beats of
-different lines may interleave beat by beat. Data returned for a request includes every store
-beat that the store path accepted at an earlier edge than the request's transfer. The fetch is
-never presented while an older operation still has a store beat to that line that has not been
-accepted.
+different lines may interleave beat by beat. Lines may be returned in any order and after any
+delay. Data returned for a request includes every store beat that the store path accepted at an
+earlier edge than the request's transfer. The fetch is never presented while an older operation
+still has a store beat to that line that has not been accepted.
 
 
 Store port
@@ -531,7 +590,8 @@ or SEQ). Its address phase has no wait state. In the data phase the slave drives
 low while the request crosses to the ``clk`` domain and back, and then ends the transfer with
 ``hreadyout`` high. An OKAY read returns ``hrdata`` in that last cycle. With the ``clk`` domain
 running, a data phase ends within 16 ``hclk`` cycles. An IDLE or BUSY transfer gets OKAY with no
-wait state and no access. ``haddr[1:0]`` is ignored.
+wait state and no access. ``haddr[1:0]`` is ignored. While no transfer to the slave is in its
+data phase, ``hreadyout`` is 1 and ``hresp`` is OKAY.
 
 The slave answers with the two-cycle ERROR response (``hresp`` 1 with ``hreadyout`` 0, then
 ``hresp`` 1 with ``hreadyout`` 1), possibly after wait states, and makes no access, when
@@ -688,7 +748,8 @@ The engine holds no operation when every accepted operation's completion has bee
      - The five counters become 0. An event in the same ``clk`` cycle is not counted.
 
 Bits written 0 have no effect, and bits written together act as if written alone. A read of a
-register returns its value in one ``clk`` cycle during the transfer.
+register returns its value in one ``clk`` cycle during the transfer. A write that ends with OKAY
+is made at one ``clk`` edge during its transfer, so every later transfer sees its result.
 
 ``op_ready`` is already low when the data phase of a PURGE write ends. Every operation accepted
 after that data phase has ended therefore uses translations that the walker gives after the
@@ -775,7 +836,8 @@ and counters are kept.
        taken, and served like any other.
    * - registers
      - Kept. A write abandoned by the reset is made once or not at all, with its own address and
-       data, and never to another register.
+       data, and never to another register. If it is made, it is made before the first transfer
+       after the reset.
      - Kept. A write that ended with OKAY is never lost or repeated.
    * - ``clk`` ports
      - Unaffected.
@@ -803,6 +865,11 @@ Where requests meet
        operation.
    * - Two operations reading one source line
      - The line is fetched once for each operation, into different slots.
+   * - Two operations storing to one byte
+     - The stores are sent in operation order, so the byte keeps the younger operation's value.
+   * - Two destination pages of one operation on one frame
+     - The beats are sent in order of offset, so a byte stored twice keeps the value stored at the
+       higher offset.
    * - Both translation units missing at once
      - The source walk request goes first, the destination request once the source request is
        accepted. The exception and b do not depend on the order of the responses.
@@ -834,6 +901,9 @@ Where requests meet
      - The event is not counted.
    * - A counter read while it counts
      - The value of one ``clk`` cycle during the transfer.
+   * - A register write while operations run
+     - Only CONTROL acts on the engine, as given under Registers. A write to any other register
+       leaves operations, walks, fetches and stores unchanged.
    * - AHB-Lite transfer while the ``clk`` domain is in reset
      - ERROR, no access (Resets).
    * - ``rst_n`` during an AHB-Lite write

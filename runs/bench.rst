@@ -243,3 +243,30 @@ term ``entry_pass[i] || decision.pass`` stuck at 1 in ``xmv_op_queue``.
 
 ``make fetch-proof`` and ``make sim-case-selftest`` are run by hand and are not part of
 ``make ci``.
+
+
+Checks stricter than the interface
+----------------------------------
+
+Reading the interface against the bench found three checks that fail behaviour which the
+Hulun-XMV interface allows. They stay as they are, and a design that took the freedom would be
+reported wrongly by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Interface
+   * - The walker model fails a second walk of a page that was refilled while no other page
+       was refilled into its set (``tb/xmv_tb_partners.svh``).
+     - Where requests meet: two operations that miss on one page get one or two walk requests,
+       and a lookup racing a refill is order free.
+   * - ``miss_under_miss_same_page`` and ``refill_during_lookup`` expect exactly one walk.
+     - The same rows.
+   * - ``op_after_reset`` requires ``op_ready`` no earlier than 258 cycles after ``rst_n`` is first
+       sampled high, and the reset checker accepts 257 to 265.
+     - Resets, rst_n: 256 to 264 cycles. The two count from edges one cycle apart.
+
+The bench also holds a purge to start within 400 cycles after two PURGE writes, a figure that
+the interface does not give.
