@@ -6,7 +6,7 @@
 
 OWN_CHECKS = scan-flush scan-flush-selftest fourstate fourstate-selftest vt-mix vt-mix-selftest \
              check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest clock-report \
-             clock-report-selftest check-overflow-selftest
+             clock-report-selftest check-overflow-selftest views check-views check-views-selftest
 
 # signoff runs its checks side by side; it has the machine to itself
 SIGNOFF_JOBS ?= 12
