@@ -1037,7 +1037,7 @@ with line and branch coverage above its 90% limits.
 The sign-off mutants check (``--only mutants``) passes. At its first run the bench caught 25
 of 30 mutants of the default draw, one short of the 26 that the limit asks for, and the bench
 then gained the checks listed in Bench on the full RTL, Result. The default draw is now caught
-in full, 30 of 30 and 20 of 20 in control logic, and seed 2 gives 29 of 30 and 18 of 20
+in full, 30 of 30 and 20 of 20 in control logic, and seed 2 gives 29 of 30 and 19 of 20
 (``signoff run signoff/xmv.toml --only mutants``, and the same with ``--seed 2``). The table
 lists every mutant that has survived a draw and what answers it now.
 
@@ -1074,11 +1074,16 @@ lists every mutant that has survived a draw and what answers it now.
        Hulun-XMV interface, Ports, East edge, leaves without meaning, so no check may expect a
        value there.
    * - ``xmv_line_buffer``
-     - ``skid_first[3]`` stuck at 0 in ``!skid_wants[b][0]`` (seed 2, control)
-     - survives, not yet examined
+     - ``skid_first[3]`` stuck at 0 in ``!skid_wants[b][0]``, so that skid entry 1 drains for
+       bank 1 together with entry 0 (seed 2, control)
+     - caught by ``test=hold`` in the case ``skid_same_bank_beats``, where six beats for bank 1
+       arrive on consecutive cycles under streaming reads and two of them wait in the skid at once
    * - ``xmv_op_queue``
-     - ``entry_pass[i] || decision.pass`` stuck at 1 (seed 2, control)
-     - survives, not yet examined
+     - ``entry_pass[i] || decision.pass`` stuck at 1 for one entry (seed 2, control)
+     - equivalent. ``make fetch-proof`` proves by induction that the fetch unit never reads the
+       flag in a cycle in which the mutant's value differs, because the two differ only for an
+       operation that page 0 has ended, and the fetch pointer moves past it. The sign-off's own
+       proof leaves it undecided, so it still counts as a survivor of seed 2.
 
 The figures are defined as follows.
 

@@ -201,6 +201,94 @@ twelve runs with a copy of the testbench that prints every accepted store beat. 
 ``test=interleave`` differed, in 8 bytes whose mask bits were clear. No masked byte differed
 anywhere, and every run passed on both designs.
 
+Two beats for one bank in the write skid (seed 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds the ``skid_wants[1][0]`` term of ``skid_first[1][1]`` at 0 (the draw names the
+net ``skid_first[3]``), so entry 1 of the write skid counts as the first entry for bank 1 even
+while entry 0 waits for the same bank. The lanes decode the macro controls from their own
+copies of the skid state and still write entry 0. The central flags, however, drain both
+entries, and the written flag is set for the OR of the two beats' words. One beat never
+reaches its macro and is never marked as written, so a read of it waits for ever and its slot
+is never released. The mutant can therefore be seen at the ports.
+
+Entries 0 and 1 hold beats for one bank only when such beats arrive in consecutive cycles
+while reads keep taking that bank. Before the case below was added, a copy of the line buffer
+that prints this state showed it in the twelve runs for bank 3 alone, 11 times in
+``test=interleave`` and twice in ``test=random +seed=1``, where the interleaved fabric returns
+beat 7 of many lines in a row.
+
+The new case ``skid_same_bank_beats`` brings it about for bank 1. An older 1024-byte move
+waits behind ``st_ready`` low with its four lines present, while the fabric holds six more
+lines after their beat 0. Once ``st_ready`` rises, the move reads one beat a cycle, so each bank
+is read once in four cycles. Moving the six holds to beat 2 then lets beat 1 of each line in
+on six consecutive cycles. Each of the six younger moves reads beat 1 of its own line, so a
+lost beat stops it. The case sweeps the delay from the rise of ``st_ready`` to the burst from 0
+to 7, which puts the burst on each read phase twice. The printing copy showed entries 0 and 1
+waiting for bank 1 at delays 2, 3, 6 and 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``skid_same_bank_beats``
+     - Twelve runs
+   * - as built
+     - passes at all eight delays
+     - all pass
+   * - mutant
+     - fails at delay 2, because no completion of tag 7 is accepted within 50,000 cycles
+     - ``test=hold`` fails, the other 11 pass
+
+The case reaches the state through timing alone, and no check at the ports confirms that it
+still does after a timing change. It covers bank 1, ``test=interleave`` reaches bank 3, and no
+run reaches the state for banks 0 and 2, so a fault in their skid terms would not show.
+
+The mutant was a copy of the RTL with ``skid_first[1][1] = skid_wants[1][1]``, built with
+``make sim-build SIM_DIR=build/bench_fix2/mut93/sim SIM_RTL=...`` and run as ``Vxmv_tb
++test=hold +case_list=LIST`` with a list that names only the new case, and then in all twelve
+runs.
+
+A pass flag set by every decision (seed 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant writes 1 into ``entry_pass[1]`` at every decision for entry 1, in place of
+``entry_pass[1] || decision.pass``. Only the fetch unit reads the flag, in ``next_ok`` for the
+first line of the operation at the fetch pointer. The two flags differ only after a page-0
+decision that ends the operation (halted, a length error, a length of 0 or an exception at
+offset 0), and that decision sets ``entry_decided`` and clears ``entry_has_beats`` at the same
+edge. At the fetch pointer such an operation makes ``advance`` true in every cycle in which no
+line is waiting, and ``advance`` comes before the branch that loads ``line_valid`` from
+``next_ok``. No line ever waits for it, because ``line_valid`` is loaded only from a passing
+decision. The flag is therefore never read while it differs.
+
+``make fetch-proof`` now proves this as well, in the same harness and under the same
+assumptions. The harness keeps a flag per entry that every decision sets and the entry's
+completion record clears, as the mutant's ``entry_pass`` does. The assertion ``pass_unchanged``
+states that in every cycle without ``advance`` and without a waiting line, ``next_ok`` formed
+from these flags equals the real one. The flags stand for all entries at once, and since the
+fetch select is one-hot, this also covers the mutant of any single entry. Induction needs one
+more invariant, ``pass_differs_once_ended``, which states that each entry's flag equals
+``entry_pass || (entry_decided && !entry_has_beats)``. Without it, induction at depth 2 fails on
+``pass_unchanged`` and the proof is undecided. With it, the harness holds 206 assertions and
+closes at depth 2::
+
+   SBY [xmv_fetch_proof_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY [xmv_fetch_proof_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY [xmv_fetch_proof_prove] summary: successful proof by k-induction.
+   SBY [xmv_fetch_proof_cover] summary:   reached cover statement xmv_fetch_proof.ended_with_pass_flag at xmv_fetch_proof.sv:437.7-438.80 step 8
+   SBY [xmv_fetch_proof_cover] summary:   reached cover statement xmv_fetch_proof.decided_line0_waiting at xmv_fetch_proof.sv:429.7-430.84 step 11
+
+The new cover reaches an ended operation at the fetch pointer whose shadow flag alone is set, 8
+cycles after reset. ``make fetch-proof-selftest`` has a second task, which makes the queue's
+has-beats flags free so that an ended operation can hold the pointer, and keeps only
+``pass_unchanged``. Bounded model checking then fails it at step 8, as it must. Proof and cover
+ran in 25 s, the two self-tests in 5 s. A copy of the RTL with the mutant also passes all twelve
+runs.
+
+The sign-off's own proof gives the mutant about 20 s of CPU time and left no verdict in its
+log, so the draw still counts the mutant as a survivor. By the proof above it is equivalent.
+
 Runs of this change
 ~~~~~~~~~~~~~~~~~~~
 
@@ -235,14 +323,39 @@ gave::
      - 100 (30 of 30), 100 (20 of 20)
      - at least 85, 70
 
-The same check with ``--seed 2 --out build/bench_fix/seed2_after`` catches 29 of 30 and 18 of
-20 in control logic (96.7% and 90%), as it did before this change, so its limits are met.
-Besides the ``ce`` mutant it leaves two control mutants, which have not been examined yet:
-``skid_first[3]`` stuck at 0 in the write skid's drain order of ``xmv_line_buffer``, and the
-term ``entry_pass[i] || decision.pass`` stuck at 1 in ``xmv_op_queue``.
+The same check with ``--seed 2 --out build/bench_fix/seed2_after`` caught 29 of 30 and 18 of
+20 in control logic (96.7% and 90%), as it did before this change, so its limits were met.
+Besides the ``ce`` mutant it left two control mutants, ``skid_first[3]`` stuck at 0 in the write
+skid's drain order of ``xmv_line_buffer`` and the term ``entry_pass[i] || decision.pass`` stuck
+at 1 in ``xmv_op_queue``. Both are taken up above.
 
-``make fetch-proof`` and ``make sim-case-selftest`` are run by hand and are not part of
-``make ci``.
+Runs for the two control survivors of seed 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make sim SIM_DIR=build/bench_fix2/sim``
+     - 12 of 12 runs pass with the figures unchanged. ``test=hold`` runs 15 case files (38 case
+       runs with the sweeps) in 1.4 s.
+   * - ``make fetch-proof SIM_DIR=build/bench_fix2/sim``
+     - proof by k-induction at depth 2 and both covers reached, 25 s
+   * - ``make fetch-proof-selftest SIM_DIR=build/bench_fix2/sim``
+     - both tasks find their counterexample, at steps 11 and 8, 5 s
+   * - ``signoff run signoff/xmv.toml --only mutants --seed 2 --out build/bench_fix2/signoff -j 4``
+     - PASS in 389 s. 29 of 30 caught (96.7%, one more proved equivalent by the sign-off) and 19
+       of 20 in control logic (95%). ``test=hold`` catches the ``skid_first[3]`` mutant. The
+       ``ce`` mutant and the ``entry_pass`` mutant survive.
+   * - ``signoff run signoff/xmv.toml --only bench,coverage,mutants --out
+       build/bench_fix2/signoff_default -j 4``
+     - PASS. Bench 16 of 16 items with the same six figures, 5.5 s of simulation for the twelve
+       runs. Lines 99.8% and branches 98.8%. The default draw is caught in full, 30 of 30 and 20
+       of 20 in control logic, in 341 s.
+
+``make ci`` runs ``make fetch-proof``, ``make fetch-proof-selftest`` and ``make
+sim-case-selftest`` as well.
 
 
 Checks stricter than the interface
