@@ -7,8 +7,8 @@ its budgets recomputed, and each fault below comes with the case that shows it. 
 come from that review. The plan with those fixes was then reviewed a second time in the same
 way, which gave rows S1 to S5. Every fix is in Hulun-XMV specification and Hulun-XMV interface.
 
-The State column gives the result of each test or run as it stands. Every testbench run named
-here passes in ``make sim``, where all twelve runs pass, and in the sign-off bench check
+The State column gives the result of each test or run as it stands. All twelve testbench runs,
+among them every run named here, pass in ``make sim`` and in the sign-off bench check
 (``signoff run signoff/xmv.toml --only lock,design,bench``), which passed 16 of 16 bench items.
 
 .. list-table::
@@ -103,12 +103,12 @@ here passes in ``make sim``, where all twelve runs pass, and in the sign-off ben
        are about 20 um. Read buses leave through the strips north and south of the array, and
        the M6 tracks over each column are budgeted against the power straps.
      - First placement and global route, with the density and congestion maps of the buffer
-       region in runs/
+       region in the congestion run record
      - Run on placement P5 (``make place``, then ``make maps``, which routes a copy globally).
        The two channels are 46.6% and 45.4% full, their mean usage is 53% horizontal and 71%
        vertical, and no gcell in the buffer region overflows. The global route's total overflow
-       is 2, both in the strip south of column 2. Maps and figures in runs/maps and
-       runs/congestion.rst. The M6 tracks over each column were not counted against their
+       is 2, both in the strip south of column 2. The maps are in runs/maps and the figures in
+       the congestion run record. The M6 tracks over each column were not counted against their
        budget.
    * - R9
      - The 35 um strip under the translation macros was to hold the queue, read registers, first
@@ -118,7 +118,7 @@ here passes in ``make sim``, where all twelve runs pass, and in the sign-off ben
      - medium
      - The queue, fault priority and completion unit move to the north-east under their pins,
        and the AHB-Lite slave to the south-east.
-     - The same placement run, with the density of each region recorded in runs/
+     - The same placement run, with the density of each region in the congestion run record
      - Run on placement P5. The strip under the translation macros is 50.8% full and the east
        third 22.7%, with no overflowing gcell in either (runs/maps/regions.txt).
    * - S1
@@ -184,7 +184,7 @@ Protocol model findings
 
 The models found no counterexample against the design as built (``make model``, all three
 checks pass). Each row below is a rule whose breach the models showed to fail, with the case
-file that replays it in the testbench (test=hold reads the cases in tests/cases). The models'
+file that replays it in the testbench (``test=hold`` reads the cases in tests/cases). The models'
 sizes, run times and decisions are in Hulun-XMV protocol models.
 
 .. list-table::
@@ -200,40 +200,41 @@ sizes, run times and decisions are in Hulun-XMV protocol models.
      - high
      - Misses block in operation order, decisions are taken in order, and the fetch pointer
        passes only decided operations (review finding R2).
-     - line_hold_untranslated_page, halt_after_late_fault
+     - ``line_hold_untranslated_page``, ``halt_after_late_fault``
    * - Younger operations take every slot ahead of an older one waiting on its walk.
      - high
      - Slots are taken in operation order and decisions in order, so a younger operation can
        be at most one slot ahead (second review case S3).
-     - slot_starvation, test=slots
+     - ``slot_starvation``, ``test=slots``
    * - A cut operation frees a slot before all eight beats of its line have arrived, and a late
        beat lands in a free or reused slot.
      - high
      - A slot is released only after its eighth beat has arrived.
-     - slot_release_after_cut
+     - ``slot_release_after_cut``
    * - A walk started after an exception leaves a fault answer unused, or brings back a
        translation from before a purge sweep.
      - medium
      - No walk starts for an operation younger than an exception.
-     - no_walk_after_exception, purge_after_halt, purge_after_remap, fault_flag_used_once
+     - ``no_walk_after_exception``, ``purge_after_halt``, ``purge_after_remap``,
+       ``fault_flag_used_once``
    * - Lines beyond line 0 are fetched before the operation is decided, so lines past a cut are
        fetched.
      - medium
      - Only line 0 may go before the decision.
-     - fetch_waits_for_lower_pages
+     - ``fetch_waits_for_lower_pages``
    * - A lower-ranked fault is reported while a higher-ranked page is still being walked.
      - medium
      - The decision waits for every walk of the operation.
-     - exception_rank_late_walk
+     - ``exception_rank_late_walk``
    * - A refill takes its way from LRU bits that a hit is still updating.
      - low
-     - Holds because at least four edges pass from a miss to its refill; the RTL assertion
-       lru_settled_before_refill guards it.
-     - refill_during_lookup, miss_under_miss_same_page
+     - This holds because at least four edges pass from a miss to its refill. The RTL assertion
+       ``lru_settled_before_refill`` guards it.
+     - ``refill_during_lookup``, ``miss_under_miss_same_page``
    * - An operation accepted during the sweep after reset, or a fetch of a line with a store
        still pending, breaks order.
      - low
-     - op_ready stays low during the sweep, which clears both ways of every set, and the line
-       hold covers pending stores.
-     - op_after_reset, with both ways of one set in each unit filled before the reset, and
-       line_hold_store_pending
+     - ``op_ready`` stays low during the sweep, which clears both ways of every set, and the
+       line hold covers pending stores.
+     - ``op_after_reset``, with both ways of one set in each unit filled before the reset, and
+       ``line_hold_store_pending``

@@ -7,9 +7,8 @@ the north edge. It fetches source lines from the cache fabric on the west edge a
 beats on the east edge. The register slave runs on ``hclk`` at 250 MHz, asynchronous to ``clk``,
 and has a 32-bit AHB-Lite port on the south edge.
 
-This document gives what is seen at the ports and registers. Cycles are counted as in
-Hulun-XMV specification, Pipelines. The rule for an operation whose operands overlap is
-explained with examples in Hulun-XMV specification, Ordering.
+Cycles are counted as in Hulun-XMV specification, Pipelines. The rule for an operation whose
+operands overlap is explained with examples in Hulun-XMV specification, Ordering.
 
 
 Conventions

@@ -1,15 +1,16 @@
 Hulun-XMV protocol models
 =========================
 
-Two small Murphi models check the order of the engine's memory accesses: the message
-model, for the messages between queue, translation units, walker, fetch unit, fabric and
-store port, and the translation pipeline model, cycle by cycle, because its lookups read the
-cache state that refills and the sweep write later. They follow the design as Hulun-XMV
-specification states it. Both are checked by rumur, whose generated C is compiled with
-``cc -O2 -mcx16`` and run on two threads. ``make model`` runs them and fails if any check
-fails, a run passes five minutes, or its output has no state count.
-``make model-mutants`` breaks one design rule at a time and checks that the named check
-catches it.
+Two small Murphi models check the order of the engine's memory accesses. The message model
+covers the messages between queue, translation units, walker, fetch unit, fabric and store
+port. The translation pipeline model runs cycle by cycle, because its lookups read the cache
+state that refills and the sweep write later. Both follow the design as Hulun-XMV
+specification states it.
+
+The models are checked by rumur, whose generated C is compiled with ``cc -O2 -mcx16`` and run
+on two threads. ``make model`` runs them and fails if any check fails, a run passes five
+minutes, or its output has no state count. ``make model-mutants`` breaks one design rule at a
+time and checks that the named check catches it.
 
 Message model
 -------------
@@ -283,19 +284,18 @@ for it, and the two alternative designs described under Findings passed.
 Findings and decisions
 ----------------------
 
-A younger operation that reads the frame behind an older operation's untranslated
-destination page (review finding R2) is kept from fetching by any one of three rules:
-lookups that block on a miss, a fetch pointer that waits for decisions, or a hold that
-matches every line for an untranslated destination page that the older operation enters
-within its range. The built design has the first two. With hits under a miss and neither of
-the others, the younger operation fetches before the older page is known, so it may read
-stale data, and when the older page then faults, an operation that will not be executed has
-fetched (messages 2). Both alternative
-designs pass: hits under a miss with the decision gate (variant 19, 1,371,204 states), and
-hits under a miss with the hold instead of the gate (variant 20, 1,371,204 states). The
-plan's words "entered but not yet translated" fail if entered is read as reached by the
-stores (messages 11). The specification states the rule through blocking misses and
-decisions (Hulun-XMV specification, Line hold).
+A younger operation that reads the frame behind an older operation's untranslated destination
+page (review finding R2) is kept from fetching by any one of three rules: lookups that block on
+a miss, a fetch pointer that waits for decisions, or a hold that matches every line for an
+untranslated destination page that the older operation enters within its range. The built
+design has the first two. With hits under a miss and neither of the others, the younger
+operation fetches before the older page is known, so it may read stale data, and when the older
+page then faults, an operation that will not be executed has fetched (messages 2). Both
+alternative designs pass, hits under a miss with the decision gate (variant 19, 1,371,204
+states) and hits under a miss with the hold instead of the gate (variant 20, 1,371,204 states).
+The plan's words "entered but not yet translated" fail if entered is read as reached by the
+stores (messages 11). The specification states the rule through blocking misses and decisions
+(Hulun-XMV specification, Line hold).
 
 Slot starvation, in which younger operations take every slot while an older one waits on
 its walk, deadlocks the model when slots and decisions both go out of order while lookups
@@ -313,7 +313,7 @@ a frame answer arriving after a purge sweep had passed its set would bring back 
 translation from before the purge (pipeline 11).
 
 Each line beyond line 0 waits for the decision, so an operation fetches only the lines below
-its boundary (messages 13). Its page 0 of both operands must have passed before line 0 goes.
+its boundary (messages 13). Line 0 goes only once page 0 of both operands has passed.
 
 With the walk latency of the ports, at least four edges pass from a miss to its refill, so
 a hit's LRU update, applied one edge late, has settled before the refill way is used, as the
@@ -353,20 +353,20 @@ Left out
   queue is empty when the sweep starts.
 * In the pipeline model, RESUME and key faults on hits. A halt ends only with the engine
   empty, and no fault flag outlives its operation, so RESUME leads back to a state that the
-  model reaches without a halt. Exceptions there come from fault answers of the walker,
-  which give raises on both pages.
+  model reaches without a halt. Exceptions there come from the walker's fault answers, which
+  can come on both pages.
 * The source unit's cache, which is the destination unit's circuit.
 * Resets in mid-traffic, the AHB-Lite side and the counters.
 
 Test cases
 ----------
 
-Each counterexample has a directed case in ``tests/cases`` (format in its README). The
-testbench's run test=hold replays every case listed in ``tests/cases/cases.list`` and checks
-its expectations, and all of them pass (``make sim``). Before its reset, the case
-``op_after_reset`` fills both ways of one set in each translation unit through the ports, and
-after the reset each of its four pages must be walked again. A sweep that cleared one way
-only fails the case.
+Each counterexample has a directed case in ``tests/cases``, written in the format of Directed
+test cases. The testbench run ``test=hold`` replays every case listed in
+``tests/cases/cases.list`` and checks its expectations, and all of them pass (``make sim``).
+Before its reset, the case ``op_after_reset`` fills both ways of one set in each translation
+unit through the ports, and after the reset each of its four pages must be walked again. A
+sweep that cleared one way only fails the case.
 
 .. list-table::
    :header-rows: 1

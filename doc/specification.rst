@@ -14,8 +14,7 @@ and 20 SRAM macros. The memory release withdrew the 64x256 macro on which the li
 four banks were built, so the buffer is rebanked on sixteen ``fakeram7_128x64`` macros at the
 same capacity, beat rate and latency.
 
-What the ports and registers show is specified in Hulun-XMV interface. This document gives
-the design behind it, and the derivation of its sizes and margins.
+What the ports and registers show is specified in Hulun-XMV interface.
 
 
 Function
@@ -129,14 +128,15 @@ ready meanwhile.
 On the store port, the next value of each ``st_*`` data bit is formed twice ahead of
 ``st_ready``, once for a beat taken and once for a beat held, and ``st_ready`` only selects
 between the two. It also drives the load enable of the valid state and one gate into the
-acceptance flop.
-Every merged beat is written into the output skid, and the skid's pointers and valid flags
-catch up a cycle later from the registered acceptance, so nothing behind the ``st_*``
-register waits on the pin. The store port issues a line
-buffer read only when it holds a credit for a place in the ``st_*`` register or the six-entry
-output skid. A credit returns in the cycle after the registered acceptance, so the loop from
-a read to the reuse of its credit is 7 cycles, and the 7 places (``HOLD_BEATS``) let the beats
-stream at one per cycle while ``st_ready`` is high.
+acceptance flop. Every merged beat is written into the output skid, and the skid's pointers
+and valid flags catch up a cycle later from the registered acceptance, so nothing behind the
+``st_*`` register waits on the pin.
+
+The store port issues a line buffer read only when it holds a credit for a place in the
+``st_*`` register or the six-entry output skid. A credit returns in the cycle after the
+registered acceptance. The loop from a read to the reuse of its credit is therefore 7 cycles,
+and the 7 places (``HOLD_BEATS``) let the beats stream at one per cycle while ``st_ready`` is
+high.
 
 Issue path
 ~~~~~~~~~~
@@ -494,27 +494,28 @@ Core area and outline
      - plan, then ``make floorplan``
 
 The plan took 48,000 cells at about 0.11 um2 (5,280 um2), rounded up. The first synthesis
-(``make synth``) counted 48,452 standard cells at ``QUEUE_DEPTH`` 8, of which 12,181 are flops and
-54 are clock gates, besides the 20 macros. The count is the plan's, so ``QUEUE_DEPTH`` stays 8. The sign-off limits set the size check's
-``cells`` at 96,000, twice the planned count, because synthesis settings alone move the count by
-about half. The planned 48,000 cells stay the target.
-The area is not. The first floorplan (``make floorplan``) sizes the core from the synthesized
-area grown by the scan flops, and it gave a core of 325.620 by 130.140 um at 46.0% utilization
-and an aspect ratio of 2.50, against the plan's 303 by 121 um. The long axis runs west to
-east, and the core is 482 rows of 0.27 um. The four
-withdrawn 64x256 banks covered 6,224 um2, so the rebank saves about 450 um2 of macro area but
-adds twelve macros, with their halos and channels.
+(``make synth``) counted 48,452 standard cells at ``QUEUE_DEPTH`` 8, of which 12,181 are flops
+and 54 are clock gates, besides the 20 macros. That is the planned count, so ``QUEUE_DEPTH``
+stays 8. The sign-off limits set the size check's ``cells`` at 96,000, twice the planned count,
+because synthesis settings alone move the count by about half. The planned 48,000 cells stay
+the target, but the planned area does not.
+
+The first floorplan (``make floorplan``) sizes the core from the synthesized area grown by the
+scan flops. It gave a core of 325.620 by 130.140 um at 46.0% utilization and an aspect ratio of
+2.50, against the plan's 303 by 121 um. The long axis runs west to east, and the core is 482
+rows of 0.27 um. The four withdrawn 64x256 banks covered 6,224 um2, so the rebank saves about
+450 um2 of macro area but adds twelve macros, with their halos and channels.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at the commit that carries this section. Its last changes came from the
-first full pass through clock tree and routing: ``cpl_status`` is reset, because the four-state
-reset simulation found it unknown until the first completion, and the store port's request,
-output and state registers and the line buffer's pending register take their load enables
-on the D side, with four clock gates on each line-buffer skid entry, because their gated clocks
-arrived about 200 ps ahead of the registers and the enables missed by up to 220 ps. From here
-on an RTL change needs a reason from a report, a review or a failing test.
+first full pass through clock tree and routing. ``cpl_status`` is reset, because the four-state
+reset simulation found it unknown until the first completion. The store port's request, output
+and state registers and the line buffer's pending register take their load enables on the D
+side, with four clock gates on each line-buffer skid entry, because their gated clocks arrived
+about 200 ps ahead of the registers and the enables missed by up to 220 ps. From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 One change has been made since. In the whole sign-off run of R3, ``st_ready`` missed setup at
 SS by 49.2 ps on 260 ``st_data`` and ``st_mask`` bits, through three gates that merged it
@@ -537,7 +538,7 @@ gates, besides the 20 macros (``make synth``). The outline is fixed with it:
    * - aspect ratio (core)
      - 2.50 to 1, long axis west to east
    * - starting utilization
-     - 46.2% of the core (cells with scan flops, and macros; 46.6% with the taps)
+     - 46.2% of the core (cells with scan flops, and macros), 46.6% with the taps
 
 The floorplan script takes the core from ``CORE_WIDTH`` and ``CORE_HEIGHT`` and fails if the
 starting utilization moves more than one point from 46%.
@@ -686,14 +687,14 @@ budget and the 30 ps setup uncertainty.
      - 5,970
 
 Inside 420 to 520 ps there is room for one flop's clock-to-output or setup and the wire to the
-pin, and nothing else. That is why every port is registered next to its pin and why
+pin, and nothing else. For that reason every port is registered next to its pin, and
 ``fab_req_ready``, ``walk_req_ready`` and ``cpl_ready`` reach only flops. ``st_ready`` goes
 one step further, to the final select of each ``st_*`` register bit, and its buffer tree of
-about 660 loads has to fit in the 420 ps left inside for ``st_*``. These registers are not clock
-gated: once the tree is built a gate is clocked about 200 ps ahead of the registers that it
-gates, and an enable from a pin with 550 ps of input delay cannot meet it. With a minimum
-external delay of 0, each input needs a path at least as long as the flop's hold time plus the
-8 ps hold uncertainty, which the hold repair at the fast corner provides.
+about 660 loads has to fit in the 420 ps left inside for ``st_*``. These registers are not
+clock gated, because once the tree is built a gate is clocked about 200 ps ahead of the
+registers that it gates, and an enable from a pin with 550 ps of input delay cannot meet it.
+With a minimum external delay of 0, each input needs a path at least as long as the flop's
+hold time plus the 8 ps hold uncertainty, which the hold repair at the fast corner provides.
 
 IR budget
 ~~~~~~~~~
@@ -946,7 +947,7 @@ Scan
 ----
 
 Scan is full. Every flop becomes an SDFH scan flop, in sixteen ``clk`` chains and one ``hclk``
-chain (chain 16). The project's own odb script swaps the flops for their scan twins in the
+chain (chain 16). An odb script of the flow swaps the flops for their scan twins in the
 floorplan step, because ``scan_replace`` fails on ASAP7, and ties their scan inputs low. The
 chains are to be stitched by location after global placement, and the first placement has none
 yet. Chains never mix domains, so they need no lockup latches. ``scan_in`` and ``scan_out``
@@ -967,8 +968,9 @@ macro's horizontal M4 power pins. M8 and M9 carry nothing else, and they are no 
 than the lower metals (about 0.4 ohm a square), so their straps are 1.8 um wide, just under
 the deck's 2 um limit, and alternate every 3.6 um. That puts a quarter of each layer on each
 rail, against a fourteenth in the first grid, whose 1.6 um straps at a 21.6 um pitch dropped
-10.7% on VDD in the whole sign-off run of R3. Cells use LVT and SLVT, with SLVT held to 32% of the cells or
-less.
+10.7% on VDD in the whole sign-off run of R3.
+
+Cells use LVT and SLVT, with SLVT held to 32% of the cells or less.
 
 
 Protocol models
@@ -1087,25 +1089,33 @@ lists every mutant that has survived a draw and what answers it now.
 
 The figures are defined as follows.
 
-* ``beats_per_cycle``: store beats divided by the cycles from the first to the last store beat,
-  for long moves with line-aligned sources, all hits, ``st_ready`` high and the fabric returning
-  one beat a cycle. Target at least 1.0.
-* ``move256_cycles``: the cycles between the handshakes of operations k and k+N in steady state,
-  divided by N, for 256-byte moves with line-aligned sources and 32-byte-aligned destinations,
-  a 40-cycle fabric and at most 8 operations outstanding. The moves lie in one 4 KB page on
-  lines that no outstanding older move stores to (for example sources in lines 0 to 7 and
-  destinations in lines 8 to 15, with the two halves swapping roles every eight moves), so
-  every fetch is compared with older destination ranges on the same frame and none waits.
-  Target at most 8.0.
-* ``beat_latency_cycles``: the largest number of cycles from a sampled ``fab_rd_valid`` to the
-  sampled ``st_valid`` of the first store beat that uses the beat, without contention. Target at
-  most 9.
-* ``issue_latency_cycles``: the largest number of cycles from an operation handshake to its
-  first sampled ``fab_req_valid``, or to its ``cpl_valid`` when it makes no access, for operations
-  that hit on both sides without contention. Target at most 8.
-* ``move256_unaligned_cycles`` and ``move32_cycles``: as ``move256_cycles``, for 256-byte moves
-  with the source at line offset 0x80 and for 32-byte moves within one line. They have no target
-  and should come out at the fabric bounds of 16 and 8.
+``beats_per_cycle``
+   Store beats divided by the cycles from the first to the last store beat, for long moves
+   with line-aligned sources, all hits, ``st_ready`` high and the fabric returning one beat a
+   cycle. Target at least 1.0.
+
+``move256_cycles``
+   The cycles between the handshakes of operations k and k+N in steady state, divided by N,
+   for 256-byte moves with line-aligned sources and 32-byte-aligned destinations, a 40-cycle
+   fabric and at most 8 operations outstanding. The moves lie in one 4 KB page on lines that
+   no outstanding older move stores to (for example sources in lines 0 to 7 and destinations
+   in lines 8 to 15, with the two halves swapping roles every eight moves), so every fetch is
+   compared with older destination ranges on the same frame and none waits. Target at most
+   8.0.
+
+``beat_latency_cycles``
+   The largest number of cycles from a sampled ``fab_rd_valid`` to the sampled ``st_valid`` of
+   the first store beat that uses the beat, without contention. Target at most 9.
+
+``issue_latency_cycles``
+   The largest number of cycles from an operation handshake to its first sampled
+   ``fab_req_valid``, or to its ``cpl_valid`` when it makes no access, for operations that hit
+   on both sides without contention. Target at most 8.
+
+``move256_unaligned_cycles`` and ``move32_cycles``
+   As ``move256_cycles``, for 256-byte moves with the source at line offset 0x80 and for
+   32-byte moves within one line. They have no target and should come out at the fabric
+   bounds of 16 and 8.
 
 
 Measured figures
@@ -1149,7 +1159,7 @@ bench check, which gave the same values.
    * - standard cells
      - about 48,000
      - 51,056 at ``QUEUE_DEPTH`` 8, with 12,575 flops and 67 clock gates, after the store port
-       change (49,263 at RTL freeze; the first synthesis had 48,452)
+       change (49,263 at RTL freeze and 48,452 at the first synthesis)
      - ``make synth``, R5
    * - SRAM macros
      - 20
@@ -1170,7 +1180,7 @@ bench check, which gave the same values.
    * - setup slack at the slow corner after placement, ideal clocks
      - at least -50 ps
      - +5.7 ps (+11.1 ps before setup repair), current RTL
-     - placement P5, ``make place`` (runs)
+     - placement P5, ``make place`` (the placement run record)
    * - density of each region
      - see Floorplan
      - line buffer channels 46.6% and 45.4%, strip under the translation macros 50.8%, east
@@ -1178,13 +1188,13 @@ bench check, which gave the same values.
      - placement P5, ``make maps`` (runs/maps/regions.txt)
    * - congestion over the line buffer
      - see Floorplan
-     - no overflowing gcell in the buffer region; total global-route overflow 2, south of
-       column 2
-     - placement P5, ``make maps`` (runs/congestion.rst)
+     - no overflowing gcell in the buffer region, and a total global-route overflow of 2, south
+       of column 2
+     - placement P5, ``make maps`` (the congestion run record)
    * - clock tree, ``clk``
      - port registers within 50 ps of the mean arrival
-     - mean arrival 395, 286 and 225 ps at SS, TT and FF; ``st_data[126]_reg`` 56.7 ps after the
-       mean at SS; clock slew up to 81.2 ps at TT
+     - mean arrival 395, 286 and 225 ps at SS, TT and FF, ``st_data[126]_reg`` 56.7 ps after
+       the mean at SS, and clock slew up to 81.2 ps at TT
      - R5, sign-off clocks
    * - static IR drop, VDD and VSS
      - at most 3% (21 mV)
@@ -1192,8 +1202,8 @@ bench check, which gave the same values.
      - R5, sign-off ir
    * - worst setup and hold slack, each mode and corner
      - 0 or more
-     - setup -3.3 ps at SS in ``func``, +90.0 at TT, +123.9 at FF, met in ``shift``; hold +17.1,
-       +14.6 and +4.7 ps at SS, TT and FF in both modes
+     - setup -3.3 ps at SS in ``func``, +90.0 at TT and +123.9 at FF, and met in ``shift``.
+       Hold +17.1, +14.6 and +4.7 ps at SS, TT and FF in both modes.
      - R5, sign-off slack
    * - scan chain lengths
      - balanced within a domain

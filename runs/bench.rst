@@ -2,7 +2,7 @@ Bench on the full RTL
 =====================
 
 The bench was first written against a serial stand-in of the engine and then run on the
-full RTL. All twelve runs failed, and three causes came out.
+full RTL. All twelve runs failed, for three causes.
 
 Inputs written from class methods (bench)
 -----------------------------------------
@@ -27,8 +27,8 @@ RTL assertions before reset, and PURGE during the reset sweep (RTL)
 Assertions written as ``rst || ...`` fired at the first edge, before the reset synchronizer
 had asserted ``rst``. They now hold off until reset has been seen, with a guard that starts
 at 0 so that random start values cannot arm it early (checked with
-``+verilator+rand+reset+2`` at seeds 7 and 11). test=purge showed that a PURGE written during
-the sweep after reset was dropped; it now waits for the sweep and runs its own.
+``+verilator+rand+reset+2`` at seeds 7 and 11). ``test=purge`` showed that a PURGE written
+during the sweep after reset was dropped. It now waits for the sweep and runs its own.
 
 Result
 ------
@@ -84,15 +84,14 @@ earlier draw (``!line_first`` stuck at 1 in ``u_fetch.advance``) and one of seed
 at 1 on one line-buffer macro) are taken up under Survivors of other draws below.
 
 ``move32_cycles`` first read 8.226, 0.226 above the fabric bound. A cycle trace of
-``test=workload`` showed no stall anywhere: ``fab_rd_valid`` was high in each of the 384 cycles
-of the 32-byte section, the fetch unit never held a line, and operation k+8 was accepted exactly
-64 cycles after operation k. Move k stores one beat taken from source beat k mod 8, so the
-store beats, and the handshakes that follow them, come 9 cycles apart seven times and 1 cycle
-apart once in every eight. The window from handshake 16 to 47 spans 31 gaps, 28 of 9 cycles and
-3 of 1 (255 / 31 = 8.226). It now runs from handshake 15 to 47, four whole rounds, and gives
-8.000 (``make sim TEST=workload``). The other two rates have even gaps, so their windows
-stay.
-
+``test=workload`` showed no stall anywhere. ``fab_rd_valid`` was high in each of the 384 cycles
+of the 32-byte section, the fetch unit never held a line, and operation k+8 was accepted
+exactly 64 cycles after operation k. Move k stores one beat taken from source beat k mod 8, so
+the store beats, and the handshakes that follow them, come 9 cycles apart seven times and 1
+cycle apart once in every eight. The window from handshake 16 to 47 spans 31 gaps, 28 of 9
+cycles and 3 of 1 (255 / 31 = 8.226). It now runs from handshake 15 to 47, four whole rounds,
+and gives 8.000 (``make sim TEST=workload``). The other two rates have even gaps, so their
+windows stay.
 
 Survivors of other draws
 ------------------------
@@ -196,10 +195,10 @@ masked bytes only, and Hulun-XMV interface, Store port, gives a value for the ma
 alone. The unmasked bytes therefore have no defined value, and no check may expect one, so the
 survivor stays listed with that rule as its reason.
 
-To check in simulation that the mutant changes only unmasked bytes, both designs ran all
-twelve runs with a copy of the testbench that prints every accepted store beat. Of 20,542 accepted beats, one beat in
-``test=interleave`` differed, in 8 bytes whose mask bits were clear. No masked byte differed
-anywhere, and every run passed on both designs.
+To check in simulation that the mutant changes only unmasked bytes, both designs ran all twelve
+runs with a copy of the testbench that prints every accepted store beat. Of 20,542 accepted
+beats, one beat in ``test=interleave`` differed, in 8 bytes whose mask bits were clear. No
+masked byte differed anywhere, and every run passed on both designs.
 
 Two beats for one bank in the write skid (seed 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +285,7 @@ has-beats flags free so that an ended operation can hold the pointer, and keeps 
 ran in 25 s, the two self-tests in 5 s. A copy of the RTL with the mutant also passes all twelve
 runs.
 
-The sign-off's own proof gives the mutant about 20 s of CPU time and left no verdict in its
+The sign-off's own proof gives the mutant about 20 s of CPU time and leaves no verdict in its
 log, so the draw still counts the mutant as a survivor. By the proof above it is equivalent.
 
 Runs of this change
@@ -356,7 +355,6 @@ Runs for the two control survivors of seed 2
 
 ``make ci`` runs ``make fetch-proof``, ``make fetch-proof-selftest`` and ``make
 sim-case-selftest`` as well.
-
 
 Checks stricter than the interface
 ----------------------------------

@@ -5,8 +5,8 @@ The line buffer fills the west of the core with four columns of four ``fakeram7_
 macros, and its lane logic sits in the two channels where columns face each other. The four
 ``fakeram_256x128`` translation macros stand against the north edge in the middle, with the
 translation read registers, the first crossbar stage and the walker port in the strip below
-them. This record gives the placement density and the global-route usage of both regions, as
-the design review asks in R8 and R9.
+them. Rows R8 and R9 of Hulun-XMV design review ask for the placement density and the
+global-route usage of both regions.
 
 Run
 ---
@@ -15,14 +15,15 @@ Run
 database of P5 (``make place``, the RTL of commit 69f706f, unchanged up to commit 0a4a41f at
 which the maps were made). The target copies place.odb and routes the copy with
 ``global_route`` on M2 to M7, the 25% layer adjustment of the placement and 4 threads, so the
-placed database is not written. The extra iterations that clear overflow are capped at 10:
-a first attempt at the default 50 spent about five minutes in its 13th iteration and was
-stopped. The capped route took 3 min 10 s. The router's gcell grid (``getCapacity`` and
+placed database is not written. The extra iterations that clear overflow are capped at 10,
+because a first attempt at the default 50 spent about five minutes in its 13th iteration and
+was stopped. The capped route took 3 min 10 s. The router's gcell grid (``getCapacity`` and
 ``getUsage`` of the block's gcell grid, per layer) gives the congestion maps, and the placed
 rows and cells give the density maps. ``make maps`` was run with ``-o
 build/flow/results/place.odb``, because the synthesis stamp differs from the current RTL by
 the assertion-guard initial values of 69f706f, and a rebuild would have replaced the placement.
-By the RTL's own comment synthesis drops those guards, which was not checked here. The router reported:
+A comment in the RTL says that synthesis drops those guards, which was not checked here. The
+router reported:
 
 .. code-block:: text
 
@@ -103,13 +104,14 @@ R8 and R9
 
 For R8, the 20 um channels leave 1,376 um2 of rows each, and the placement filled 46% of them,
 against the 38% that the specification expects of the lane logic alone before the clock tree.
-The channels route with no overflow. Their vertical layers are the busiest (M3 averages 79%, M5
-73%), and M6 over the line buffer macros averages 57% with its worst gcell full. The horizontal map
-is busiest in the strip south of the array, from column 1 to column 3, where the only overflow
-is. For R9, the strip under
-the translation macros holds 50.8% of its rows, below the review's 63% for the first plan's 35 um strip, and the
-east third, which the review put at about 9%, now holds 22.7%. Neither
-region stands out in routing beyond the strip's horizontal usage (67% mean).
+The channels route with no overflow. Their vertical layers are the busiest (M3 averages 79%,
+M5 73%), and M6 over the line buffer macros averages 57% with its worst gcell full. The
+horizontal map is busiest in the strip south of the array, from column 1 to column 3, where
+the only overflow is.
+
+For R9, the strip under the translation macros holds 50.8% of its rows, below the review's 63%
+for the first plan's 35 um strip. The east third, which the review put at about 9%, now holds
+22.7%. Neither region stands out in routing beyond the strip's horizontal usage (67% mean).
 
 Not checked
 -----------

@@ -33,19 +33,19 @@ on the far side of two long wire buffers (P4)::
 
 The next group were the line buffer's ``written[*]`` flags and macro enables (-45.6 ps and
 -38.5 ps in P3). A trial setup repair on the P4 database took the worst slack from -70.0 to
-+2.1 ps with seven resized cells, but the cause was in the RTL, so we fixed it there: the store
++2.1 ps with seven resized cells, but the cause was in the RTL, so we fixed it there. The store
 port now lets ``st_ready`` drive only two clock-gate enables and one gate into an acceptance
-flop, and its skid catches up from the registered acceptance; the line buffer captures the
+flop, and its skid catches up from the registered acceptance. The line buffer captures the
 slot one-hot, keeps each slot's next bank one-hot and keeps a copy of the bank controls per
 lane. A placement of the new datapath without setup repair (a copy of the flow in a scratch
-folder) gave these slacks:
+folder) gave these slacks.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - P3
-     - After
+     - P3 (ps)
+     - After (ps)
    * - st_ready to a flop
      - -45.7
      - +127.5
@@ -78,7 +78,7 @@ which changed nothing, and legalization left +5.7 ps::
 The worst path now runs from a one-hot select of the operation queue's lookup sequencer
 through a chain of eight BUFx2 buffers, which the electrical repair built for its fanout,
 to the address pins of a source translation macro. Duplicating that select in the RTL is the
-next step if the clock tree eats the margin. Synthesis gave 48,254 cells (12,575 flops,
+next step if the clock tree uses up the margin. Synthesis gave 48,254 cells (12,575 flops,
 12.2% SLVT) and the floorplan check passed.
 
 Not checked yet: the clock tree, hold after the tree, routing, DRC, IR drop and the shift

@@ -1,10 +1,10 @@
 First synthesis and the queue depth
 ===================================
 
-Run: ``make synth`` on the full RTL with ``QUEUE_DEPTH`` 8, Yosys with ``read_slang``, LVT
-and SLVT cells, the adder map left empty and DFFHQx4 excluded (flow/config.mk). The RTL was
-the first complete version, before the control and datapath were finished, so the count is
-an early one. Cell counts per unit came from the same script run on each unit as top.
+The run was ``make synth`` on the full RTL with ``QUEUE_DEPTH`` 8, using Yosys with
+``read_slang``, LVT and SLVT cells, an empty adder map and DFFHQx4 excluded (flow/config.mk).
+The RTL was the first complete version, before the control and datapath were finished, so the
+count is an early one. Cell counts per unit came from the same script run on each unit as top.
 
 .. code-block:: text
 
