@@ -105,3 +105,68 @@ Against C3, the hold endpoints fell from 8,871 to 3,648 and the hold buffers fro
 5,353, and no clock-gate enable is among the failing paths. The worst setup paths now end on
 ``st_data`` bits, from ``st_ready`` through the buffer tree that drives the 334 hold-multiplexer
 selects, 41 ps short; the global route stage repairs them further.
+
+
+Clock slew and port skew for R6
+-------------------------------
+
+R5's whole sign-off run failed the clock checks::
+
+   slew/func/TT            81.167 ps (at most 60), u_line_buffer.head_slot[0]_reg/CLK; 31 of 12575 pins over
+   port_skew/func/SS/clk   0.056691 ns (at most 0.05), st_data[126]_reg/CLK at 0.452, mean 0.3953; 61 of 2588 port registers over
+   port_skew/func/TT/clk   0.05149 ns (at most 0.05), st_data[126]_reg/CLK at 0.3374, mean 0.2859; 31 of 2588 port registers over
+
+Reading R5's extracted tree at TT, clock net by clock net, gave three kinds of slow net. Leaves
+that carried one or two SRAM clock pins (25 fF each) behind a BUFx8 reached 60 to 81 ps. The
+leaves of the translation unit's stage-3 gate spanned 90 to 107 um behind a BUFx12 and reached
+65 to 68 ps. And on the placed tree, several nets of the level above the register leaves had
+their driver 20 to 76 um away from its sinks, where the tree builder had left the branch point
+beside the line-buffer macros (``clknet_5_1__leaf_clk_regs``, 126.7 ps at the sinks with a
+driver slew of 20 ps). Sizing such a driver up changed nothing, since the wire sets the slew.
+
+The R5 estimates correlate with the extraction. On clock nets, extraction at TT read 1.0 to
+1.2 times the placement estimate with M5 clock wires for leaves that carry SRAMs, and less for
+long nets, and the slow corner read 1.4 times the typical one. A target of 60 ps at the slow
+corner on those estimates keeps every clock pin near 50 ps at TT.
+
+The tree stage now does the following after the tree builder (flow/cts.tcl, flow/cts_repair.tcl
+and flow/clock_slew.tcl).
+
+- Each SRAM clock pin joins the nearest ungated register leaf that has no SRAM yet, so no leaf
+  carries two.
+- Every clock net whose estimated slew at the slow corner exceeds 60 ps is repaired, one step a
+  round: a driver more than 10 um from the centre of its sinks moves there once, otherwise it is
+  sized up (BUFx4, x8, x12, x16f, x24), and a leaf whose driver is already the largest is split
+  in two by location.
+- The clock arrival of each port register at the slow corner is compared with the mean over
+  every register of ``clk``, as the port budgets count from it. A leaf whose port registers
+  arrive more than 35 ps after the mean has its driver and the driver above it sized up one
+  step, and one that arrives that much before the mean gets a buffer in front of its driver. A
+  round that leaves the worst port register further from the mean is undone, and the balance
+  stops.
+
+The steps were tried on R5's placed database before R6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try (on R5's placement)
+     - Outcome
+   * - SRAM pins on a buffer of their own, fed from the net above the nearest leaf
+     - the nets above the leaves reached 127 ps, because their drivers stood far from the
+       SRAMs; dropped
+   * - slew repair by sizing and splitting only
+     - did not converge, since the slow nets were set by their wires
+   * - SRAM pins kept off leaves that clock port registers
+     - SRAM pins ended on leaves 50 to 95 um away; dropped
+   * - the steps above, without port balance
+     - 14 drivers moved and 15 sized up, no clock net over 60 ps at the slow corner after three
+       rounds; port registers within 45.1 ps of the mean (R5's tree by the same estimate, 48.3 ps)
+   * - late leaves moved up a level, onto the net above their driver's driver
+     - the worst port register went from 45.1 to 69.3 ps, as the nets above were overloaded;
+       dropped
+   * - late leaves' drivers and the drivers above them sized up (the step above)
+     - 45.1 ps, then 40.1 ps after one round; the next round read 48.8 ps and was undone
+
+A repair round first read some slews from before the estimate that it had just made, and the
+rounds saw no change. The rounds now compute the delays afresh after each estimate.
