@@ -239,3 +239,63 @@ then made again at 8 threads, and its picture came out identical to R5's committ
 placed database is R5's again. The tree stage's stamp was recomputed from it, and the tree,
 route and final databases, which had not been touched, stayed R5's. The views were then built
 at 8 threads.
+
+
+R6: the closure fixes, from the floorplan
+-----------------------------------------
+
+R6 takes R5's synthesized netlist, which the fixes leave unchanged, and builds the block again
+from the floorplan with the closure fixes of commit eda6335: M7 straps every 10.8 um
+(Static IR drop run record), deep synthesis buffer trees rebuilt at placement (Setup closure
+run record), the clock nets repaired for slew and the port registers balanced after the tree
+(Clock tree runs, Clock slew and port skew for R6), a setup margin of 15 ps in the tree and
+global-route repair, and the ECO stage after the detailed route. Its stages were started one
+target at a time (``make place``, ``make grt``, ``make route``, ``make eco``, ``make gds``) on
+the build folder of R5, so synthesis was not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (R6)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Cell area (um2)
+   * - placement, after repair (ideal clocks)
+     - -9.3 (``scan_out[0]``)
+     - -12.1
+     - 20,535
+   * - clock tree, before repair
+     - -67.2
+     - -70.1
+     -
+   * - clock tree, after repair (11,558 hold buffers)
+     - -21.5
+     - -17.6
+     - 22,097
+   * - global route, before repair
+     - -32.5
+     - -12.9
+     -
+   * - global route, after repair
+     - -2.6
+     - +19.5
+     - 22,197
+
+The placement stage removed 590 synthesis buffers from 20 nets whose trees were deeper than
+four levels. The tree stage moved 14 clock drivers to their sinks and sized up 15, after which
+no clock net's estimated slew exceeded 60 ps at the slow corner, and it brought the port
+registers from 45.1 to 40.1 ps of the mean arrival by its estimate. The tree needed 3,080 more
+hold buffers than R5's. Which clock changes called for them was not analysed. The global
+route needed 4 of its congestion iterations (R5: 14) and had no overflow, with 835,642 um of
+wire.
+
+The global route's worst paths after repair come from ``st_ready`` to the ``st_data``
+registers::
+
+   st_data[181]_reg/D (SDFHx1_ASAP7_75t_L) 1373.99 1376.58   -2.59 (VIOLATED)
+   st_data[130]_reg/D (SDFHx1_ASAP7_75t_L) 1391.25 1392.71   -1.46 (VIOLATED)
+   st_data[123]_reg/D (SDFHx1_ASAP7_75t_L) 1390.82 1391.10   -0.27 (VIOLATED)
+
+In R5 the same paths read +0.7 ps at global route and +32.9 ps at sign-off, so the global-route
+estimate of these long input nets is pessimistic by about 30 ps, and the detailed route was
+started.
