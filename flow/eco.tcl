@@ -47,14 +47,49 @@ foreach net [$block getNets] {
     }
 }
 
-# Clock drivers first, since they move the arrivals, then electrical, setup and hold repair by
-# sizing and buffering. The margins are small, since the parasitics are the extracted ones.
+# Clock drivers first, since they move the arrivals, then electrical, setup and hold repair. The
+# parasitics are the extracted ones, so the electrical repair keeps to the limits themselves and
+# the timing margins are small. Setup is first repaired by Vt
+# swaps alone, which keep every wire, and by the full repair only if that is not enough, since
+# any new or moved cell costs a detailed route of the whole block (about 40 minutes).
 global_route -start_incremental
 repair_clock_slew $::env(ECO_CLOCK_SLEW) {} 0
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -match_cell_footprint
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10
+}
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+
+# A cell swapped for one of the same layout, such as another Vt, keeps its wires.
+proc eco_layout {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    return $shapes
+}
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {$master ne [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient] \
+            && [eco_layout [$db findMaster $master]] eq [eco_layout [$inst getMaster]]} {
+        dict set before $name [list [[$inst getMaster] getName] $location $orient]
+        incr swapped
+    }
+}
+puts "eco: $swapped cells swapped for cells of the same layout"
 
 # Only new and resized cells move in legalization.
 set locked {}
