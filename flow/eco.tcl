@@ -49,9 +49,9 @@ foreach net [$block getNets] {
 
 # Clock drivers first, since they move the arrivals, then electrical, setup and hold repair. The
 # parasitics are the extracted ones, so the electrical repair keeps to the limits themselves and
-# the timing margins are small. Setup is first repaired by Vt
-# swaps alone, which keep every wire, and by the full repair only if that is not enough, since
-# any new or moved cell costs a detailed route of the whole block (about 40 minutes).
+# the timing margins are small. Setup is first repaired by Vt swaps alone, which keep every
+# wire, and by the full repair only if that is not enough, since any new or moved cell costs a
+# detailed route of the whole block (about 40 minutes).
 global_route -start_incremental
 repair_clock_slew $::env(ECO_CLOCK_SLEW) {} 0
 repair_design -slew_margin 0 -cap_margin 0
