@@ -93,11 +93,12 @@ PORT_SKEW_TARGET = 35
 MIN_CLOCK_LAYER = M4
 # Detailed routing is most of the run and has the machine to itself.
 ROUTE_CORES = 14
-# ECO on the routed block, at extracted parasitics: margins (ps) and the clock slew target at the
-# slow corner, 1.4 times the typical one
+# ECO on the routed block, at extracted parasitics: margins (ps), and the clock slew target at
+# the slow corner, the typical limit of 60 ps times the slow-to-typical ratio of 1.4 read on
+# R5's clock nets
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 5
-ECO_CLOCK_SLEW = 75
+ECO_CLOCK_SLEW = 84
 # The filler placer fills a gap only with cells of its neighbours' implant, so every Vt needs fillers.
 FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 ROUTE_IMAGE ?= runs/xmv_routed.png

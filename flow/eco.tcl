@@ -47,13 +47,24 @@ foreach net [$block getNets] {
     }
 }
 
-# Clock drivers first, since they move the arrivals, then electrical, setup and hold repair. The
+# Clock drivers first, since they move the arrivals, and only when a register's clock pin is over
+# the target, since sign-off judges those pins. Then electrical, setup and hold repair. The
 # parasitics are the extracted ones, so the electrical repair keeps to the limits themselves and
 # the timing margins are small. Setup is first repaired by Vt swaps alone, which keep every
 # wire, and by the full repair only if that is not enough, since any new or moved cell costs a
 # detailed route of the whole block (about 40 minutes).
 global_route -start_incremental
-repair_clock_slew $::env(ECO_CLOCK_SLEW) {} 0
+set clock_pin_slew 0.0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $clock_pin_slew} {
+        set clock_pin_slew $slew
+    }
+}
+puts [format "eco: clock pin slew %.1f ps at the slow corner" $clock_pin_slew]
+if {$clock_pin_slew > $::env(ECO_CLOCK_SLEW)} {
+    repair_clock_slew $::env(ECO_CLOCK_SLEW) {} 0
+}
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 -skip_pin_swap -skip_gate_cloning \
     -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -match_cell_footprint

@@ -299,3 +299,16 @@ registers::
 In R5 the same paths read +0.7 ps at global route and +32.9 ps at sign-off, so the global-route
 estimate of these long input nets is pessimistic by about 30 ps, and the detailed route was
 started.
+
+Detailed routing at 14 threads ended without a violation in its fifth iteration, after 1 hour
+55 minutes and 35.4 GB at its peak (R5: 2 hours 16 minutes)::
+
+   Start 0th optimization iteration.     Number of violations = 26633.   (30 minutes)
+   Start 1st optimization iteration.     Number of violations = 4754.    (42 minutes)
+   Start 2nd optimization iteration.     Number of violations = 3666.    (23 minutes)
+   Start 3rd optimization iteration.     Number of violations = 124.     (15 minutes)
+   Start 4th optimization iteration.     Number of violations = 9.       (5 minutes)
+   Start 5th guides tiles iteration.     Number of violations = 0.
+
+The routed signal wire is 700,035 um (M2 129,391, M3 220,691, M4 163,729, M5 81,413, M6 92,651,
+M7 12,157) with 802,198 vias.

@@ -90,29 +90,32 @@ of the flow, so the last misses have no ECO stage yet.
 make ci
 ```
 
-It runs `signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage`, then
-synthesis, floorplan, scan stitching and placement at 1.0 GHz (failing on an unconstrained
-endpoint, a constraint that matches nothing, an illegal placement or an unconnected
-supply), the floorplan and scan-chain check, the withdrawn-macro check, the four-state
-reset simulation and the Vt-mix check, each with its self-test, the self-tests of the
-clock report and the overflow check, and
+It runs `signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage`, the proof
+that the fetch unit's advance condition needs no `!line_first` term and the checks of the
+directed case files, each with its self-test, then synthesis, floorplan, scan stitching and
+placement at 1.0 GHz (failing on an unconstrained endpoint, a constraint that matches nothing,
+an illegal placement or an unconnected supply), the floorplan and scan-chain check, the
+withdrawn-macro check, the four-state reset simulation and the Vt-mix check, each with its
+self-test, the self-tests of the clock report and the overflow check, and
 `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, scan,
-placement, clock trees, global and detailed routing, filler cells, GDS), runs
-`signoff run signoff/xmv.toml --record` in both modes at SS, TT and FF, and then the
-project's own checks: the scan flush through all 17 chains, the four-state reset
-simulation, the Vt mix of the final netlist, the withdrawn-macro check on every netlist, the
-floorplan and scan-chain check, and the clock report at each corner, each with its
-self-test, and fails if any of them fails. For R5 the stages were started one target at a time
-from an empty build folder, not as one `make signoff`: synthesis to global route took about
-1.5 hours at 8 threads, the detailed route 2 hours 16 minutes at 14 threads and 34.6 GB, and
-the sign-off run 33 minutes at 12 jobs.
+placement, clock trees, global and detailed routing, the ECO stage with its filler cells, GDS),
+runs `signoff run signoff/xmv.toml --record` in both modes at SS, TT and FF, and then the
+project's own checks: the scan flush through all 17 chains, the four-state reset simulation,
+the Vt mix of the final netlist, the withdrawn-macro check on every netlist, the floorplan and
+scan-chain check, the clock report at each corner, and the hand-off views with the check of
+their timing model and abstract against the flat block, each with its self-test. It fails if
+any of them fails.
 
 Other targets: `make sim` (the twelve testbench runs, or `make sim TEST=name`), `make model`
-(the two protocol models), `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make gds`, `make views` (hand-off views), `make clock-report`,
-`make scan-flush`, `make fourstate`, `make vt-mix`.
+(the two protocol models), `make fetch-proof`, `make synth`, `make floorplan`, `make place`,
+`make cts`, `make grt`, `make route` (detailed route), `make eco` (the ECO stage and the final
+database), `make gds`, `make views` (hand-off views), `make check-views`, `make clock-report`,
+`make scan-flush`, `make fourstate`, `make vt-mix`. Every stage keeps its database and reruns
+only when the content of its inputs or settings changes. The thread counts are settings
+(`NUM_CORES` 8, `ROUTE_CORES` 14), because results repeat exactly only at a fixed count, so
+passing another count to make builds the placement again.
 
 ## Tools
 
