@@ -110,9 +110,10 @@ route: $(R)/route.odb
 # cells, and the final database, netlist and constraints
 ECO_SETTINGS = ROUTE_CORES FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-$(B)/eco.stamp: $(R)/route.odb flow/load.tcl flow/eco.tcl flow/clock_slew.tcl $(SDC_FUNC) FORCE
+$(B)/eco.stamp: $(R)/route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(ECO_SETTINGS))
 $(R)/final.odb: $(B)/eco.stamp
+	$(OPENROAD) -log $(B)/extract.log flow/extract.tcl
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(B)/eco.log \
 	  flow/eco.tcl
 	flow/check_withdrawn.sh $(R)/final.v

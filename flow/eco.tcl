@@ -10,16 +10,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Parasitics as sign-off extracts them: the kit's rules, with the via resistances that its
-# setRC.tcl gives only to the estimates. The kit has one extraction corner for both timing corners.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/eco.spef
-read_spef -corner slow $::env(BUILD_DIR)/eco.spef
-read_spef -corner fast $::env(BUILD_DIR)/eco.spef
+# parasitics as sign-off extracts them, from flow/extract.tcl
+read_spef -corner slow $::env(BUILD_DIR)/route.spef
+read_spef -corner fast $::env(BUILD_DIR)/route.spef
 
 puts "eco: before repair"
 report_worst_slack -max -digits 1
@@ -162,7 +155,12 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
     $::env(RESULTS_DIR)/final.v
 write_sdc $::env(RESULTS_DIR)/final.sdc
 
-# timing of the final database at extracted parasitics
+# Timing of the final database at extracted parasitics, once it is written, since the
+# extraction drops the router's patches
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef -corner slow $::env(BUILD_DIR)/final.spef
