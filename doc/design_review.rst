@@ -238,3 +238,72 @@ sizes, run times and decisions are in Hulun-XMV protocol models.
        line hold covers pending stores.
      - ``op_after_reset``, with both ways of one set in each unit filled before the reset, and
        ``line_hold_store_pending``
+
+
+Findings on R5
+--------------
+
+R5's records, scripts and pictures were then read as a whole, and six findings came of it.
+Rows F1 to F6 give them with the run that tests each. R6 is the block built again from the
+floorplan with the fixes, and its whole sign-off run is in the sign-off run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 17 17
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - F1
+     - Setup missed by 3.3 ps at SS on two queue endpoints. The operand select reached 198 loads
+       through a synthesis buffer chain up to ten deep, and the global route repaired setup
+       with no margin.
+     - high
+     - Synthesis buffer trees deeper than four levels are rebuilt at placement, the tree and
+       global-route repair keep 15 ps of setup margin, and the ECO stage repairs what is left
+       at extracted parasitics.
+     - R6 (Setup closure run record), sign-off slack
+     - R6 meets setup in both modes at every corner, +8.8 ps at SS in ``func``, after two Vt
+       swaps in the ECO stage. Four nets of that database had no wires, so the figure is not
+       final.
+   * - F2
+     - Clock slew 81.2 ps at TT on leaves that carry SRAM clock pins and on long gated leaves,
+       and port registers up to 56.7 ps from the mean arrival at SS.
+     - high
+     - One SRAM per leaf, clock drivers moved to their sinks, sized up or split until the
+       estimated slew meets 60 ps at SS, and the port registers balanced to 35 ps of the mean.
+     - R6 (Clock tree runs, Clock slew and port skew for R6), sign-off clocks
+     - See the sign-off run record of R6.
+   * - F3
+     - VSS dropped 3.36% against 2.51% on VDD. M7 had one strap of each rail every 21.6 um,
+       so some macro columns had only one rail's strap over them.
+     - high
+     - M7 straps every 10.8 um, and the chip's feed straps above M9 as the sources, the same
+       for both rails.
+     - R6 (Static IR drop run record), sign-off ir
+     - R6 drops 1.48% on VDD and 1.17% on VSS.
+   * - F4
+     - The flow had no ECO stage on the routed block.
+     - medium
+     - flow/eco.tcl, run by ``make eco`` and ``make signoff``.
+     - R6 (ECO stage run record)
+     - The stage ran on R6, where it lost the wires of four nets (ECO stage run record). The
+       current version keeps them and fails on any net without wires. It has not run yet.
+   * - F5
+     - The pending row for the size check's ``cells`` setting listed no miss.
+     - low
+     - The row is removed, and the specification explains the setting.
+     - ``signoff/pending``
+     - done
+   * - F6
+     - Listed weaknesses of the bench: the fetch unit's ``!line_first`` survivor, the one-way
+       preload of ``op_after_reset``, and the seed-2 survivors.
+     - medium
+     - A proof for the fetch unit and for the ``entry_pass`` mutant, a two-way preload, and a
+       directed case for the skid mutant. The ``ce`` survivor stays listed, since the interface
+       leaves unmasked store bytes undefined.
+     - ``make fetch-proof``, ``make sim``, sign-off mutants (the bench run record)
+     - done, with the gaps listed in the bench run record

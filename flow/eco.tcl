@@ -43,9 +43,8 @@ foreach net [$block getNets] {
 # Clock drivers first, since they move the arrivals, and only when a register's clock pin is over
 # the target, since sign-off judges those pins. Then electrical, setup and hold repair. The
 # parasitics are the extracted ones, so the electrical repair keeps to the limits themselves and
-# the timing margins are small. Setup is first repaired by Vt swaps alone, which keep every
-# wire, and by the full repair only if that is not enough, since any new or moved cell costs a
-# detailed route of the whole block (about 40 minutes).
+# the timing margins are small. Setup is first repaired by Vt swaps alone, which change the
+# fewest nets, and by the full repair only if that is not enough.
 global_route -start_incremental
 set clock_pin_slew 0.0
 foreach pin [all_registers -clock_pins] {
@@ -67,7 +66,7 @@ if {[sta::worst_slack -max] < 0} {
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
 
-# A cell swapped for one of the same layout, such as another Vt, keeps its wires.
+# A cell swapped for one of the same layout, such as another Vt, keeps its pins and place.
 proc eco_layout {master} {
     set shapes [list [$master getWidth] [$master getHeight]]
     foreach mterm [$master getMTerms] {
@@ -132,16 +131,38 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# The repair removes the wires of every net that it touches while the incremental global route
+# is open, also those of cells that only changed Vt (four nets in R6), so such nets are routed
+# again too.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+            && [$net getWire] eq "NULL"} {
+        dict set touched [$net getName] $net
     }
 }
-global_route -end_incremental
+puts "eco: [dict size $touched] nets to route again"
 
 if {[dict size $touched]} {
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
     detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter 8 -verbose 1
+}
+
+# no signal net leaves the stage without its wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+            && [$net getWire] eq "NULL"} {
+        puts "eco: [$net getName] has no wires"
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "eco: $unrouted signal nets have no wires"
 }
 
 # every row filled, then the supply pins of the new cells joined

@@ -146,7 +146,10 @@ Records:
 - congestion.rst: density and congestion of the line buffer and the strip under the
   translation macros (review findings R8 and R9)
 - cts.rst: the clock tree runs C1 to C4, the SRAM clock pins, hold repair and the clock-gate
-  enables that led to the last RTL changes
-- route.rst: the routing runs R1 to R5
+  enables that led to the last RTL changes, and the clock slew and port skew repair of R6
+- route.rst: the routing runs R1 to R6
+- setup.rst: the setup miss of R5 and the buffer trees rebuilt at placement
+- ir_drop.rst: the static drop of R5, the M7 straps and the chip's feed straps
+- eco.rst: the ECO stage on the routed block, tried on R5 and run on R6
 - signoff.rst: the checks of ``signoff`` run on the tree's databases before routing, the fault
   in the scan reorder that they found, and the whole sign-off runs on the routed block

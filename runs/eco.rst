@@ -40,3 +40,57 @@ capacitance repair keeps to the limits themselves, since sign-off judges those.
 
 The stage as it stands was not run on R5's database to its end. Its run on R6 follows in the
 run record of R6.
+
+
+R6
+--
+
+On R6's routed database the stage read, at the parasitics that sign-off extracts::
+
+   eco: before repair
+   worst slack max -3.7
+   worst slack min 8.0
+   eco: clock pin slew 80.1 ps at the slow corner
+
+A first run with a clock target of 75 ps at the slow corner sized up six clock drivers, four
+of them on leaves at 77 to 80 ps and two on the net above the south-west register leaves
+(89.8 ps at buffer inputs, which sign-off does not judge), and so marked 7 nets for the
+detailed route. It was stopped. The clock target is now the typical limit of 60 ps times the
+slow-to-typical ratio of 1.4 read on R5's clock nets (84 ps), the clock repair runs only when a
+register's clock pin is over it, and the stage ran again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - R6, ECO stage
+     - Before
+     - After
+   * - setup WNS at SS (extracted)
+     - -3.7 ps, 1 endpoint
+     - +8.8 ps, on ``u_line_buffer.fabric_low[2]_reg`` to ``u_bank0_lane2``
+   * - hold WNS at FF (extracted)
+     - +8.0 ps
+     - +8.0 ps
+   * - cells changed
+     - none
+     - 2 Vt swaps, no cell added or moved, no net routed again
+
+The stage took 8 minutes at 14 threads, with the extraction before and after the repair, the
+filler cells and the final database.
+
+The sign-off run on that final database then failed ``parasitics`` and ``lvs`` on four nets
+without wires (``net1558``, ``net1559``, ``net1563`` and ``net1564``, the nets of two slew
+buffers of the placement stage). Their wires were present in the routed database, and the two
+Vt swaps were on those buffers. While the incremental global route is open, the repair removes
+the wires of every net that it touches, whether or not its pins change. A version that left the
+incremental global route open when no cell was added or moved lost the same four nets, and
+the new check at the end of the stage, that no signal net with two or more pins is left without
+wires, failed on them (``eco: 4 signal nets have no wires``). A version that repaired without
+the incremental global route crashed in ``repair_timing`` (signal 11). The stage now routes such
+nets again with the touched ones, which costs a detailed route of the whole block, and keeps
+the check. This version has not run yet.
+
+The stage also read the extraction at first in its own session, and the extraction drops the
+router's patches from the database that it reads, which cost the first of R6's two sign-off
+runs more LVS and DRC faults. The extraction now runs in a session of its own
+(flow/extract.tcl).

@@ -173,8 +173,9 @@ flow had gained the ECO stage in the meantime.
 Whole runs on R5
 ----------------
 
-``make signoff`` built R5 from an empty build folder (runs/route.rst) and ran
-``signoff run signoff/xmv.toml --record -j 12`` on it, in 33 minutes. The pending list still
+R5 was built from an empty build folder one stage target at a time (the routing run record),
+and ``make signoff`` then ran ``signoff run signoff/xmv.toml --record -j 12`` on it, in 33
+minutes. The pending list still
 held R3's rows, and the two that R5 fixed failed the run::
 
    FAIL  electrical   fail pending/*: nothing fails under the pending row xmv:electrical: remove the row
