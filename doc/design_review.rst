@@ -276,7 +276,8 @@ floorplan with the fixes, and its whole sign-off run is in the sign-off run reco
      - One SRAM per leaf, clock drivers moved to their sinks, sized up or split until the
        estimated slew meets 60 ps at SS, and the port registers balanced to 35 ps of the mean.
      - R6 (Clock tree runs, Clock slew and port skew for R6), sign-off clocks
-     - See the sign-off run record of R6.
+     - Port registers within 42.2 ps of the mean in R6. Clock slew 75.3 ps at TT on 17 pins of
+       the gated skid leaves, still open.
    * - F3
      - VSS dropped 3.36% against 2.51% on VDD. M7 had one strap of each rail every 21.6 um,
        so some macro columns had only one rail's strap over them.

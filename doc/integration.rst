@@ -385,7 +385,9 @@ The plan estimated 72 to 92 mW at the typical corner, of which 52 mW came from t
 the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``. Sign-off adds
 that specified power to each macro's own Liberty power, which already counts a read or write in
 every cycle, so its figure for the macros is conservative and the drop with it. On the bench's
-workload at TT it measured 130.3 mW for R5, of which 108.6 mW is in the macros.
+workload at TT it measured 130.0 mW for R6, of which 108.6 mW is in the macros, and a static
+drop of 1.48% (10.3 mV) on VDD and 1.17% (8.2 mV) on VSS from the feed straps. The chip's own
+drop down to the feed straps may therefore take up to 1.5% of the supply.
 
 Signals use M2 to M7 and the block's power mesh uses M8 and M9 over the whole block, so the chip
 routes nothing over it. The pins stay on the edges given in Hulun-XMV specification, Floorplan,

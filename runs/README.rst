@@ -133,6 +133,15 @@ violations.
      - 0
      - 0
      - 22,252
+   * - R6
+     - commit fd53322, R5's synthesis, stages of eda6335 and ECO stage of 5c33d86
+     - ECO stage, GDS and whole sign-off run, on R5's build folder
+     - +8.8 (sign-off, SS)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0 (4 nets left without wires by the ECO stage)
+     - 22,197
 
 P1 to P3 were made while the RTL was still changing, and only their reported figures were
 kept. Hold is negative before the clock tree because the hold repair belongs to the clock

@@ -312,3 +312,8 @@ Detailed routing at 14 threads ended without a violation in its fifth iteration,
 
 The routed signal wire is 700,035 um (M2 129,391, M3 220,691, M4 163,729, M5 81,413, M6 92,651,
 M7 12,157) with 802,198 vias.
+
+The ECO stage then made two Vt swaps for the last setup miss (the ECO stage run record), and
+KLayout streamed the GDS. The whole sign-off run on R6 is in the sign-off run record. It closes
+setup, port-register skew and static IR drop, and fails on four nets that the ECO stage left
+without wires and on the clock slew of the gated skid leaves.

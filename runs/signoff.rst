@@ -294,3 +294,82 @@ Causes of what is left:
 * IR drop. The worst point lies in lane 0's column, 18.5 um from the west edge. The nearest
   VSS feeds stand at x = 6.08 um, west of the column, while VDD is fed over it at
   x = 16.88 um. This reading of the voltage map was not tested by a run.
+
+
+Whole runs on R6
+----------------
+
+R6 (the routing run record) was judged whole by ``make signoff-run`` with an empty pending
+list, at 14 jobs, twice. The first run read a final database that the ECO stage had written
+after an extraction in the same session, which drops the router's patches, and it was stopped
+once its LVS and DRC had failed. The second run, on the database of the ECO stage as it then
+stood (commit 5c33d86), took 32 minutes and ended::
+
+   SIGNOFF FAIL xmv (not signed off): 24 passed; failed: routing, lvs, parasitics, clocks; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Three of the failures are one fault of the ECO stage, four nets that it left without wires::
+
+   fail routing opens: 4 of 70709 signal nets open: net1558 (_48142_/A1 on M1 at 80.487 8.520 um
+        does not reach _48072_/B), net1559 ..., net1564 ..., net1563 ...
+   fail parasitics SS: 4 of 70600 loaded nets have no or partial parasitics (unrouted or open?):
+        net1563, net1559, net1558, net1564
+
+The fourth is the clock slew of the gated skid leaves::
+
+   fail slew/func/TT: 75.337 ps (at most 60), u_line_buffer.g_skid[2].data[20]_reg/CLK;
+        17 of 12575 pins over
+
+Passed on R6: setup and hold in both modes at every corner, port-register skew within
+42.2 ps of the mean at every corner (R5: 56.7 ps), static IR drop, electrical rules, DRC,
+the die-area goal (43,693 um2, at most 43,700) and every check that passed on R5. Since four
+nets had no parasitics, the timing figures of paths through them are not final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R6, sign-off
+     - SS
+     - TT
+     - FF
+   * - setup WNS, ``func`` (ps)
+     - +8.8
+     - +100.7
+     - +145.5
+   * - setup WNS, ``shift`` (ps)
+     - +403.9
+     - +573.8
+     - +669.6
+   * - hold WNS, both modes (ps)
+     - +19.5
+     - +16.8
+     - +11.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - R5
+     - R6
+   * - setup at SS, ``func``
+     - -3.3 ps
+     - +8.8 ps
+   * - clock slew at TT
+     - 81.2 ps, 31 pins over
+     - 75.3 ps, 17 pins over
+   * - port-register skew
+     - 56.7 ps at SS
+     - 42.2 ps
+   * - static IR drop, VDD and VSS
+     - 2.51% and 3.36%
+     - 1.48% and 1.17%
+
+The ECO stage read the skid leaves' clock pins at 80.1 ps at the slow corner, extracted, which
+is only 1.06 times what sign-off reads at TT, where the placement estimates of the tree stage
+had given 1.4. Its clock target of 84 ps at the slow corner rests on that ratio and missed them.
+
+``make signoff``'s own checks that need no sign-off output were run on R6's final database:
+the scan flush, the four-state reset, the Vt mix (9.1% SLVT), the withdrawn macro, the
+floorplan and chains, the self-tests of these and of the clock report and the overflow check,
+and ``make views``. All passed. The clock report, ``check-views`` and its self-test were not
+run on R6.

@@ -9,7 +9,7 @@ order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 51,000 
 SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, because the
 64x256 macro that it was planned on has been withdrawn.
 
-![Routed block, run R5: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
+![Routed block, run R6: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -28,61 +28,59 @@ of R3's sign-off run. It left the outline unchanged and raised the starting util
 
 ## Targets and results
 
+The figures come from R6 (commit 5c33d86 for the ECO stage and sign-off, built from R5's
+synthesized netlist with the stages of commit eda6335 and the ECO stage of 5c33d86), except
+where a row names R5. R6 is not signed off.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | bench test=workload; R5, `signoff` bench gave the same figures (runs/bench.rst, runs/signoff.csv) |
+| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | bench test=workload; R6, `signoff` bench gave the same figures (runs/bench.rst, runs/signoff.csv) |
 | 256-byte moves, 8 outstanding, 40-cycle fabric | at most 8.0 cycles per move | 8.000 | same |
 | Beat latency, fabric to store pins | at most 9 cycles | 8 | same |
 | Issue latency, operation to first fetch | at most 8 cycles | 8 | same |
 | Unaligned-source 256-byte moves | fabric bound 16 cycles | 16.000 | same |
 | 32-byte moves | fabric bound 8 cycles | 8.000 | same |
-| Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 (49,263 at RTL freeze, first synthesis 48,606) | `make synth`, R5 (runs/route.rst) |
-| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | R5, `make synth`, `make check-withdrawn` in `make signoff` |
-| Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | R5, `make floorplan` |
+| Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 (49,263 at RTL freeze, first synthesis 48,606) | `make synth`, R5, which R6 reuses (runs/route.rst) |
+| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | R6, `make check-withdrawn` |
+| Die area | at most 43,700 um2 (outline of the RTL freeze) | 43,693 um2 (die 328.914 x 132.840 um) | R6, `signoff` goals |
+| Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | R6, `make floorplan` |
 | Aspect ratio | about 2.5:1 | 2.50 | same |
-| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly (1,293 shift cycles) | R5, `make check-floorplan`; `make scan-flush` on the final netlist |
-| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` and 245 `hclk` cycles | `make fourstate` in `make signoff` (R5) and CI |
-| SLVT share | at most 32% of cells | 9.7% of the final netlist (12.0% placed) | R5, `make vt-mix` on the final netlist; CI on the placed netlist |
-| Line and branch coverage | at least 90% | 99.8% and 98.8% | R5, `signoff` coverage; CI |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | R5, `signoff` mutants; CI |
-| Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` on the frozen RTL's models, not repeated for R5 (doc/protocol_models.rst) |
-| Clock trees, `clk` | port registers near the mean arrival (ASAP7: 5% of the period or 30 ps) | insertion 318 to 485 ps at SS, 232 to 359 at TT, 184 to 291 at FF; port registers within 56.6, 51.5 and 48.2 ps of the mean | R5, `make clock-report` on the final database with sign-off's extracted parasitics |
-| Global route | no overflow | 0, 875,795 um of wire | R5 (runs/route.rst) |
-| Detailed route | no violation | none; 736,020 um of signal wire | R5 (runs/route.rst), `signoff` routing |
-| Setup in both modes at SS, TT and FF, extracted | no violation | -3.3 ps at SS in `func` (2 endpoints in the operation queue); met at TT (+90.0) and FF (+123.9) and in `shift` | R5, `signoff` slack (runs/signoff.rst) |
-| Hold in both modes at SS, TT and FF, extracted | no violation | met: +17.1, +14.6 and +4.7 ps at SS, TT and FF | R5, `signoff` slack |
-| Slew and capacitance | within Liberty limits | met | R5, `signoff` electrical |
-| Clock slew | at most 60 ps at TT | 81.2 ps, 31 of 12,575 clock pins over | R5, `signoff` clocks |
-| Port-register skew | at most 50 ps from the mean | 56.7 ps at SS and 51.5 ps at TT on `st_data[126]_reg` | R5, `signoff` clocks |
-| Power | | 130.3 mW at TT, 108.6 mW of it in the macros | R5, `signoff` power (workload activity) |
-| Static IR drop | at most 3% per rail | 2.51% on VDD, 3.36% on VSS | R5, `signoff` ir |
-| DRC | no error class beyond a stock block's | pass (57,992 markers, all in the rules that stock blocks break) | R5, `signoff` drc |
-| LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | R5, `signoff` lvs |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; ir, slack and clocks are open and listed in `signoff/pending` | R5, `signoff run signoff/xmv.toml --record` (runs/signoff.rst, runs/signoff.csv) |
+| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly | R6, `make check-floorplan`; `make scan-flush` on the final netlist |
+| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` and 245 `hclk` cycles | R6, `make fourstate`; CI |
+| SLVT share | at most 32% of cells | 9.1% of the final netlist | R6, `make vt-mix`; CI on the placed netlist |
+| Line and branch coverage | at least 90% | 99.8% and 98.8% | R6, `signoff` coverage; CI |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | R6, `signoff` mutants; CI |
+| Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` on the frozen RTL's models, not repeated since (doc/protocol_models.rst) |
+| Global route | no overflow | 0, 835,642 um of wire | R6 (runs/route.rst) |
+| Detailed route | no violation | none after 1 h 55 min; 700,035 um of signal wire | R6 (runs/route.rst) |
+| Routing, LVS and parasitics | no open, every loaded net extracted | 4 nets open and unextracted, left without wires by the ECO stage | R6, `signoff` routing, lvs, parasitics (runs/eco.rst) |
+| Setup in both modes at SS, TT and FF, extracted | no violation | met: +8.8, +100.7 and +145.5 ps in `func`, after 2 Vt swaps in the ECO stage | R6, `signoff` slack (runs/signoff.rst) |
+| Hold in both modes at SS, TT and FF, extracted | no violation | met: +19.5, +16.8 and +11.9 ps | R6, `signoff` slack |
+| Slew and capacitance | within Liberty limits | met | R6, `signoff` electrical |
+| Clock slew | at most 60 ps at TT | 75.3 ps, 17 of 12,575 clock pins over (R5: 81.2 ps, 31) | R6, `signoff` clocks |
+| Port-register skew | at most 50 ps from the mean | 42.2 ps (R5: 56.7 ps) | R6, `signoff` clocks |
+| Power | | 130.0 mW at TT, 108.6 mW of it in the macros (their Liberty power and the specification's 2 or 5 mW each) | R6, `signoff` power (workload activity) |
+| Static IR drop | at most 3% per rail | 1.48% on VDD, 1.17% on VSS (R5: 2.51% and 3.36%) | R6, `signoff` ir (runs/ir_drop.rst) |
+| DRC | no error class beyond a stock block's | pass | R6, `signoff` drc |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, lvs, parasitics and clocks fail | R6, `signoff run signoff/xmv.toml --record` (runs/signoff.rst, runs/signoff.csv) |
 
 ## Status
 
-The block is not signed off. R5 was built from an empty build folder through every stage to
-GDS with the fixes that R3's sign-off run called for, and `signoff run signoff/xmv.toml
---record` judged it whole, in both modes at SS, TT and FF, with the verdict SIGNOFF OPEN
-(runs/signoff.rst). Function, structure, crossings, equivalence, electrical rules, routing,
-placement, grid, DRC and LVS pass, and so does hold at every corner. `make signoff`'s own
-checks all passed on R5, each with its self-test. What fails stands in `signoff/pending` with its figure
-and cause:
+The block is not signed off. R6 rebuilt the block from the floorplan with the fixes that R5's
+sign-off run called for, and its whole sign-off run ended SIGNOFF FAIL. It closes setup
+(+8.8 ps at SS), port-register skew (42.2 ps) and static IR drop (1.48% and 1.17%), each
+against R5's miss. What is still open stands in `signoff/pending` with its figure and cause:
 
-- Setup, -3.3 ps at SS on two operation-queue registers behind a long buffer chain, which the
-  flow repaired at global-route estimates without a margin.
-- Clock slew, 81.2 ps at TT on 31 clock pins of long leaf nets and of the leaves that carry
-  the SRAM clock pins, and the `st_*` port registers, clocked up to 56.7 ps after the mean at
-  SS against 50 ps.
-- Static IR drop, 3.36% on VSS against 3%, in the westmost line-buffer column. VDD drops
-  2.51%.
+- Four nets without wires (routing, LVS and parasitics). The ECO stage's repair removed them
+  while its incremental global route was open. The stage now routes such nets again and fails
+  on any net without wires, but that version has not run.
+- Clock slew, 75.3 ps at TT on 17 clock pins of the line buffer's gated skid leaves, which the
+  tree stage's estimate put under its target.
 
-The store port's `st_ready` select is the one RTL change since freeze, made for R3's setup
-miss of 49.2 ps. With it, the `st_ready` paths meet with 32.9 ps to spare. The locked limit
-`cells = 96000` is twice the specification's planned 48,000 cells and is listed in
-`signoff/pending` too. The repair stage on a routed database (R4) was stopped and is not part
-of the flow, so the last misses have no ECO stage yet.
+The whole flow has not been run as one `make signoff` from an empty build folder. R6's stages
+were started one target at a time on R5's build folder, so its synthesis is R5's. The store
+port's `st_ready` select is the one RTL change since freeze, made for R3's setup miss of
+49.2 ps.
 
 ## Test command
 
