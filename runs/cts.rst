@@ -170,3 +170,15 @@ The steps were tried on R5's placed database before R6.
 
 A repair round first read some slews from before the estimate that it had just made, and the
 rounds saw no change. The rounds now compute the delays afresh after each estimate.
+
+R6's whole sign-off run (the sign-off run record) read the port registers within 42.2 ps of
+the mean at every corner, against 56.7 ps in R5, so the port skew is closed. The clock slew is
+not::
+
+   fail slew/func/TT: 75.337 ps (at most 60), u_line_buffer.g_skid[2].data[20]_reg/CLK;
+        17 of 12575 pins over
+
+The pins over the limit are on the leaves of the line buffer's skid gates, which the tree
+stage's estimate put under 60 ps at the slow corner. Extracted, the same leaves read 80.1 ps at
+the slow corner in the ECO stage and 75.3 ps at TT in sign-off, a ratio of 1.06 where the
+estimates had given 1.4, so the estimate of these leaves, not the target, is what falls short.

@@ -110,4 +110,10 @@ count are sign-off's.
 
 Moving the VSS points next to VDD's alone made VSS worse, which points at the grid rather than
 the feed. The M7 change alone took 0.4 points from each rail, and the feed straps take the rest.
-Sign-off's figures for the rebuilt block are in the run record of R6.
+R6, built with the fix, passed sign-off's ``ir`` check::
+
+   ir/VDD   1.48% (10.3 mV)
+   ir/VSS   1.17% (8.2 mV)
+
+These equal the probe's figures for the fix on R5's database, since the grid and the power
+are the same and the probe used sign-off's powers.
