@@ -119,8 +119,8 @@ passing another count to make builds the placement again.
 
 The project needs the machine's `signoff` command, which is its sign-off: only a
 `SIGNOFF PASS` from it is signed off. It also uses Yosys with its built-in `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, `jq`, and `rumur` for
-the protocol models. The ASAP7 platform of OpenROAD-flow-scripts is copied outside the
+OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, `jq`, `rumur` for
+the protocol models, and SymbiYosys with Yices for the fetch unit's proof. The ASAP7 platform of OpenROAD-flow-scripts is copied outside the
 repository at build time, without the withdrawn `fakeram7_64x256`.
 
 ## Layout of the repository
