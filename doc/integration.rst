@@ -553,7 +553,7 @@ The block is not signed off, so they serve trial integration only.
    * - SDC
      - ``xmv_func.sdc``, ``xmv_shift.sdc``
      - The block's constraints as sign-off reads them, with the budgets of Port budgets above.
-       They source the sign-off command's helper ``/opt/signoff/sdc.tcl``, whose
+       They source the sign-off command's Tcl file ``/opt/signoff/sdc.tcl``, whose
        ``at_mean_arrival`` counts each budget from the register nearest the mean clock arrival
        at the corner being timed.
 
