@@ -140,6 +140,31 @@ proc repair_clock_slew {slew_target update placement} {
     set resized 0
     set moved 0
     set moved_nets {}
+    # A gated clock's small tree leaves its leaf drivers on the tree's taps, up to 50 um from
+    # their registers in R6, whose routed leaves then read 75 ps at TT where the estimate read
+    # under 60 at SS. Before routing, every leaf driver moves to its sinks' centre first.
+    if {$placement} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || ![cts_is_leaf $net]} {
+                continue
+            }
+            set driver [cts_driver $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] \
+                    || [llength [$net getITerms]] < 2} {
+                continue
+            }
+            set inst [$driver getInst]
+            lassign [cts_centre $net] cx cy
+            lassign [$inst getLocation] dx dy
+            set offset [expr {(abs($cx - $dx) + abs($cy - $dy)) / double([$block getDefUnits])}]
+            if {$offset > 10.0} {
+                dict set moved_nets [$net getName] 1
+                cts_place $inst $net $cx $cy
+                incr moved
+                puts [format "repair_clock_slew: leaf %s driver moved %.1f um to its sinks" [$net getName] $offset]
+            }
+        }
+    }
     foreach round {1 2 3 4 5 6} {
         # Delays are computed afresh, since a query after the estimate read some slews from before it.
         {*}$update
