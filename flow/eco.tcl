@@ -21,6 +21,58 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# A slew or capacitance miss is first mended by giving its driver the fastest Vt of the same
+# layout. Such a swap keeps the cell's pins and wires, while the repair below, with the
+# incremental global route open, takes the wires of every net that it touches (in R7, the
+# resize of one hold buffer 3.3 ps over the slew limit cost a detailed route of the whole block).
+proc eco_layout {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    return $shapes
+}
+proc eco_electrical_drivers {} {
+    set drivers {}
+    foreach kind {max_slew max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types -$kind -violators
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {[llength $pin] != 1} {
+                puts "eco: $kind miss at $name, which is no cell pin"
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+                }
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+set db [ord::get_db]
+foreach inst [eco_electrical_drivers] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set fast [$db findMaster [regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL]]
+    if {$fast ne "NULL" && $fast ne $master && [eco_layout $fast] eq [eco_layout $master]} {
+        $inst swapMaster $fast
+        puts "eco: [$inst getName] from $name to [$fast getName] for slew or capacitance"
+    }
+}
+report_check_types -max_slew -max_capacitance -violators
+
 # cells and connections before the repair, to find what it touched
 proc eco_pins {net} {
     set pins {}
@@ -67,18 +119,6 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
 
 # A cell swapped for one of the same layout, such as another Vt, keeps its pins and place.
-proc eco_layout {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-    return $shapes
-}
-set db [ord::get_db]
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
