@@ -245,7 +245,9 @@ Findings on R5
 
 R5's records, scripts and pictures were then read as a whole, and six findings came of it.
 Rows F1 to F6 give them with the run that tests each. R6 is the block built again from the
-floorplan with the fixes, and its whole sign-off run is in the sign-off run record.
+floorplan with the fixes, and R7, release 1.0, the block built by ``make signoff`` from an empty
+build folder with the third attempt at the clock slew. Their whole sign-off runs are in the
+sign-off run record.
 
 .. list-table::
    :header-rows: 1
@@ -265,34 +267,38 @@ floorplan with the fixes, and its whole sign-off run is in the sign-off run reco
      - Synthesis buffer trees deeper than four levels are rebuilt at placement, the tree and
        global-route repair keep 15 ps of setup margin, and the ECO stage repairs what is left
        at extracted parasitics.
-     - R6 (Setup closure run record), sign-off slack
-     - R6 meets setup in both modes at every corner, +8.8 ps at SS in ``func``, after two Vt
-       swaps in the ECO stage. Four nets of that database had no wires, so the figure is not
-       final.
+     - R6 and R7 (Setup closure run record), sign-off slack
+     - Closed. R7 meets setup in both modes at every corner, +5.4 ps at SS in ``func``, with
+       no setup repair in the ECO stage (R6: +8.8 ps after two Vt swaps).
    * - F2
      - Clock slew 81.2 ps at TT on leaves that carry SRAM clock pins and on long gated leaves,
        and port registers up to 56.7 ps from the mean arrival at SS.
      - high
      - One SRAM per leaf, clock drivers moved to their sinks, sized up or split until the
        estimated slew meets 60 ps at SS, and the port registers balanced to 35 ps of the mean.
-     - R6 (Clock tree runs, Clock slew and port skew for R6), sign-off clocks
-     - Port registers within 42.2 ps of the mean in R6. Clock slew 75.3 ps at TT on 17 pins of
-       the gated skid leaves, still open.
+     - R6 and R7 (Clock tree runs, Clock slew and port skew for R6, Third attempt at the clock
+       slew), sign-off clocks
+     - Closed. R7: clock slew 49.7 ps at TT on the register clock pins, after every leaf driver
+       of the gated trees moved to its registers; port registers within 39.1 ps of the mean.
+       One SRAM clock pin reads 60.5 ps at TT, which sign-off does not judge, and stays listed
+       as a weakness.
    * - F3
      - VSS dropped 3.36% against 2.51% on VDD. M7 had one strap of each rail every 21.6 um,
        so some macro columns had only one rail's strap over them.
      - high
      - M7 straps every 10.8 um, and the chip's feed straps above M9 as the sources, the same
        for both rails.
-     - R6 (Static IR drop run record), sign-off ir
-     - R6 drops 1.48% on VDD and 1.17% on VSS.
+     - R6 and R7 (Static IR drop run record), sign-off ir
+     - Closed. R7 drops 1.50% on VDD and 1.17% on VSS (R6: 1.48% and 1.17%).
    * - F4
      - The flow had no ECO stage on the routed block.
      - medium
      - flow/eco.tcl, run by ``make eco`` and ``make signoff``.
-     - R6 (ECO stage run record)
-     - The stage ran on R6, where it lost the wires of four nets (ECO stage run record). The
-       current version keeps them and fails on any net without wires. It has not run yet.
+     - R6 and R7 (ECO stage run record)
+     - Closed. On R7 the stage mended its one slew miss by a Vt swap that keeps the wires,
+       needed no detailed route, and left no net without wires. An ECO that adds or moves a
+       cell still needs a detailed route of the whole block, which stalled at 764 violations
+       in R7's first ECO stage, and stays listed as a weakness.
    * - F5
      - The pending row for the size check's ``cells`` setting listed no miss.
      - low

@@ -8,10 +8,10 @@ walker on its north edge, the cache fabric on its west edge and the store path o
 edge, and it has an AHB-Lite register port and the scan pins on its south edge. The ports,
 handshakes, registers and reset behaviour are specified in Hulun-XMV interface.
 
-The block is not signed off. Its RTL is frozen, and the routed block of run R5 has a GDS and a
-whole sign-off run in both modes at SS, TT and FF (Sign-off runs, Whole runs on R5). What that
-run missed stands in ``signoff/pending`` with its figure and cause. The clocks and budgets below
-are those that the block was closed with.
+The block is signed off at release 1.0, run R7, whose whole sign-off run in both modes at SS,
+TT and FF ended SIGNOFF PASS with an empty pending list (Sign-off runs, Whole run on R7). The
+clocks and budgets below are those that the block was closed with, and the figures come from
+R7 where no other run is named.
 
 
 Clocks
@@ -58,8 +58,8 @@ because no chain mixes the domains and the shift constraints keep them asynchron
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. ``make clock-report`` gives the insertion delay of each tree at SS, TT and FF on the final
-database, and Hulun-XMV specification, Measured figures, gives R5's mean arrival at each
-corner.
+database, and Hulun-XMV specification, Measured figures, gives R7's mean arrival at each
+corner: 390, 282 and 222 ps on ``clk`` and 127, 88 and 67 ps on ``hclk`` at SS, TT and FF.
 
 The kit's Liberty for both SRAM macros is a single typical model (tt, 25 C), which is why the
 macros are derated twice as much as the cells. Every timing figure on a path through a macro is
@@ -102,7 +102,7 @@ after the release is taken.
 
 The testbench run ``test=resets`` asserts each reset alone in mid-traffic and makes an access in
 the first cycle after each ends. In the four-state reset simulation (``make fourstate``, run in
-R5's ``make signoff``), each of the 10 control outputs (29 bits) is known once its reset has
+R7's ``make signoff``), each of the 10 control outputs (29 bits) is known once its reset has
 acted, over 1,000 ``clk`` and 245 ``hclk`` cycles.
 
 
@@ -164,12 +164,14 @@ budget. Its path from the pin to the first flop of the reset synchronizer is bou
 without clock latency, with no hold check.
 
 What each budget leaves inside the block is derived in Hulun-XMV specification, Port budgets. In
-R5, every port path meets its budget for setup and for hold, in both modes at SS, TT and FF with
+R7, every port path meets its budget for setup and for hold, in both modes at SS, TT and FF with
 sign-off's extracted parasitics. The ``st_ready`` paths, which select the next value of each
-``st_*`` register bit, meet setup with 32.9 ps to spare at SS. The worst hold paths of the whole
-block at SS and TT start at ``op_*`` inputs and meet with 17.1 and 14.6 ps. The slack of the
-other port groups is not recorded. A timing report from and to each group on R5's final
-database, with sign-off's parasitics, would give it.
+``st_*`` register bit, are the worst setup paths between registers at TT and FF, with 114.4 and
+158.1 ps to spare, and the ``st_data`` outputs the worst of all at TT and FF (108.5 and
+156.4 ps). The worst hold paths of the whole block start at inputs: ``op_len[6]`` at SS
+(22.9 ps) and ``fab_rd_data[216]`` at TT and FF (20.1 and 12.6 ps). The slack of the other port
+groups is not recorded. A timing report from and to each group on R7's final database, with
+sign-off's parasitics, would give it.
 
 
 Pin order
@@ -385,8 +387,8 @@ The plan estimated 72 to 92 mW at the typical corner, of which 52 mW came from t
 the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``. Sign-off adds
 that specified power to each macro's own Liberty power, which already counts a read or write in
 every cycle, so its figure for the macros is conservative and the drop with it. On the bench's
-workload at TT it measured 130.0 mW for R6, of which 108.6 mW is in the macros, and a static
-drop of 1.48% (10.3 mV) on VDD and 1.17% (8.2 mV) on VSS from the feed straps. The chip's own
+workload at TT it measured 130.0 mW for R7, of which 108.6 mW is in the macros, and a static
+drop of 1.50% (10.5 mV) on VDD and 1.17% (8.2 mV) on VSS from the feed straps. The chip's own
 drop down to the feed straps may therefore take up to 1.5% of the supply.
 
 Signals use M2 to M7 and the block's power mesh uses M8 and M9 over the whole block, so the chip
@@ -409,7 +411,7 @@ low in ``func``.
 
    * - Chains
      - Clock
-     - Flops (R5)
+     - Flops (R7)
      - ``scan_out`` delivers
    * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``clk``
@@ -424,10 +426,10 @@ low in ``func``.
      - 89
      - the bits shifted in, inverted
 
-The chains hold all 12,575 flops of R5's final netlist, 12,486 of them on ``clk``. The scan flops
+The chains hold all 12,575 flops of R7's final netlist, 12,486 of them on ``clk``. The scan flops
 (SDFH) have only an inverted output, and a chain of odd length therefore delivers its input
 inverted. An inverter that the flow places on a link would invert it once more. The scan flush
-takes each chain's polarity from the netlist for that reason, and in R5 the polarity follows
+takes each chain's polarity from the netlist for that reason, and in R7 the polarity follows
 the length.
 
 Stitching cuts the ``clk`` flops into sixteen stripes of equal count from west to east. The
@@ -435,7 +437,7 @@ lengths therefore change only with the number of flops, while the flops of each 
 with the placement. ``build/flow/scan_chains.rpt`` lists each chain's flops in shift order for
 the build at hand. The clock-tree stage writes it when it reorders each chain by clock leaf.
 
-In R5, ``make scan-flush`` shifted 512 bits through each chain of the final netlist, 1,293 shift
+In R7, ``make scan-flush`` shifted 512 bits through each chain of the final netlist, 1,293 shift
 cycles in all, and all 17 chains delivered them correctly.
 
 A ``rst_n`` reset must follow any scan session, because the SRAM macros are not in the chains
@@ -463,49 +465,54 @@ The results go to ``build/flow/results`` and the views to ``build/flow/views``.
    * - ASAP7 platform copy without the withdrawn macro
      - ``make platform``
      - ``build/platform/asap7``
-     - not recorded
+     - under a minute (R7)
    * - synthesis
      - ``make synth``
      - ``synth.v``
-     - about 1.5 hours from synthesis to global route together, at 8 threads (R5)
+     - 3 minutes (R7)
    * - floorplan, pins, power grid and scan flops
      - ``make floorplan``
      - ``floorplan.odb``
-     - within the 1.5 hours above
+     - 2.5 minutes at 8 threads (R7)
    * - placement and scan stitching
      - ``make place``
      - ``place.odb``
-     - within the 1.5 hours above
+     - 4 minutes at 8 threads (R7)
    * - clock trees, chain reorder and repair
      - ``make cts``
      - ``cts.odb``, ``scan_chains.rpt``
-     - within the 1.5 hours above
+     - 14.5 minutes at 8 threads, 13 of them in the repair (R7)
    * - global route and repair
      - ``make grt``
      - ``grt.odb``
-     - within the 1.5 hours above (20 minutes alone in R2)
-   * - detailed route and filler cells
+     - 20 minutes at 8 threads (R7)
+   * - detailed route
      - ``make route``
-     - ``final.odb``, ``final.v``, ``final.def``
-     - detailed route 2 hours 16 minutes at 14 threads and 34.6 GB (R5), filling 1.5 minutes
-       (R3)
+     - ``route.odb``
+     - 1 hour 56 minutes at 14 threads and 34.9 GB (R7)
+   * - ECO stage: extraction, repair, filler cells
+     - ``make eco``
+     - ``final.odb``, ``final.v``, ``final.def``, ``final.sdc``
+     - 5 minutes at 14 threads, with no cell to route again (R7). An ECO that adds or moves a
+       cell routes the whole block again, 20 minutes an iteration (R7, ECO stage run record).
    * - GDS
      - ``make gds``
      - ``final.gds``
-     - 33 seconds (R3)
+     - 20 seconds (R7)
    * - hand-off views
      - ``make views``
      - GDS, LEF, Liberty, netlist, SPEF and SDC (Hand-off views)
-     - not recorded
+     - 6.5 minutes for the three corners (R7)
    * - sign-off and the project's own checks
      - ``make signoff``
      - ``build/signoff/xmv``, ``runs/signoff.csv``
-     - sign-off run 33 minutes at 12 jobs (R5)
+     - sign-off run 24 minutes at 12 jobs, own checks 23 minutes beside the release run (R7)
 
 ``make signoff`` builds all stages up to the GDS, then runs sign-off and the project's checks
-(scan flush, four-state reset, Vt mix, withdrawn macro, floorplan and chains, clock
-report). R5 was not built as one ``make signoff``. Its stages were started one target at a time
-from an empty build folder.
+(scan flush, four-state reset, Vt mix, withdrawn macro, floorplan and chains, clock report,
+views and their check). R7 was built by ``make signoff`` from an empty build folder, the ECO
+stage and what follows it once more after that stage changed (Sign-off runs, Whole run on R7).
+Its stages took about 3 hours 10 minutes from synthesis to the end of the sign-off run.
 
 The thread count (``NUM_CORES``, 8) is a setting of the placement and clock-tree stages, because
 their results repeat only at a fixed count. A target started with another count, such as
@@ -520,8 +527,8 @@ The hand-off views describe the block as it stands in the final database. ``make
 them into the ``views`` folder of the build from the final database and its GDS, and writes
 them again whenever the database, the views script or the constraints change. ``make
 check-views`` then holds the timing models and the abstract against the final database itself.
-The views described here were written by the current scripts from the final database of R5.
-The block is not signed off, so they serve trial integration only.
+The views described here were written by the current scripts from the final database of R7,
+release 1.0, in 6.5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -603,11 +610,11 @@ should note four things.
   add it as margin on the block's inputs.
 * A slower edge at a pin moves the arcs. With the specification's port driver, a
   ``BUFx2_ASAP7_75t_R`` into 5 fF, the ``clk`` pin sees an edge of up to 150 ps at SS, and
-  the arcs move by up to 32, 17 and 9 ps at SS, TT and FF (R5).
+  the input arcs move by up to 18.0, 11.3 and 7.6 ps at SS, TT and FF (R7; R5: 32, 17 and 9).
 * The model puts each output's load straight on its driving cell and leaves out the wire from
   that cell to the pin. This matters only where the cell stands away from its pin. At 5 fF the
-  model is fast by 6.0, 4.2 and 3.3 ps on ``walk_req_valid`` and by 9.9, 6.9 and 5.2 ps on
-  ``walk_rsp_ready`` at SS, TT and FF (R5), and by under 1 ps on the other checked outputs.
+  model is fast by 5.6, 3.9 and 3.0 ps on ``walk_req_valid`` and by 10.2, 6.9 and 5.2 ps on
+  ``walk_rsp_ready`` at SS, TT and FF (R7), and by under 1 ps on the other checked outputs.
 * The kit's Liberty for both SRAM macros is a single typical model, so the block's timing model
   is an estimate wherever a path runs through a macro.
 
@@ -680,15 +687,27 @@ each for its own reason.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Views of R5's database
+   * - Views of the database
      - SS
      - TT
      - FF
-   * - Current scripts, largest difference at an input
+   * - R7 (release 1.0), largest difference at an input
+     - 0.4 ps, pass
+     - 0.5 ps, pass
+     - 0.2 ps, pass
+   * - R7, largest difference at an output other than the two above
+     - 0.6 ps, pass
+     - 0.5 ps, pass
+     - 0.4 ps, pass
+   * - R7, ``walk_req_valid`` and ``walk_rsp_ready`` against their limits with the own wire
+     - 5.6 of 9.2 ps and 10.2 of 15.0 ps, pass
+     - 3.9 of 7.5 ps and 6.9 of 11.6 ps, pass
+     - 3.0 of 6.5 ps and 5.2 of 9.8 ps, pass
+   * - R5, current scripts, largest difference at an input
      - 0.9 ps, pass
      - 0.5 ps, pass
      - 0.5 ps, pass
-   * - Current scripts, largest difference at an output other than the two above
+   * - R5, current scripts, largest difference at an output other than the two above
      - 0.6 ps, pass
      - 0.4 ps, pass
      - 0.4 ps, pass
@@ -697,6 +716,8 @@ each for its own reason.
      - 45 to 61 ps slow, fail
      - 30 to 40 ps slow, fail
 
-The abstract written by the current scripts passes. The views first built for R5 fail every arc
+The abstract written by the current scripts passes on R7 (1,225 signal pins, 90 supply straps)
+and on R5, and ``make check-views-selftest`` failed on every bad input of R7's views, each for
+its own reason. The views first built for R5 fail every arc
 at every corner, because their models count the port drivers in, and their abstract fails
 because it covers every pin.

@@ -1160,7 +1160,7 @@ bench check, which gave the same values.
      - about 48,000
      - 51,056 at ``QUEUE_DEPTH`` 8, with 12,575 flops and 67 clock gates, after the store port
        change (49,263 at RTL freeze and 48,452 at the first synthesis)
-     - ``make synth``, R5
+     - ``make synth``, R5 and R7
    * - SRAM macros
      - 20
      - 20
@@ -1193,19 +1193,19 @@ bench check, which gave the same values.
      - placement P5, ``make maps`` (the congestion run record)
    * - clock tree, ``clk``
      - port registers within 50 ps of the mean arrival
-     - mean arrival 395, 286 and 225 ps at SS, TT and FF, ``st_data[126]_reg`` 56.7 ps after
-       the mean at SS, and clock slew up to 81.2 ps at TT
-     - R5, sign-off clocks
+     - mean arrival 390, 282 and 222 ps at SS, TT and FF, port registers within 39.1, 33.3
+       and 31.4 ps of it, and clock slew up to 49.7 ps at TT on the register clock pins
+     - R7, sign-off clocks
    * - static IR drop, VDD and VSS
      - at most 3% (21 mV)
-     - 2.51% (17.6 mV) on VDD, 3.36% (23.5 mV) on VSS
-     - R5, sign-off ir
+     - 1.50% (10.5 mV) on VDD, 1.17% (8.2 mV) on VSS
+     - R7, sign-off ir
    * - worst setup and hold slack, each mode and corner
      - 0 or more
-     - setup -3.3 ps at SS in ``func``, +90.0 at TT and +123.9 at FF, and met in ``shift``.
-       Hold +17.1, +14.6 and +4.7 ps at SS, TT and FF in both modes.
-     - R5, sign-off slack
+     - setup +5.4 ps at SS in ``func``, +108.5 at TT and +156.4 at FF, and +423.9 ps or more
+       in ``shift``. Hold +22.9, +20.1 and +12.6 ps at SS, TT and FF in both modes.
+     - R7, sign-off slack
    * - scan chain lengths
      - balanced within a domain
      - 780 or 781 flops on each of the 16 ``clk`` chains, 89 on the ``hclk`` chain
-     - R5, ``make check-floorplan``
+     - R7, ``make check-floorplan``

@@ -95,7 +95,8 @@ MIN_CLOCK_LAYER = M4
 ROUTE_CORES = 14
 # ECO on the routed block, at extracted parasitics: margins (ps), and the clock slew target at
 # the slow corner, the typical limit of 60 ps times the slow-to-typical ratio of 1.4 read on
-# R5's clock nets
+# R5's clock nets. That ratio holds where the driver sets the slew. On leaves whose wire sets it,
+# R6 read only 1.06, so the tree stage keeps leaf drivers beside their registers instead.
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 5
 ECO_CLOCK_SLEW = 84

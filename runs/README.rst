@@ -142,6 +142,52 @@ violations.
      - 0
      - 0 (4 nets left without wires by the ECO stage)
      - 22,197
+   * - R7
+     - commit d663611 to the detailed route, ECO stage and sign-off of 7469866
+     - ECO stage, GDS, views and whole sign-off run, from an empty build folder (release 1.0)
+     - +5.4 (sign-off, SS)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0
+     - 0
+     - 22,190
+
+The classes that R5's whole sign-off run left open, by run (each class's record gives the
+tool's lines, the diagnosis and the fix):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - R5
+     - R6
+     - R7 (release 1.0)
+     - Record
+   * - setup at SS, ``func``
+     - -3.3 ps
+     - +8.8 ps
+     - +5.4 ps
+     - setup.rst, eco.rst
+   * - clock slew at TT
+     - 81.2 ps, 31 pins over
+     - 75.3 ps, 17 pins over
+     - 49.7 ps, none over
+     - cts.rst
+   * - port-register skew
+     - 56.7 ps
+     - 42.2 ps
+     - 39.1 ps
+     - cts.rst
+   * - static IR drop, VDD and VSS
+     - 2.51% and 3.36%
+     - 1.48% and 1.17%
+     - 1.50% and 1.17%
+     - ir_drop.rst
+   * - whole sign-off run
+     - SIGNOFF OPEN
+     - SIGNOFF FAIL (4 nets without wires, clock slew)
+     - SIGNOFF PASS
+     - signoff.rst
 
 P1 to P3 were made while the RTL was still changing, and only their reported figures were
 kept. Hold is negative before the clock tree because the hold repair belongs to the clock
@@ -155,10 +201,10 @@ Records:
 - congestion.rst: density and congestion of the line buffer and the strip under the
   translation macros (review findings R8 and R9)
 - cts.rst: the clock tree runs C1 to C4, the SRAM clock pins, hold repair and the clock-gate
-  enables that led to the last RTL changes, and the clock slew and port skew repair of R6
-- route.rst: the routing runs R1 to R6
+  enables that led to the last RTL changes, and the clock slew and port skew repair of R6 and R7
+- route.rst: the routing runs R1 to R7
 - setup.rst: the setup miss of R5 and the buffer trees rebuilt at placement
 - ir_drop.rst: the static drop of R5, the M7 straps and the chip's feed straps
-- eco.rst: the ECO stage on the routed block, tried on R5 and run on R6
+- eco.rst: the ECO stage on the routed block, tried on R5 and run on R6 and R7
 - signoff.rst: the checks of ``signoff`` run on the tree's databases before routing, the fault
   in the scan reorder that they found, and the whole sign-off runs on the routed block

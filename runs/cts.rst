@@ -182,3 +182,81 @@ The pins over the limit are on the leaves of the line buffer's skid gates, which
 stage's estimate put under 60 ps at the slow corner. Extracted, the same leaves read 80.1 ps at
 the slow corner in the ECO stage and 75.3 ps at TT in sign-off, a ratio of 1.06 where the
 estimates had given 1.4, so the estimate of these leaves, not the target, is what falls short.
+
+Third attempt at the clock slew: leaf drivers on their registers (R7)
+---------------------------------------------------------------------
+
+All 17 pins over the limit in R6 hang on one leaf,
+``clknet_3_1__leaf_u_line_buffer.g_skid[2].g_lane[0].u_gate.gated_clk``: 18 registers spread
+over 20 um at x = 29 to 37 um, y = 51 to 71 um, driven by a BUFx12 at (42.7, 86.0), 33 um from
+their centre. The next pin below the limit, at 58.9 ps, is an SRAM clock pin on an ungated
+leaf. Counted on R6's repaired tree, 44 of the 1,547 leaves had their driver more than 10 um
+from the centre of their registers, 11 of them more than 30 um, and all 44 belong to gated
+trees: the skid gates of the line buffer and the translation units' stage-3 and refill gates.
+The tree builder puts the leaf buffers of such a small tree on its taps, and where the gate's
+registers are scattered (skid entry 2's reach from x = 29 to 115 um), the taps stand away from
+the registers that each leaf drives. The slew repair moved a driver only on a net over its
+target, and the estimate put this leaf under 60 ps at the slow corner, so it stayed.
+
+The tree stage now moves every leaf driver that stands more than 10 um from the centre of its
+registers to that centre before the slew rounds (flow/clock_slew.tcl), whether or not its
+estimate is over the target. In R7's tree stage, which started from a placement identical to
+R6's, this moved 49 leaf drivers. The rounds then moved 9 more drivers on the nets above and
+sized up 16, and no clock net read over 60 ps at the slow corner after three rounds (R6: 14
+drivers moved and 15 sized up). Port registers came within 41.8 ps of the mean on the estimate
+after the balance's second round (R6: 40.1 ps). On R7's repaired tree, 9 leaves had their
+driver more than 10 um from their registers' centre, none more than 24.1 um (R6: 44 and 48.6 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, clocks
+     - R5
+     - R6
+     - R7
+   * - clock slew at TT, register clock pins
+     - 81.2 ps, 31 pins over
+     - 75.3 ps, 17 pins over
+     - 49.7 ps, none over
+   * - port registers from the mean arrival, SS
+     - 56.7 ps
+     - 42.2 ps
+     - 39.1 ps
+   * - the same, TT
+     - 51.5 ps
+     - 35.0 ps
+     - 33.3 ps
+   * - the same, FF
+     - not recorded
+     - 33.1 ps
+     - 31.4 ps
+   * - mean arrival of ``clk``, SS, TT and FF
+     - 395, 286 and 225 ps
+     - 392, 283 and 223 ps
+     - 390, 282 and 222 ps
+   * - clock skew over all registers (sign-off's figure)
+     - not recorded
+     - 105.3 ps
+     - 99.5 ps
+
+The clock slew is closed. The ECO stage read R7's clock pins at up to 67.3 ps at the slow
+corner, extracted (R6: 80.1 ps), and left the tree as it was. One weakness remains: the clock
+pin of the SRAM ``u_line_buffer.u_bank0_lane2.u_ram`` reads 60.5 ps at TT (R6: 58.9 ps), which
+sign-off does not judge, since its clock slew counts register clock pins only (the sign-off run
+record, Whole run on R7).
+
+Clock trees of R7 at every corner (``make clock-report`` on the final database with sign-off's
+SPEF of each corner; latency over every register and macro clock pin, mean over every register,
+spread the port registers' largest distance from the mean, in ps)::
+
+   corner clock latency min latency max   skew port regs    mean  spread
+   SS     clk         311.2       463.1  151.9      2588   390.2    39.1
+   SS     hclk        116.9       138.3   21.3        85   127.2     1.9
+   TT     clk         226.2       342.2  116.0      2588   282.2    33.2
+   TT     hclk         80.9        96.6   15.7        85    88.5     1.8
+   FF     clk         179.5       276.0   96.5      2588   221.9    31.3
+   FF     hclk         61.2        73.8   12.6        85    67.2     1.7
+
+On the rising edge of ``clk``, the latest pin is ``ack_rdata[10]_reg`` at SS and the clock pin of
+``u_line_buffer.u_bank0_lane0.u_ram`` at TT, and the earliest is
+``u_store_port.entry_data[1430]_reg`` at both. Sign-off's own skew figure is 99.5 ps.

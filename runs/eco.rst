@@ -94,3 +94,55 @@ The stage also read the extraction at first in its own session, and the extracti
 router's patches from the database that it reads, which cost the first of R6's two sign-off
 runs more LVS and DRC faults. The extraction now runs in a session of its own
 (flow/extract.tcl).
+
+The stage as committed for R7, tried on R6
+------------------------------------------
+
+The version that routes the wireless nets again was started on R6's routed database and R6's
+extraction, at 8 threads beside R7's first stages. It read R6's figures (setup -3.7 ps at SS,
+clock pin slew 80.1 ps), made the same two Vt swaps, and marked the four nets that they left
+without wires (``eco: 4 nets to route again``). The detailed route again worked over the whole
+block: its first iteration reached 70% in 37 minutes with 475 violations at 33.2 GB, and the
+run was stopped there, since R7's detailed route needed the memory. The end of the route, the
+check for nets without wires and the final database of this version were therefore not seen
+on R6. Their run on R7 follows.
+
+
+R7
+--
+
+On R7's routed database the stage read, at the parasitics that sign-off extracts::
+
+   eco: before repair
+   worst slack max 5.4
+   worst slack min 10.4
+   hold7017/Y                            320.00  323.28   -3.28 (VIOLATED)
+   eco: clock pin slew 67.3 ps at the slow corner
+
+Setup and hold were met within the margins of 5 ps, and the clock pins were under the stage's
+clock target of 84 ps. The one miss was a slew of 323.3 ps at the slow corner on the output of
+``hold7017``, an ``HB4xp67`` delay cell of the tree stage's hold repair, against the limit of
+320 ps. The stage of commit d663611 mended it by resizing the cell, and with the incremental
+global route open, that took the wires of its two nets. The detailed route then worked over the
+whole block again, found 764 violations in its first iteration, and still 764 after the second
+(20 minutes an iteration, 36.7 GB). It was stopped.
+
+The stage now mends slew and capacitance misses first by giving the driver the fastest Vt of
+the same layout (``HB4xp67_ASAP7_75t_SL`` here), before the incremental global route opens, so
+the cell keeps its wires. Tried on R7's routed database at 2 threads, it made that one swap, and
+the repair that follows found no slew, capacitance, setup or hold miss::
+
+   eco: hold7017 from HB4xp67_ASAP7_75t_L to HB4xp67_ASAP7_75t_SL for slew or capacitance
+   eco: clock pin slew 67.3 ps at the slow corner
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   eco: 0 cells swapped for cells of the same layout
+   eco: 0 nets to route again
+
+The final database then read +5.4 ps of setup at the slow corner and +10.4 ps of hold at the
+fast corner, extracted. ``make signoff`` of commit 7469866 ran the stage at 14 threads on the
+same routed database, for the sign-off run in the sign-off run record.
+
+Why the whole-block detailed route of an ECO stalls at hundreds of violations, here and on R6,
+was not found. Any ECO that adds or moves a cell still needs it, so such an ECO on this block
+remains a weakness of the flow.

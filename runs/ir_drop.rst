@@ -117,3 +117,28 @@ R6, built with the fix, passed sign-off's ``ir`` check::
 
 These equal the probe's figures for the fix on R5's database, since the grid and the power
 are the same and the probe used sign-off's powers.
+
+R7, the release run, passed it again::
+
+   pass drop/VDD: 1.5 % (at most 3), 10.5 mV at clkbuf_5_26__f_clk_regs (200.34, 116.91)
+   pass drop/VSS: 1.171 % (at most 3), 8.2 mV at u_line_buffer.u_bank1_lane3.u_ram (112.634, 55.008)
+
+The worst VDD point moved from a macro of the line buffer to a clock buffer of the register
+tree, 0.2 mV higher than R6's, after the tree stage moved the leaf drivers of the gated trees.
+The power, 130.0 mW at TT, is R6's to the tenth of a milliwatt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop (sign-off)
+     - R5
+     - R6
+     - R7
+   * - VDD
+     - 2.51% (17.6 mV)
+     - 1.48% (10.3 mV)
+     - 1.50% (10.5 mV)
+   * - VSS
+     - 3.36% (23.5 mV)
+     - 1.17% (8.2 mV)
+     - 1.17% (8.2 mV)

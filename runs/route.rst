@@ -317,3 +317,82 @@ The ECO stage then made two Vt swaps for the last setup miss (the ECO stage run 
 KLayout streamed the GDS. The whole sign-off run on R6 is in the sign-off run record. It closes
 setup, port-register skew and static IR drop, and fails on four nets that the ECO stage left
 without wires and on the clock slew of the gated skid leaves.
+
+
+R7: the whole flow from an empty build folder
+---------------------------------------------
+
+R7 is one ``make signoff`` of commit d663611 in an empty build folder, from synthesis to the
+sign-off run and the own checks. Against R6 it adds the third attempt at the clock slew: every
+leaf driver more than 10 um from its registers moves to their centre before the slew rounds
+(Clock tree runs, Third attempt at the clock slew). Synthesis gave R5's netlist again (51,056
+cells, 12,575 flops, 67 clock gates, 20 SRAM macros), and placement gave R6's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (R7)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Cell area (um2)
+     - Time
+   * - synthesis
+     -
+     -
+     - 7,558 (standard cells)
+     - 3 min
+   * - floorplan and scan-flop swap
+     -
+     -
+     -
+     - 2.5 min
+   * - placement, after repair (ideal clocks)
+     - -9.3
+     - -12.1
+     - 20,535
+     - 4 min
+   * - clock tree, before repair
+     - -67.2
+     - -70.4
+     -
+     - 1.5 min
+   * - clock tree, after repair (11,484 hold buffers)
+     - -21.5
+     - -16.2
+     - 22,090
+     - 13 min
+   * - global route, before repair
+     - -24.8
+     - -18.4
+     -
+     -
+   * - global route, after repair
+     - +6.9 (``st_ready`` to ``st_data[130]_reg``)
+     - +14.4
+     - 22,190
+     - 20 min
+
+The global route needed 5 of its congestion iterations and had no overflow, with 835,421 um of
+wire. With the leaf drivers on their registers, the global route's repair ended 9.5 ps better
+in setup than R6's and 5.1 ps worse in hold, with 74 fewer hold buffers from the tree stage.
+
+Detailed routing at 14 threads ended without a violation in its fifth iteration, after 1 hour
+56 minutes and 34.9 GB at its peak::
+
+   Start 0th optimization iteration.     Number of violations = 27091.
+   Start 1st optimization iteration.     Number of violations = 4726.
+   Start 2nd optimization iteration.     Number of violations = 3735.
+   Start 3rd optimization iteration.     Number of violations = 189.
+   Start 4th optimization iteration.     Number of violations = 1.
+   Start 5th guides tiles iteration.     Number of violations = 0.
+
+The routed signal wire is 699,388 um (M2 129,156, M3 220,720, M4 164,552, M5 81,647, M6 91,459,
+M7 11,851) with 800,174 vias.
+
+The ECO stage of commit d663611 then resized one hold buffer for a slew miss and had to route
+the whole block again. That detailed route stood at 764 violations after its first and second
+iterations and was stopped. The ECO stage was changed (commit 7469866, the ECO stage run
+record), and ``make signoff`` was started again on the same build folder. Since only the ECO
+stage's inputs had changed, it rebuilt from the ECO stage on, and synthesis, floorplan,
+placement, tree, global route and detailed route are those of d663611's ``make signoff`` from
+the empty folder.

@@ -64,3 +64,29 @@ first, on R5's floorplan, and left placement at -73.8 ps on the ``st_ready`` pat
 The tree and global-route stages now repair setup with a margin of 15 ps
 (``SETUP_MARGIN``), four times what extraction took from R5's last path, and the ECO stage
 repairs what is left at extracted parasitics with a margin of 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup WNS at SS, ``func``
+     - R5
+     - R6
+     - R7
+   * - global route, after repair (estimate)
+     - +0.7
+     - -2.6
+     - +6.9
+   * - extracted, before the ECO stage's repair
+     - -3.3
+     - -3.7
+     - +5.4
+   * - sign-off
+     - -3.3
+     - +8.8 (after 2 Vt swaps)
+     - +5.4 (no setup repair needed)
+
+In R7 the extraction kept what the global route's repair had left (+5.4 against +6.9 ps), and
+the ECO stage's setup repair found no endpoint under its margin of 5 ps. R7's worst path at SS
+runs from ``u_byte_xbar.coarse_info[12]_reg`` to ``beat_data[1]_reg``, and the ``st_ready``
+paths that bound R5 are no longer the worst at SS. The margin at SS is 5.4 ps, the ECO stage's
+margin, and no more.

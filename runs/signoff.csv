@@ -5,16 +5,16 @@ xmv,bench_issue_latency_cycles,8
 xmv,bench_move256_cycles,8
 xmv,bench_move256_unaligned_cycles,16
 xmv,bench_move32_cycles,8
-xmv,cell_area_um2,10623.4
+xmv,cell_area_um2,10616.3
 xmv,core_area_um2,42700.2
 xmv,die_area_um2,43692.9
 xmv,excepted_endpoints,420
 xmv,exceptions,14
-xmv,hold_slack_ns,0.011897
+xmv,hold_slack_ns,0.012586
 xmv,max_delays_ns,1
 xmv,period_ns,1
-xmv,power_mw,130.04
-xmv,setup_slack_ns,0.008752
+xmv,power_mw,130.046
+xmv,setup_slack_ns,0.005391
 xmv,synth_cells,51056
 xmv,timed_endpoints,54940
-xmv,wire_length_um,699989
+xmv,wire_length_um,699388

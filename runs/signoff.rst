@@ -373,3 +373,145 @@ the scan flush, the four-state reset, the Vt mix (9.1% SLVT), the withdrawn macr
 floorplan and chains, the self-tests of these and of the clock report and the overflow check,
 and ``make views``. All passed. The clock report, ``check-views`` and its self-test were not
 run on R6.
+
+
+Whole run on R7
+---------------
+
+R7 is the block built by ``make signoff`` from an empty build folder: commit d663611 from
+synthesis to the detailed route, and commit 7469866 from the ECO stage on, which ``make
+signoff`` rebuilt in the same folder once the ECO stage had changed (the routing run record,
+R7). The pending list was empty. Sign-off ran at 12 jobs in 25 minutes and ended::
+
+   SIGNOFF PASS xmv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks that do not apply: nothing is frozen, the kit has no antenna rules, no view is
+committed for ``rebuilt``, the block is flat for ``levels``, the configuration plants no
+project fault, and ``record`` writes runs/signoff.csv in this run instead of comparing with it.
+
+Worst path of each mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), setup
+counting the output paths too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func
+     - SS
+     - +5.4
+     - ``u_byte_xbar.coarse_info[12]_reg`` to ``beat_data[1]_reg``
+     - +22.9
+     - ``op_len[6]`` to ``u_op_queue.entry_len[97]_reg``
+   * - func
+     - TT
+     - +108.5
+     - ``st_data[178]_reg`` to the output ``st_data[178]`` (+114.4 between registers, ``st_ready``
+       to ``st_data[181]_reg``)
+     - +20.1
+     - ``fab_rd_data[216]`` to ``u_line_buffer.fabric_data[216]_reg``
+   * - func
+     - FF
+     - +156.4
+     - ``st_data[178]_reg`` to the output ``st_data[178]`` (+158.1 between registers, ``st_ready``
+       to ``st_data[181]_reg``)
+     - +12.6
+     - ``fab_rd_data[216]`` to ``u_line_buffer.fabric_data[216]_reg``
+   * - shift
+     - SS
+     - +423.9
+     - ``rst_reg`` to ``u_ahb_slave.u_core_reset_sync.first_stage_reg``
+     - +22.9
+     - ``op_len[6]`` to ``u_op_queue.entry_len[97]_reg``
+   * - shift
+     - TT
+     - +583.4
+     - ``rst_n`` to ``u_reset_sync.rst_n_first_reg``
+     - +20.1
+     - ``fab_rd_data[216]`` to ``u_line_buffer.fabric_data[216]_reg``
+   * - shift
+     - FF
+     - +673.2
+     - ``rst_n`` to ``u_reset_sync.rst_n_first_reg``
+     - +12.6
+     - ``fab_rd_data[216]`` to ``u_line_buffer.fabric_data[216]_reg``
+
+The tool's lines of the classes that R5 and R6 missed::
+
+   pass setup/func/SS: 0.005391 ns (at least 0), u_byte_xbar.coarse_info[12]_reg/QN to beat_data[1]_reg/D
+   pass slew/func/TT: 49.683 ps (at most 60), u_line_buffer.fabric_data[163]_reg/CLK; 0 of 12575 pins over
+   pass port_skew/func/SS/clk: 0.039145 ns (at most 0.05), ack_rdata[30]_reg/CLK at 0.4293, mean 0.3902
+   pass port_skew/func/TT/clk: 0.033263 ns (at most 0.05), u_line_buffer.fabric_data[25]_reg/CLK at 0.3154, mean 0.2821
+   pass port_skew/func/FF/clk: 0.031402 ns (at most 0.05), u_line_buffer.fabric_data[25]_reg/CLK at 0.2532, mean 0.2218
+   pass drop/VDD: 1.5 % (at most 3), 10.5 mV at clkbuf_5_26__f_clk_regs (200.34, 116.91)
+   pass drop/VSS: 1.171 % (at most 3), 8.2 mV at u_line_buffer.u_bank1_lane3.u_ram (112.634, 55.008)
+   pass routing opens, lvs and parasitics: no open net, every loaded net extracted at SS, TT and FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - R5
+     - R6
+     - R7
+   * - setup at SS, ``func``
+     - -3.3 ps
+     - +8.8 ps
+     - +5.4 ps
+   * - clock slew at TT
+     - 81.2 ps, 31 pins over
+     - 75.3 ps, 17 pins over
+     - 49.7 ps, none over
+   * - port-register skew (worst corner)
+     - 56.7 ps at SS
+     - 42.2 ps at SS
+     - 39.1 ps at SS
+   * - static IR drop, VDD and VSS
+     - 2.51% and 3.36%
+     - 1.48% and 1.17%
+     - 1.50% and 1.17%
+   * - nets without wires
+     - 0
+     - 4 (ECO stage)
+     - 0
+   * - whole sign-off run
+     - SIGNOFF OPEN
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
+
+Other figures of R7: 130.0 mW at TT on the workload, 108.6 mW of it in the macros; hold at
+least +12.6 ps at FF; 46,697 logic cells (buffers and ties aside) of 51,056 after synthesis
+and 68,593 placed; cell area 10,616 um2 with the macros' 11,396 um2 at 52.0% of the core; no
+router violation; DRC passes with 77,539 markers in the rule classes that stock blocks also
+break, which are not judged.
+
+The clock pin of one SRAM, ``u_line_buffer.u_bank0_lane2.u_ram/clk``, read 60.5 ps at TT when
+R7's final database was timed in a session of its own with the TT libraries and sign-off's TT
+SPEF, outside the flow. Sign-off's clock slew counts the 12,575 register clock pins and not the
+20 macro clock pins, so it does not judge that pin (R6: 58.9 ps). It stands 0.5 ps over the
+60 ps that the registers are held to, and is listed here as a weakness.
+
+
+Release run
+-----------
+
+``signoff run signoff/xmv.toml --release --out build/signoff/release -j 8`` was run on R7's build
+once the whole run had ended, beside ``make signoff``'s own checks, in 30 minutes. With
+``--release`` nothing may be open. It ended::
+
+   SIGNOFF PASS xmv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passes here, 21 of 21 items: the release run's figures lie within 2% of
+runs/signoff.csv, which the whole run recorded. Its report has ``release`` true and no check
+left unrun.
+
+``make signoff``'s own checks on R7 all passed: the scan flush through all 17 chains (1,293
+shift cycles), the four-state reset simulation, the Vt mix (8.9% SLVT), the withdrawn macro on
+every netlist, the floorplan and chains, the clock report at each corner (Clock tree runs), the
+hand-off views and their check (Hulun-XMV integration notes, Hand-off views), and the
+self-test of each, every one failing on its bad inputs as it must. The target ended ``make
+signoff: signoff and every own check ran``.

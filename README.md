@@ -9,12 +9,39 @@ order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 51,000 
 SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, because the
 64x256 macro that it was planned on has been withdrawn.
 
-![Routed block, run R6: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
+![Routed block, run R7: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.0
+
+Release 1.0 is run R7 of commit 7469866. `make signoff` built it from an empty build
+folder: commit d663611 from synthesis to the detailed route, and commit 7469866, which
+changed only the ECO stage, from the ECO stage on in the same folder (runs/route.rst, R7). Its
+sign-off run ended `SIGNOFF PASS xmv: 28 passed`, with an empty pending list, and every own
+check of `make signoff` passed. `signoff run signoff/xmv.toml --release` on the same build ended
+`SIGNOFF PASS xmv: 29 passed` (runs/signoff.rst, Release run). The figures in the table below
+come from R7. The tag `v1.0` marks the commit that records this release; its RTL, constraints,
+flow and sign-off configuration are those of commit 7469866.
+
+Closed against the previous runs: setup at SS (R5 -3.3 ps, now +5.4 ps), the clock slew at TT
+(R6 75.3 ps, now 49.7 ps), the port-register skew (R5 56.7 ps, now 39.1 ps), the static IR
+drop on VSS (R5 3.36%, now 1.17%) and the ECO stage's open nets (R6, now none).
+
+Open, and not judged by sign-off: the clock pin of one SRAM reads 60.5 ps at TT, 0.5 ps over
+the 60 ps that the register clock pins meet, since sign-off's clock slew counts only register
+clock pins (runs/cts.rst). An ECO that adds or moves a cell needs a detailed route of the whole
+block, which stalled at 764 violations in R7's first ECO stage (runs/eco.rst). The SRAM
+models are typical only, so every figure on a path through a macro, and the power and IR
+figures, are estimates.
+
+The hand-off views, built by `make views` from R7's final database (doc/integration.rst,
+Hand-off views): GDS with the filler cells, LEF abstract, Liberty models of `func` at SS, TT and
+FF, the final netlist with the seventeen scan chains, SPEF for each corner (one extraction, as
+the kit ships one extraction corner) and the SDC of `func` and `shift`.
 
 ## RTL freeze
 
@@ -28,59 +55,45 @@ of R3's sign-off run. It left the outline unchanged and raised the starting util
 
 ## Targets and results
 
-The figures come from R6 (commit 5c33d86 for the ECO stage and sign-off, built from R5's
-synthesized netlist with the stages of commit eda6335 and the ECO stage of 5c33d86), except
-where a row names R5. R6 is not signed off.
+The figures come from R7, the release run (commit 7469866; stages up to the detailed route of
+commit d663611), except where a row names another run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | bench test=workload; R6, `signoff` bench gave the same figures (runs/bench.rst, runs/signoff.csv) |
+| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | R7, `signoff` bench, test=workload (runs/bench.rst, runs/signoff.csv) |
 | 256-byte moves, 8 outstanding, 40-cycle fabric | at most 8.0 cycles per move | 8.000 | same |
 | Beat latency, fabric to store pins | at most 9 cycles | 8 | same |
 | Issue latency, operation to first fetch | at most 8 cycles | 8 | same |
 | Unaligned-source 256-byte moves | fabric bound 16 cycles | 16.000 | same |
 | 32-byte moves | fabric bound 8 cycles | 8.000 | same |
-| Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 (49,263 at RTL freeze, first synthesis 48,606) | `make synth`, R5, which R6 reuses (runs/route.rst) |
-| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | R6, `make check-withdrawn` |
-| Die area | at most 43,700 um2 (outline of the RTL freeze) | 43,693 um2 (die 328.914 x 132.840 um) | R6, `signoff` goals |
-| Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | R6, `make floorplan` |
+| Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 after synthesis (46,697 without buffers and ties; 49,263 at RTL freeze, first synthesis 48,606) | R7, `make synth` and `signoff` size |
+| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | R7, `make check-withdrawn` |
+| Die area | at most 43,700 um2 (outline of the RTL freeze) | 43,693 um2 (die 328.914 x 132.840 um) | R7, `signoff` goals |
+| Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | R7, `make check-floorplan` |
 | Aspect ratio | about 2.5:1 | 2.50 | same |
-| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly | R6, `make check-floorplan`; `make scan-flush` on the final netlist |
-| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` and 245 `hclk` cycles | R6, `make fourstate`; CI |
-| SLVT share | at most 32% of cells | 9.1% of the final netlist | R6, `make vt-mix`; CI on the placed netlist |
-| Line and branch coverage | at least 90% | 99.8% and 98.8% | R6, `signoff` coverage; CI |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | R6, `signoff` mutants; CI |
+| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly | R7, `make check-floorplan` and `make scan-flush` on the final netlist |
+| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` and 245 `hclk` cycles | R7, `make fourstate` |
+| SLVT share | at most 32% of cells | 8.9% of the final netlist | R7, `make vt-mix` |
+| Line and branch coverage | at least 90% | 99.8% and 98.8% | R7, `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | R7, `signoff` mutants |
 | Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` on the frozen RTL's models, not repeated since (doc/protocol_models.rst) |
-| Global route | no overflow | 0, 835,642 um of wire | R6 (runs/route.rst) |
-| Detailed route | no violation | none after 1 h 55 min; 700,035 um of signal wire | R6 (runs/route.rst) |
-| Routing, LVS and parasitics | no open, every loaded net extracted | 4 nets open and unextracted, left without wires by the ECO stage | R6, `signoff` routing, lvs, parasitics (runs/eco.rst) |
-| Setup in both modes at SS, TT and FF, extracted | no violation | met: +8.8, +100.7 and +145.5 ps in `func`, after 2 Vt swaps in the ECO stage | R6, `signoff` slack (runs/signoff.rst) |
-| Hold in both modes at SS, TT and FF, extracted | no violation | met: +19.5, +16.8 and +11.9 ps | R6, `signoff` slack |
-| Slew and capacitance | within Liberty limits | met | R6, `signoff` electrical |
-| Clock slew | at most 60 ps at TT | 75.3 ps, 17 of 12,575 clock pins over (R5: 81.2 ps, 31) | R6, `signoff` clocks |
-| Port-register skew | at most 50 ps from the mean | 42.2 ps (R5: 56.7 ps) | R6, `signoff` clocks |
-| Power | | 130.0 mW at TT, 108.6 mW of it in the macros (their Liberty power and the specification's 2 or 5 mW each) | R6, `signoff` power (workload activity) |
-| Static IR drop | at most 3% per rail | 1.48% on VDD, 1.17% on VSS (R5: 2.51% and 3.36%) | R6, `signoff` ir (runs/ir_drop.rst) |
-| DRC | no error class beyond a stock block's | pass | R6, `signoff` drc |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, lvs, parasitics and clocks fail | R6, `signoff run signoff/xmv.toml --record` (runs/signoff.rst, runs/signoff.csv) |
+| Global route | no overflow | 0, 835,421 um of wire | R7 (runs/route.rst) |
+| Detailed route | no violation | none after 1 h 56 min; 699,388 um of signal wire, 800,174 vias | R7 (runs/route.rst) |
+| Routing, LVS and parasitics | no open, every loaded net extracted | met | R7, `signoff` routing, lvs, parasitics |
+| Setup in both modes at SS, TT and FF, extracted | no violation | met: +5.4, +108.5 and +156.4 ps in `func`, +423.9, +583.4 and +673.2 ps in `shift` | R7, `signoff` slack (runs/signoff.rst) |
+| Hold in both modes at SS, TT and FF, extracted | no violation | met: +22.9, +20.1 and +12.6 ps | R7, `signoff` slack |
+| Slew and capacitance | within Liberty limits | met (worst slew 300.4 ps against 320 ps at SS) | R7, `signoff` electrical |
+| Clock slew | at most 60 ps at TT | 49.7 ps on register clock pins (R6: 75.3 ps); one SRAM clock pin 60.5 ps, not judged by sign-off | R7, `signoff` clocks; the SRAM pin from a separate TT timing (runs/cts.rst) |
+| Port-register skew | at most 50 ps from the mean | 39.1, 33.3 and 31.4 ps at SS, TT and FF (R5: 56.7 ps) | R7, `signoff` clocks |
+| Power | | 130.0 mW at TT, 108.6 mW of it in the macros (their Liberty power and the specification's 2 or 5 mW each) | R7, `signoff` power (workload activity) |
+| Static IR drop | at most 3% per rail | 1.50% on VDD, 1.17% on VSS (R5: 2.51% and 3.36%) | R7, `signoff` ir (runs/ir_drop.rst) |
+| DRC | no error class beyond a stock block's | pass | R7, `signoff` drc |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | R7, `signoff run signoff/xmv.toml --record` (runs/signoff.rst, runs/signoff.csv) |
 
 ## Status
 
-The block is not signed off. R6 rebuilt the block from the floorplan with the fixes that R5's
-sign-off run called for, and its whole sign-off run ended SIGNOFF FAIL. It closes setup
-(+8.8 ps at SS), port-register skew (42.2 ps) and static IR drop (1.48% and 1.17%), each
-against R5's miss. What is still open stands in `signoff/pending` with its figure and cause:
-
-- Four nets without wires (routing, LVS and parasitics). The ECO stage's repair removed them
-  while its incremental global route was open. The stage now routes such nets again and fails
-  on any net without wires, but that version has not run.
-- Clock slew, 75.3 ps at TT on 17 clock pins of the line buffer's gated skid leaves, which the
-  tree stage's estimate put under its target.
-
-The whole flow has not been run as one `make signoff` from an empty build folder. R6's stages
-were started one target at a time on R5's build folder, so its synthesis is R5's. The store
-port's `st_ready` select is the one RTL change since freeze, made for R3's setup miss of
-49.2 ps.
+The block is signed off at R7 (Release 1.0 above). The store port's `st_ready` select is the
+one RTL change since freeze, made for R3's setup miss of 49.2 ps.
 
 ## Test command
 
