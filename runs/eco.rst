@@ -3,7 +3,9 @@ ECO stage
 
 The ECO stage (``make eco``, flow/eco.tcl) takes the routed database and repairs the last misses
 at the parasitics that sign-off extracts, with the kit's extraction rules and via resistances.
-It repairs the clock drivers first, then slew and capacitance at the limits themselves, then
+It first gives the driver of each slew or capacitance miss the fastest Vt of the same layout,
+which keeps its wires (since R7). It then repairs the clock drivers, then slew and capacitance
+at the limits themselves, then
 setup with a margin of 5 ps, by Vt swaps alone and by the full repair only if they are not
 enough, then hold with a margin of 5 ps. A cell swapped for one of the same layout keeps its
 wires. Any new, resized or moved cell is legalized with the other cells locked, the nets whose

@@ -322,8 +322,8 @@ without wires and on the clock slew of the gated skid leaves.
 R7: the whole flow from an empty build folder
 ---------------------------------------------
 
-R7 is one ``make signoff`` of commit d663611 in an empty build folder, from synthesis to the
-sign-off run and the own checks. Against R6 it adds the third attempt at the clock slew: every
+R7 began as one ``make signoff`` of commit d663611 in an empty build folder, meant to run from
+synthesis to the sign-off run and the own checks. Against R6 it adds the third attempt at the clock slew: every
 leaf driver more than 10 um from its registers moves to their centre before the slew rounds
 (Clock tree runs, Third attempt at the clock slew). Synthesis gave R5's netlist again (51,056
 cells, 12,575 flops, 67 clock gates, 20 SRAM macros), and placement gave R6's figures exactly.
