@@ -619,7 +619,7 @@ Registers are 32-bit words in the ``clk`` domain, reset by ``rst_n`` alone.
      - ID
      - RO
      - 0x584D5601
-     - identification
+     - block code and layout revision, below (the reset value is release 1.0's)
    * - 0x004
      - CONFIG
      - RO
@@ -668,6 +668,37 @@ Registers are 32-bit words in the ``clk`` domain, reset by ``rst_n`` alone.
 
 The counters are 32 bits and wrap. Every other offset reads 0 and ignores writes, with OKAY.
 Writes to read-only registers are ignored, with OKAY.
+
+.. list-table:: ID
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Bits
+     - Field
+     - Value
+   * - [7:0]
+     - revision
+     - layout revision, below
+   * - [31:8]
+     - block_code
+     - 0x584D56, the block code ``XMV`` in ASCII
+
+.. list-table:: Layout revisions
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Revision
+     - Release
+     - ID
+   * - 0x01
+     - release 1.0
+     - 0x584D5601
+   * - 0x02
+     - revision 2, release 1.1
+     - 0x584D5602
+
+Software and test tell the two layouts apart by the revision field. Nothing else in the function
+differs between them, so every other port, register and rule in this document holds for both.
 
 .. list-table:: CONFIG
    :header-rows: 1

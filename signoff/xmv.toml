@@ -100,3 +100,8 @@ reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "only word transfers are taken, and NONSEQ and SEQ transfers are handled alike"
+
+# ID constant changed in the RTL alone
+[[fault]]
+patch = "tests/cases/id_constant_fault.patch"
+fails = "bench"
