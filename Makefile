@@ -136,15 +136,49 @@ $(R)/final.gds: $(R)/final.odb $(B)/klayout.lyt
 gds: $(R)/final.gds
 
 # clock trees at each corner: skew, insertion delay and arrivals at the port registers
-CLOCK_DB ?= $(R)/final.odb
+#
+# A report reads the SPEF of the sign-off run of its own configuration, and that run must have
+# judged the database as it is now, because the SPEF of an earlier build describes other wires.
+# The report never estimates parasitics: on estimates R6's skid leaves read under 60 ps, against
+# 75.3 ps extracted.
 CLOCK_CORNERS = SS TT FF
+CLOCK_DB ?= $(R)/final.odb
+CLOCK_SIGNOFF = build/signoff/xmv
+CLOCK_SIGNOFF_REV2 = build/signoff/xmv_rev2
+
+# database judged by the sign-off run (database, run folder)
+clock_judged = recorded=$$(jq -r --arg database $(1) '.inputs[$$database] // "nothing"' $(2)/report.json) && \
+  test "$$recorded" = "$$(sha256sum < $(1) | cut -d ' ' -f 1)" || \
+  { echo "clock report: the sign-off run in $(2) did not judge $(1) as it is now"; exit 1; }
+
+# one corner (database, run folder)
+define clock_report
+@$(call clock_judged,$(1),$(2))
+CLOCK_DB=$(1) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+  CLOCK_LIBS="$(call corner_libs,$*) $(MACRO_LIBS) $(subst _SS_,_$*_,$(DRIVER_LIB_SLOW))" \
+  CLOCK_SPEF=$(2)/parasitics/$*.spef \
+  $(OPENROAD) -log $(@D)/clock_$*.log flow/clock_report.tcl
+endef
+
+.PHONY: clock-report-rev2
+
+# release 1.0
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt)
 	flow/clock_summary.py $^
-$(B)/clock_%.rpt: $(CLOCK_DB) flow/clock_report.tcl flow/port_registers.tcl
-	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
-	  CLOCK_LIBS="$(call corner_libs,$*) $(MACRO_LIBS) $(subst _SS_,_$*_,$(DRIVER_LIB_SLOW))" \
-	  CLOCK_SPEF=$(wildcard build/signoff/xmv/parasitics/$*.spef) \
-	  $(OPENROAD) -log $(B)/clock_$*.log flow/clock_report.tcl
+$(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt): $(B)/clock_%.rpt: $(CLOCK_SIGNOFF)/parasitics/%.spef \
+  $(CLOCK_SIGNOFF)/report.json $(CLOCK_DB) flow/clock_report.tcl flow/port_registers.tcl
+	$(call clock_report,$(CLOCK_DB),$(CLOCK_SIGNOFF))
+$(CLOCK_SIGNOFF)/%:
+	$(error clock report: $@ is missing. It comes from the sign-off run of xmv, and the report never estimates parasitics)
+
+# revision 2
+clock-report-rev2: $(foreach corner,$(CLOCK_CORNERS),$(REV2)/clock_$(corner).rpt)
+	flow/clock_summary.py $^
+$(foreach corner,$(CLOCK_CORNERS),$(REV2)/clock_$(corner).rpt): $(REV2)/clock_%.rpt: $(CLOCK_SIGNOFF_REV2)/parasitics/%.spef \
+  $(CLOCK_SIGNOFF_REV2)/report.json $(REV2_RESULTS)/final.odb flow/clock_report.tcl flow/port_registers.tcl
+	$(call clock_report,$(REV2_RESULTS)/final.odb,$(CLOCK_SIGNOFF_REV2))
+$(CLOCK_SIGNOFF_REV2)/%:
+	$(error clock report: $@ is missing. It comes from the sign-off run of xmv_rev2, and the report never estimates parasitics)
 
 # checks
 NETLISTS = $(wildcard $(R)/*.v)
@@ -161,10 +195,30 @@ check-overflow-selftest:
 	  echo "check_overflow passed a route with overflow"; exit 1; \
 	else echo "check_overflow failed on tests/cases/global_route_overflow.log, as it must"; fi
 
+# The sign-off folder of the bad inputs has no SPEF, and its report.json records a run that read
+# tests/cases/clock_FF.rpt empty. Make runs with -n for the missing SPEF, so that no database is
+# needed.
+CLOCK_FAULTS = $(B)/clock_faults
 clock-report-selftest:
 	@if flow/clock_summary.py tests/cases/clock_FF.rpt; then \
 	  echo "clock_summary passed a report without hclk figures"; exit 1; \
 	else echo "clock_summary failed on tests/cases/clock_FF.rpt, as it must"; fi
+	@mkdir -p $(CLOCK_FAULTS)
+	@for run in clock-report:CLOCK_SIGNOFF clock-report-rev2:CLOCK_SIGNOFF_REV2; do \
+	  target=$${run%:*}; \
+	  if $(MAKE) --no-print-directory -n $$target $${run#*:}=tests/cases/clock_signoff \
+	    > $(CLOCK_FAULTS)/$$target.log 2>&1; then echo "$$target ran without its sign-off SPEF"; exit 1; fi; \
+	  grep -m 1 'clock_signoff/parasitics/SS.spef is missing' $(CLOCK_FAULTS)/$$target.log || \
+	    { tail -n 3 $(CLOCK_FAULTS)/$$target.log; echo "$$target failed, but not on the missing SPEF"; exit 1; }; \
+	done
+	@if ($(call clock_judged,tests/cases/clock_FF.rpt,tests/cases/clock_signoff)) > $(CLOCK_FAULTS)/stale.log; then \
+	  echo "the clock report took the SPEF of a sign-off run that judged other content"; exit 1; fi; \
+	cat $(CLOCK_FAULTS)/stale.log
+	@if CLOCK_SPEF=tests/cases/clock_signoff/parasitics/SS.spef $(OPENROAD) flow/clock_report.tcl \
+	  > $(CLOCK_FAULTS)/script.log 2>&1; then echo "clock_report.tcl ran without a SPEF"; exit 1; fi; \
+	grep -m 1 'clock_report: no SPEF' $(CLOCK_FAULTS)/script.log || \
+	  { tail -n 3 $(CLOCK_FAULTS)/script.log; echo "clock_report.tcl failed, but not on the missing SPEF"; exit 1; }
+	@echo "the clock report failed without its SPEF and on a sign-off run of other content, as it must"
 
 check-floorplan: $(R)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl

@@ -1,5 +1,10 @@
 # Clock trees at one corner: skew, insertion delay, and the clock arrival at every register on a port path
 
+set spef $::env(CLOCK_SPEF)
+if {$spef eq "" || ![file isfile $spef]} {
+    error "clock_report: no SPEF at '$spef'; the report reads only the sign-off run's parasitics"
+}
+
 read_db $::env(CLOCK_DB)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(CLOCK_LIBS) {
@@ -8,12 +13,7 @@ foreach lib $::env(CLOCK_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-if {$::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-}
+read_spef $spef
 set corner $::env(CLOCK_CORNER)
 
 report_clock_skew -setup -digits 1
@@ -35,7 +35,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "# clock arrival (ps) at the registers on port paths, corner $corner, written by flow/clock_report.tcl"
+puts $report "# clock arrival (ps) at the registers on port paths, corner $corner, parasitics $spef, written by flow/clock_report.tcl"
 dict for {clock sum} $sums {
     puts $report [format "mean %s %.1f %d" $clock [expr {$sum / [dict get $counts $clock]}] [dict get $counts $clock]]
 }
