@@ -1209,3 +1209,68 @@ bench check, which gave the same values.
      - balanced within a domain
      - 780 or 781 flops on each of the 16 ``clk`` chains, 89 on the ``hclk`` chain
      - R7, ``make check-floorplan``
+
+
+ECOs after release 1.0
+----------------------
+
+Once a release is signed off, the block takes later changes as ECOs on its routed database
+rather than as a new build from RTL. Release 1.0 is the frozen design. Its RTL, bench,
+constraints and flow scripts stay in the tree unedited, so that ``make`` rebuilds its database
+exactly and sign-off still signs it off as ``xmv``. Each ECO is built on top of that database,
+with a patch folder, a script, a build folder and a sign-off configuration of its own.
+
+Revision 2 (release 1.1) is the first ECO. It gives the ID register its block code and layout
+revision fields and raises the revision from 0x01 to 0x02 (Hulun-XMV interface, Registers).
+The revision is a constant in the register read multiplexer, so the netlist change is a few
+gates in the D cone of ``ack_rdata[0]`` and ``ack_rdata[1]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Revision 2
+   * - RTL and bench change
+     - ``eco/rev2/rtl.patch`` and ``eco/rev2/bench.patch``, which ``make`` applies to a copy of the
+       RTL and bench in ``build/rev2``
+   * - reference netlist
+     - the patched copy, synthesized with the frozen design's script and settings, and not placed
+   * - ECO script
+     - in ``eco/rev2/``, run on the frozen design's final database
+   * - results
+     - final database, netlist and GDS in ``build/rev2/results``
+   * - sign-off configuration
+     - ``signoff/xmv_rev2.toml``, name ``xmv_rev2``
+
+The ECO script starts from the frozen design's final database and first removes the filler
+cells. The database is filled, so with every start cell fixed the new cells would find no free
+site. The script then makes the netlist change as a short list of named cell and connection
+edits and places the new cells with every start cell fixed. It destroys the wires of the nets
+whose pins changed and of no other net, routes those nets incrementally, and repairs only what
+they disturb. In R6 and R7 the frozen flow's ECO stage routed the whole block again after a
+single cell change, which is why every other wire is left in place. Last, the script fills the
+rows again and writes its own final database, netlist and GDS. It runs at a pinned thread
+count, so that the route repeats from run to run.
+
+``signoff/xmv_rev2.toml`` includes the same locked limits as ``xmv``. Its design is the patched
+copy, and its ``files.synth`` is the patched synthesis. The ``equiv`` check therefore proves the
+ECO netlist against the changed RTL, and the ``rtl`` check proves it against the patched RTL
+itself. The bench and gatesim checks run the patched bench, which expects 0x584D5602, on the
+patched RTL and on the ECO netlist. The bench compares the ID with a value typed into it from
+Hulun-XMV interface, Registers, and not with the RTL package's constant. The faults check of
+``xmv`` changes that constant alone to 0x584D5603 in a copy of the project, and the bench then
+fails in ``test=ahb`` and ``test=random``.
+
+The configuration's ``[frozen]`` table takes the frozen design's final database as its start and
+keeps placement, pins, pin order, outline and clock tree. No start cell may move or disappear,
+no pin may change its shape, edge or place in the order, the die and core stay as they are, and
+the clock tree keeps its cells, places and sinks. Any start cell that the change must remove or
+resize is listed under ``except``, and the table's reason says why these cells change.
+
+The ECO's own targets are not locked limits. The ID reads 0x584D5602 on the final netlist,
+equivalence passes, and the frozen check's figures ``cells_added``, ``cells_removed``,
+``cells_resized``, ``cells_moved`` and ``nets_rerouted`` stay small. The ECO's run record (R8)
+gives them as measured. Timing is held to the same limits as release 1.0 at SS, TT and FF.
+Release 1.1 is signed off when one ``make signoff`` from an empty build folder ends SIGNOFF PASS
+for both ``xmv`` and ``xmv_rev2``.

@@ -1,15 +1,19 @@
 # Continuous integration: sign-off of the sources, bench and coverage, placement at 1.0 GHz, the floorplan
 # and scan checks, and the four-state and Vt checks
 
-.PHONY: ci ci-signoff ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
+.PHONY: ci ci-signoff ci-signoff-rev2 ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
 
-ci: ci-signoff ci-bench ci-flow
+ci: ci-signoff ci-signoff-rev2 ci-bench ci-flow
 
 # the fetch unit's proof and the directed cases' own checks, each with its self-test
 ci-bench: fetch-proof fetch-proof-selftest sim-case-selftest
 
 ci-signoff:
 	signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage
+
+# revision 2's patched RTL and bench
+ci-signoff-rev2: rev2-sources
+	signoff run signoff/xmv_rev2.toml --only lock,design,bench
 
 ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
          check-withdrawn-selftest check-logs-selftest early fourstate fourstate-selftest \

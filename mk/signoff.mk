@@ -1,33 +1,39 @@
-# The whole block from a clean checkout to GDS, then sign-off and the project's own checks
+# Release 1.0 and revision 2 from a clean checkout to GDS, then sign-off of both and the
+# project's own checks
 #
-# signoff judges the routed block in both modes at SS, TT and FF and records its figures in
+# signoff judges each routed block in both modes at SS, TT and FF and records its figures in
 # runs/signoff.csv. The own checks cover what it does not measure. Every step runs, and the
 # target fails at the end if any of them failed.
 
 OWN_CHECKS = scan-flush scan-flush-selftest fourstate fourstate-selftest vt-mix vt-mix-selftest \
              check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest clock-report \
              clock-report-selftest check-overflow-selftest views check-views check-views-selftest
+OWN_CHECKS_REV2 = scan-flush-rev2 fourstate-rev2 vt-mix-rev2 check-withdrawn-rev2 clock-report-rev2
 
 # signoff runs its checks side by side; it has the machine to itself
 SIGNOFF_JOBS ?= 12
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run signoff-run-rev2 own-checks
 
-signoff: $(RESULTS_DIR)/final.gds
+signoff: $(RESULTS_DIR)/final.gds $(REV2_RESULTS)/synth.v $(REV2_RESULTS)/final.gds $(REV2_IMAGE) $(REV2_ECO_IMAGE)
 	@failed=""; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
-	for check in $(OWN_CHECKS); do \
+	$(MAKE) signoff-run-rev2 || failed="$$failed signoff-run-rev2"; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_REV2); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: signoff and every own check ran; the verdict is the last line of signoff-run"
+	echo "make signoff: signoff and every own check ran; the verdicts are the last lines of signoff-run and signoff-run-rev2"
 
 signoff-run: $(RESULTS_DIR)/final.gds
 	signoff run signoff/xmv.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD_DIR)/signoff.log
 
+signoff-run-rev2: $(REV2_RESULTS)/synth.v $(REV2_RESULTS)/final.gds
+	signoff run signoff/xmv_rev2.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(REV2)/signoff.log
+
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_REV2); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

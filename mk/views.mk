@@ -1,16 +1,18 @@
-# Hand-off views of the final database, and the check of the timing model and abstract against it
+# Hand-off views of the final databases of release 1.0 and revision 2, and the check of their timing
+# models and abstracts against them
 
 VIEWS = $(BUILD_DIR)/views
+REV2_VIEWS = $(REV2)/views
 VIEW_CORNERS = SS TT FF
 view_libs = $(call corner_libs,$(1)) $(MACRO_LIBS) $(subst _SS_,_$(1)_,$(DRIVER_LIB_SLOW))
 
-.PHONY: views check-views check-views-selftest
+.PHONY: views views-rev2 check-views check-views-selftest
 
 # Each Liberty model is written in a session of its own, because with several corners loaded
 # every model gets the slow corner's clock to output. The first corner's session also writes
 # the LEF, the netlist and the SDC. Flow variables stay apart from the script's environment
 # (VIEW_DIR and so on), so that a hand-run `make tcl` keeps the folder it is given.
-views: $(RESULTS_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xmv_$(corner).lib)
+views: $(RESULTS_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xmv_$(corner).lib) views-rev2
 	cp $(RESULTS_DIR)/final.gds $(VIEWS)/xmv.gds
 	ls -l $(VIEWS)
 
@@ -20,10 +22,24 @@ $(VIEWS)/xmv_%.lib: $(RESULTS_DIR)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SH
 	  VIEW_LIBS="$(call view_libs,$*)" \
 	  $(OPENROAD) -log $(BUILD_DIR)/views_$*.log flow/views.tcl
 
-# The check reads the views in CHECKED_VIEWS and builds none, so `make check-views
-# CHECKED_VIEWS=folder` judges any set of them against the final database.
+# Revision 2 from its own final database. The module keeps its name, so the files do too.
+views-rev2: $(REV2_RESULTS)/final.gds $(foreach corner,$(VIEW_CORNERS),$(REV2_VIEWS)/xmv_$(corner).lib)
+	cp $(REV2_RESULTS)/final.gds $(REV2_VIEWS)/xmv.gds
+	ls -l $(REV2_VIEWS)
+
+$(REV2_VIEWS)/xmv_%.lib: $(REV2_RESULTS)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(REV2_VIEWS)
+	RESULTS_DIR=$(REV2_RESULTS) VIEW_DIR=$(REV2_VIEWS) VIEW_CORNER=$* \
+	  VIEW_FIRST=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) VIEW_LIBS="$(call view_libs,$*)" \
+	  $(OPENROAD) -log $(REV2)/views_$*.log flow/views.tcl
+
+# The check reads the views in CHECKED_VIEWS and REV2_CHECKED_VIEWS and builds none, so `make
+# check-views CHECKED_VIEWS=folder` judges any set of them against release 1.0's final database,
+# and REV2_CHECKED_VIEWS=folder against revision 2's.
 CHECKED_VIEWS ?= $(VIEWS)
+REV2_CHECKED_VIEWS ?= $(REV2_VIEWS)
 VIEW_CHECK_DIR = $(BUILD_DIR)/check_views
+REV2_VIEW_CHECK_DIR = $(REV2)/check_views
 VIEW_FILES = xmv.gds xmv.lef xmv.v xmv_func.sdc xmv_shift.sdc \
              $(foreach corner,$(VIEW_CORNERS),xmv_$(corner).lib xmv_$(corner).spef)
 
@@ -44,23 +60,38 @@ view_check_timing = flow/check_views.py timing --corner $(1) --tolerance $(VIEW_
 view_check_lef = flow/check_views.py lef --lef $(1) --pins $(PIN_ORDER_FILE) --horizontal $(PIN_LAYER_HORIZONTAL) \
   --vertical $(PIN_LAYER_VERTICAL) --reach $(PIN_REACH) --supply M9 --obstructed M1 M2 M3 M4 M5 M6 M7 M8
 
-# flat timing of the final database at one corner, with that corner's SPEF from the views
+# flat timing of a final database at one corner, with that corner's SPEF from its views
+# (database, views)
+define view_flat
+CHECK_DB=$(1) CHECK_CORNER=$* CHECK_SPEF=$(2)/xmv_$*.spef CHECK_REPORT=$@ \
+  CHECK_LIBS="$(call view_libs,$*)" CHECK_PORTS="$(VIEW_CHECK_PORTS)" \
+  $(OPENROAD) -log $(@D)/flat_$*.log flow/check_views.tcl
+endef
 $(VIEW_CHECK_DIR)/flat_%.rpt: FORCE
 	@mkdir -p $(@D)
-	CHECK_DB=$(RESULTS_DIR)/final.odb CHECK_CORNER=$* CHECK_SPEF=$(CHECKED_VIEWS)/xmv_$*.spef CHECK_REPORT=$@ \
-	  CHECK_LIBS="$(call view_libs,$*)" CHECK_PORTS="$(VIEW_CHECK_PORTS)" \
-	  $(OPENROAD) -log $(VIEW_CHECK_DIR)/flat_$*.log flow/check_views.tcl
+	$(call view_flat,$(RESULTS_DIR)/final.odb,$(CHECKED_VIEWS))
+$(REV2_VIEW_CHECK_DIR)/flat_%.rpt: FORCE
+	@mkdir -p $(@D)
+	$(call view_flat,$(REV2_RESULTS)/final.odb,$(REV2_CHECKED_VIEWS))
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).rpt)
+# one set of views against the flat reports of its database (views, reports)
+define view_checks
+for file in $(VIEW_FILES); do \
+  test -s $(1)/$$file || { echo "check_views: $(1)/$$file is missing"; failed="$$failed $(1)/$$file"; }; \
+done; \
+$(foreach corner,$(VIEW_CORNERS),$(call view_check_timing,$(corner),$(1)/xmv_$(corner).lib,$(2)/flat_$(corner).rpt) \
+  | tee $(2)/timing_$(corner).txt || failed="$$failed $(1):timing-$(corner)";) \
+$(call view_check_lef,$(1)/xmv.lef) | tee $(2)/lef.txt || failed="$$failed $(1):lef";
+endef
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).rpt) \
+             $(foreach corner,$(VIEW_CORNERS),$(REV2_VIEW_CHECK_DIR)/flat_$(corner).rpt)
 	@failed=""; \
-	for file in $(VIEW_FILES); do \
-	  test -s $(CHECKED_VIEWS)/$$file || { echo "check_views: $(CHECKED_VIEWS)/$$file is missing"; failed="$$failed $$file"; }; \
-	done; \
-	$(foreach corner,$(VIEW_CORNERS),$(call view_check_timing,$(corner),$(CHECKED_VIEWS)/xmv_$(corner).lib,\
-	  $(VIEW_CHECK_DIR)/flat_$(corner).rpt) | tee $(VIEW_CHECK_DIR)/timing_$(corner).txt || failed="$$failed timing-$(corner)";) \
-	$(call view_check_lef,$(CHECKED_VIEWS)/xmv.lef) | tee $(VIEW_CHECK_DIR)/lef.txt || failed="$$failed lef"; \
+	$(call view_checks,$(CHECKED_VIEWS),$(VIEW_CHECK_DIR)) \
+	$(call view_checks,$(REV2_CHECKED_VIEWS),$(REV2_VIEW_CHECK_DIR)) \
 	if [ -n "$$failed" ]; then echo "check-views: failed:$$failed"; exit 1; fi; \
-	echo "check-views: $(CHECKED_VIEWS) holds every view, and its models and abstract agree with the final database"
+	echo "check-views: $(CHECKED_VIEWS) and $(REV2_CHECKED_VIEWS) hold every view, and their models and abstracts" \
+	  "agree with their final databases"
 
 # Each bad input must fail for its own reason. tests/cases/view_faults.py makes them from the
 # views: a model with one arc scaled, an abstract with a pin moved to another edge, one with two
