@@ -618,8 +618,8 @@ Registers are 32-bit words in the ``clk`` domain, reset by ``rst_n`` alone.
    * - 0x000
      - ID
      - RO
-     - 0x584D5601
-     - block code and layout revision, below (the reset value is release 1.0's)
+     - 0x584D5601 or 0x584D5602
+     - block code and layout revision, a constant of the layout, below
    * - 0x004
      - CONFIG
      - RO

@@ -93,13 +93,13 @@ eco_expect hold8618/Y net8617
 eco_expect {ack_rdata\[1\]_reg/D} net8617
 
 set new_cells {
-    eco_rev2_select NOR2x1_ASAP7_75t_L {A _16303_ B _16292_ Y eco_rev2_select}
-    eco_rev2_bit0   OA21x2_ASAP7_75t_L {A1 _16303_ A2 _16292_ B _13623_ Y eco_rev2_bit0}
-    eco_rev2_bit1   OR2x2_ASAP7_75t_L  {A _13622_ B eco_rev2_select Y eco_rev2_bit1}
+    eco_rev2_select NOR2x1_ASAP7_75t_L {A _16303_ B _16292_ Y eco_rev2_word0}
+    eco_rev2_bit0   OA21x2_ASAP7_75t_L {A1 _16303_ A2 _16292_ B _13623_ Y eco_rev2_bit0_d}
+    eco_rev2_bit1   OR2x2_ASAP7_75t_L  {A _13622_ B eco_rev2_word0 Y eco_rev2_bit1_d}
 }
 set moved_pins {
-    hold9023/A eco_rev2_bit0
-    hold8618/A eco_rev2_bit1
+    hold9023/A eco_rev2_bit0_d
+    hold8618/A eco_rev2_bit1_d
 }
 foreach {name master pins} $new_cells {
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -195,32 +195,35 @@ dict for {name net} $touched {
 }
 
 # route of the touched nets
-# The tree's nets carry the non-default rule that the tree builder gave them (double spacing).
-# Read back from the database, their unchanged wires break it at 583 places next to the rails
-# and pins, which the router then tries and fails to clear all over the block (runs/eco_rev2.rst).
-# The rule is taken off for the route and put back afterwards, and no clock wire changes.
+# The tree builder gave the clock nets non-default rules of double spacing. Read back from the
+# database, their unchanged wires break that spacing at 583 places next to the rails and pins
+# of release 1.0, which the router then tries and fails to clear all over the block (revision 2
+# ECO run record). The rules keep their nets and widths, and only their spacing drops to the
+# layers' own for the route.
 global_route -end_incremental
-set rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        if {[dict exists $touched [$net getName]]} {
-            error "eco: [$net getName] has the rule [$rule getName] and is to be routed"
+set spacings {}
+foreach rule [$block getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
         }
-        dict set rules [$net getName] $rule
-        $net setNonDefaultRule NULL
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            lappend spacings $layer_rule [$layer_rule getSpacing]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
     }
 }
-puts "eco: non-default rule off for [dict size $rules] clock nets during the route"
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 8 -verbose 1
+puts "eco: [expr {[llength $spacings] / 2}] layer rules of [llength [$block getNonDefaultRules]] non-default rules at the layers' spacing for the route"
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 if {$violations} {
     error "eco: the route ends with $violations violations ($::env(ECO_DIR)/eco_drc.rpt)"
 }
 
-dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
+foreach {layer_rule spacing} $spacings {
+    $layer_rule setSpacing $spacing
 }
 
 write_db $::env(ECO_DIR)/route.odb
