@@ -61,7 +61,7 @@ $(REV2_RESULTS)/final.gds: $(REV2_RESULTS)/final.odb $(REV2)/klayout.lyt
 	@if grep -q "ERROR\|Traceback" $(REV2)/gds.log; then echo "gds: errors in $(REV2)/gds.log"; rm -f $@; exit 1; fi
 rev2-gds: $(REV2_RESULTS)/final.gds
 
-rev2: $(REV2_RESULTS)/synth.v $(REV2_RESULTS)/final.gds $(REV2_IMAGE) $(REV2_ECO_IMAGE)
+rev2: $(REV2_RESULTS)/synth.v $(REV2_RESULTS)/final.gds $(REV2)/timing.rpt $(REV2_IMAGE) $(REV2_ECO_IMAGE)
 
 # own checks on revision 2: the scan flush and Vt mix of its final netlist, the withdrawn
 # macro in its netlists, and the four-state reset run of its RTL
@@ -82,3 +82,17 @@ $(REV2_IMAGE): $(REV2_RESULTS)/final.odb flow/route_image.py
 $(REV2_ECO_IMAGE): $(REV2_RESULTS)/final.odb eco/rev2/region_image.py
 	$(PYTHON_EXE) eco/rev2/region_image.py $(REV2_RESULTS)/final.def $@ $(REV2)/rerouted_nets.txt \
 	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) 2> $(REV2)/region_image.log
+
+# every path through the new cells at extracted parasitics; the check stops on a miss
+$(REV2)/timing.rpt: $(REV2_RESULTS)/final.odb eco/rev2/timing.tcl
+	$(ECO_ENV_REV2) $(OPENROAD) -log $(REV2)/timing.log eco/rev2/timing.tcl
+	grep '^eco timing' $(REV2)/timing.log > $@
+
+# A margin of a whole period must fail every path, and the check with it.
+.PHONY: eco-timing-selftest
+eco-timing-selftest: $(REV2_RESULTS)/final.odb
+	@if ECO_TIMING_MARGIN=1000 $(ECO_ENV_REV2) $(OPENROAD) eco/rev2/timing.tcl > $(REV2)/timing_fault.log 2>&1; then \
+	  echo "eco timing passed with a margin of 1000 ps"; exit 1; fi
+	@grep -m 1 'eco timing: 5 checks through the new cells miss' $(REV2)/timing_fault.log || \
+	  { tail -n 3 $(REV2)/timing_fault.log; echo "eco timing failed, but not on its margin"; exit 1; }
+	@echo "eco timing failed with a margin of 1000 ps, as it must"

@@ -8,14 +8,14 @@
 OWN_CHECKS = scan-flush scan-flush-selftest fourstate fourstate-selftest vt-mix vt-mix-selftest \
              check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest clock-report \
              clock-report-selftest check-overflow-selftest views check-views check-views-selftest
-OWN_CHECKS_REV2 = scan-flush-rev2 fourstate-rev2 vt-mix-rev2 check-withdrawn-rev2 clock-report-rev2
+OWN_CHECKS_REV2 = scan-flush-rev2 fourstate-rev2 vt-mix-rev2 check-withdrawn-rev2 clock-report-rev2 eco-timing-selftest
 
 # signoff runs its checks side by side; it has the machine to itself
 SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff signoff-run signoff-run-rev2 own-checks
 
-signoff: $(RESULTS_DIR)/final.gds $(REV2_RESULTS)/synth.v $(REV2_RESULTS)/final.gds $(REV2_IMAGE) $(REV2_ECO_IMAGE)
+signoff: $(RESULTS_DIR)/final.gds $(REV2_RESULTS)/synth.v $(REV2_RESULTS)/final.gds $(REV2)/timing.rpt $(REV2_IMAGE) $(REV2_ECO_IMAGE)
 	@failed=""; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) signoff-run-rev2 || failed="$$failed signoff-run-rev2"; \

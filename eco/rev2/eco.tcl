@@ -215,6 +215,22 @@ foreach rule [$block getNonDefaultRules] {
     }
 }
 puts "eco: [expr {[llength $spacings] / 2}] layer rules of [llength [$block getNonDefaultRules]] non-default rules at the layers' spacing for the route"
+
+# The router writes every net back, and it writes the clock nets' pin segments with other TAPER
+# marks than release 1.0's route gave them (97 nets in a trial). Their wires are kept aside and
+# put back unchanged after the route.
+set kept {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        if {[dict exists $touched [$net getName]]} {
+            error "eco: [$net getName] has a non-default rule and is to be routed"
+        }
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        dict set kept [$net getName] $copy
+    }
+}
+puts "eco: wires of [dict size $kept] clock nets kept aside"
 detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations routing violations"
@@ -224,6 +240,9 @@ if {$violations} {
 
 foreach {layer_rule spacing} $spacings {
     $layer_rule setSpacing $spacing
+}
+dict for {name copy} $kept {
+    $copy attach [$block findNet $name]
 }
 
 write_db $::env(ECO_DIR)/route.odb
