@@ -314,3 +314,78 @@ sign-off run record.
        leaves unmasked store bytes undefined.
      - ``make fetch-proof``, ``make sim``, sign-off mutants (the bench run record)
      - done, with the gaps listed in the bench run record
+
+
+Review of the revision 2 ECO plan
+---------------------------------
+
+Revision 2 changes the ID register's revision field as an ECO on release 1.0's routed database
+(Hulun-XMV specification, ECOs after release 1.0). Its plan was reviewed in the same way
+before the ECO was built, and rows E1 to E5 give the findings. R8 is the ECO built on R7's
+final database, and its record is the revision 2 ECO run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 17 17
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - E1
+     - Legalization with every start cell fixed finds no free site, because R7's final database
+       holds 595,741 filler cells and the frozen ECO stage locks them with the other cells.
+     - high
+     - The ECO script removes the filler cells before it places the new cells, and puts them
+       back after the route under their own names, except where a new cell stands. Only then
+       does the filler placement fill the gaps.
+     - R8 (revision 2 ECO run record, legalization lines), the ``[frozen]`` trial on R8
+     - Closed. R8 removed 595,741 filler cells, placed the three cells with at most 0.7 um of
+       legalization, put 595,731 back under their names and placed one new one. ``frozen``
+       found 0 placement changes.
+   * - E2
+     - The ECO's detailed route reroutes the whole block. R6 and R7 stood at 475 and 764
+       violations after 37 and 40 minutes, with 33 to 37 GB.
+     - high
+     - The cause was found first. Read back from the database, the clock nets' non-default
+       rule is checked against their unchanged wires, which break it at 583 places on R7's
+       block without any change, and the router then works on those places over the whole
+       block without clearing them. The ECO script takes the rule off for its route and puts
+       it back, and no clock wire changes. ``nets_rerouted`` is reported as measured, and the
+       slacks are tabled beside release 1.0's.
+     - R8 (revision 2 ECO run record: the router's lines before and after, the rerouted nets,
+       time and memory)
+     - Closed for what the route changes: R8 routed the seven nets with no violation at a peak of
+       19 GB (18 minutes on a quiet machine, 30 beside two sign-off runs), and no other wire
+       changed. Each router iteration still passes over every window of the block, which stays
+       listed.
+   * - E3
+     - Sizing the leaf driver of the SRAM clock pin at 60.5 ps moves the clock of the tightest
+       macro paths, and a driver of its own eats the macro's input hold at FF.
+     - high
+     - The clock change is left out of the ECO. The pin stays a listed weakness, beside the
+       macro's own Liberty limit on it (227 ps).
+     - none
+     - open weakness, listed in the README and the clock tree run record
+   * - E4
+     - A start rebuilt from the release commit's files fails in a shallow clone, and a shared
+       build folder would turn a new synthesis into a new layout.
+     - high
+     - The frozen design stays in the tree unchanged. The RTL and bench changes are patches in
+       ``eco/rev2/`` applied to a copy in ``build/rev2``, and the ECO has its own script, build
+       folder and sign-off configuration ``signoff/xmv_rev2.toml``.
+     - one ``make signoff`` from an empty build folder on one commit, signing off both
+       configurations
+     - Open. R8 was built in R7's build folder, where the content stamps kept the frozen stages,
+       and the single ``make signoff`` from an empty build folder has not been run yet.
+   * - E5
+     - The clock report falls back to placement estimates when its SPEF is missing.
+     - medium
+     - ``make clock-report`` and ``make clock-report-rev2`` take the SPEF of the sign-off run of
+       the configuration that they judge as a prerequisite, and the run must have judged the
+       database as it is now. ``flow/clock_report.tcl`` no longer estimates.
+     - ``make clock-report-selftest`` (missing SPEF, and a sign-off run of other content)
+     - Closed. The self-test fails on both bad inputs, and the reports of R7 and R8 read their
+       own sign-off SPEF.

@@ -530,6 +530,12 @@ check-views`` then holds the timing models and the abstract against the final da
 The views described here were written by the current scripts from the final database of R7,
 release 1.0, in 6.5 minutes.
 
+Revision 2 (release 1.1) has the same set in ``build/rev2/views``, written from its own final
+database. The module keeps its name ``xmv``, so the files keep theirs, and its ports, pins,
+outline and clock tree are those of release 1.0 (the sign-off ``frozen`` check of R8). A chip
+that takes revision 2 swaps the folder and nothing else. Software tells the two apart by the ID
+register (Hulun-XMV interface, Registers).
+
 .. list-table::
    :header-rows: 1
    :widths: 12 26 62

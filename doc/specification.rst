@@ -1246,12 +1246,16 @@ gates in the D cone of ``ack_rdata[0]`` and ``ack_rdata[1]``.
 The ECO script starts from the frozen design's final database and first removes the filler
 cells. The database is filled, so with every start cell fixed the new cells would find no free
 site. The script then makes the netlist change as a short list of named cell and connection
-edits and places the new cells with every start cell fixed. It destroys the wires of the nets
-whose pins changed and of no other net, routes those nets incrementally, and repairs only what
-they disturb. In R6 and R7 the frozen flow's ECO stage routed the whole block again after a
-single cell change, which is why every other wire is left in place. Last, the script fills the
-rows again and writes its own final database, netlist and GDS. It runs at a pinned thread
-count, so that the route repeats from run to run.
+edits, each of which first checks the connection that it expects, and places the new cells with
+every start cell fixed. It destroys the wires of the nets whose pins changed and of no other
+net, and routes those nets incrementally. During that route the clock nets' non-default rules
+keep their widths but take the layers' own spacing, because the router checks the doubled
+spacing again on the unchanged clock wires that it reads back, and finds violations there that
+it cannot clear (the revision 2 ECO run record). Timing is then read at extracted parasitics,
+and only a miss on a path through the changed nets would be repaired. Last, a second script
+puts the start's filler cells back under their own names wherever no new cell stands, fills the
+rest, and writes the final database, netlist and GDS. Both run at a pinned thread count, so that
+the route repeats from run to run.
 
 ``signoff/xmv_rev2.toml`` includes the same locked limits as ``xmv``. Its design is the patched
 copy, and its ``files.synth`` is the patched synthesis. The ``equiv`` check therefore proves the

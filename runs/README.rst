@@ -151,6 +151,16 @@ violations.
      - 0
      - 0
      - 22,190
+   * - R8
+     - revision 2 patches and ECO script of commit 4610a3e, on R7's final database
+     - ECO of three gates and seven nets, GDS, views and release run of ``xmv_rev2``
+       (revision 2)
+     - +5.4 (sign-off, SS)
+     - 0
+     - +12.6 (sign-off, FF)
+     - n/a
+     - 0
+     - 22,190
 
 The classes that R5's whole sign-off run left open, by run (each class's record gives the
 tool's lines, the diagnosis and the fix):
@@ -206,5 +216,9 @@ Records:
 - setup.rst: the setup miss of R5 and the buffer trees rebuilt at placement
 - ir_drop.rst: the static drop of R5, the M7 straps and the chip's feed straps
 - eco.rst: the ECO stage on the routed block, tried on R5 and run on R6 and R7
+- eco_rev2.rst: revision 2 as an ECO on R7's database (R8), and the cause of the whole-block
+  route of R6's and R7's ECO stages
+- drc_classes.rst: the DRC markers of the stock rule classes by rule, R5, R7 and R8
+- drc_eco_rev2.rst: sign-off DRC runs with further seeds over the windows of R8's ECO region
 - signoff.rst: the checks of ``signoff`` run on the tree's databases before routing, the fault
   in the scan reorder that they found, and the whole sign-off runs on the routed block

@@ -18,3 +18,22 @@ xmv,setup_slack_ns,0.005391
 xmv,synth_cells,51056
 xmv,timed_endpoints,54940
 xmv,wire_length_um,699388
+xmv_rev2,bench_beat_latency_cycles,8
+xmv_rev2,bench_beats_per_cycle,1
+xmv_rev2,bench_issue_latency_cycles,8
+xmv_rev2,bench_move256_cycles,8
+xmv_rev2,bench_move256_unaligned_cycles,16
+xmv_rev2,bench_move32_cycles,8
+xmv_rev2,cell_area_um2,10616.6
+xmv_rev2,core_area_um2,42700.2
+xmv_rev2,die_area_um2,43692.9
+xmv_rev2,excepted_endpoints,420
+xmv_rev2,exceptions,14
+xmv_rev2,hold_slack_ns,0.012231
+xmv_rev2,max_delays_ns,1
+xmv_rev2,period_ns,1
+xmv_rev2,power_mw,130.046
+xmv_rev2,setup_slack_ns,0.005371
+xmv_rev2,synth_cells,51175
+xmv_rev2,timed_endpoints,54940
+xmv_rev2,wire_length_um,699424

@@ -515,3 +515,116 @@ every netlist, the floorplan and chains, the clock report at each corner (Clock 
 hand-off views and their check (Hulun-XMV integration notes, Hand-off views), and the
 self-test of each, every one failing on its bad inputs as it must. The target ended ``make
 signoff: signoff and every own check ran``.
+
+
+Revision 2 (R8)
+---------------
+
+R8 is revision 2 built by ``make rev2`` on R7's final database in R7's build folder, whose
+frozen stages the content stamps found current, and judged by ``make signoff-run-rev2``
+(``signoff run signoff/xmv_rev2.toml --record``) at 10 jobs. The configuration includes the
+same locked limits as ``xmv``. Its design is the patched copy in ``build/rev2``, its
+``files.synth`` the patched RTL's synthesis, and its ``[frozen]`` table keeps placement, pins,
+pin order, outline and clock tree against R7's final database, with no cell under ``except``.
+
+A first run, on the route that kept the clock nets' wires as the router wrote them back (the
+revision 2 ECO run record), served as the trial of ``[frozen]``. It ended::
+
+   SIGNOFF PASS xmv_rev2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with ``frozen`` at ``cells_added`` 3, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 104. The check counts the filler cells with the other
+cells: the ten start filler cells that gave way to the new cells, and the one filler cell that
+the ECO placed, count neither as removed nor as added, and ``placement`` passed with 0 changes.
+The 104 rerouted nets were the seven nets of the change and 97 clock nets whose wires the router
+had written back with other TAPER marks on their pin segments, the same shapes otherwise. The
+script now puts those clock wires back as they were, and the run below is on that route.
+
+The whole run on R8 with ``--record`` was started beside the release runs of both
+configurations and a drc run of further seeds, and the machine ran out of memory: the kernel
+stopped it after its ``placement`` check (``Out of memory: Killed process 7421 (python3)``). It
+was not made again in this session. R8 is judged by its release run below, which runs every
+check, and runs/signoff.csv holds the figures of ``xmv_rev2`` that the trial recorded. The
+release run's ``record`` check compares R8's figures with them.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/xmv.toml --release --out build/signoff/release -j 5`` on R7's build, with
+the configuration that now plants the ID constant fault, ended::
+
+   SIGNOFF PASS xmv: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and ``signoff run signoff/xmv_rev2.toml --release --out build/signoff/release_rev2 -j 6`` on
+R8 ended::
+
+   SIGNOFF PASS xmv_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Against the trial, ``faults`` and ``record`` pass here too: the revision field fault of
+``tests/cases/id_revision_fault.patch`` was caught by the patched bench (``register 000 reads
+584d5603, expected 584d5602`` in ``test=ahb``), and ``record`` found R8's figures within 2% of
+the trial's, 21 of 21 items. ``frozen`` measured ``cells_added`` 3, ``cells_removed`` 0,
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 7, and kept placement, pins, pin
+order, outline and clock tree with 0 changes each.
+
+Worst slack of each mode and corner, R7's release run beside R8's (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup R7
+     - Setup R8
+     - Hold R7
+     - Hold R8
+   * - func
+     - SS
+     - +5.4
+     - +5.4
+     - +22.9
+     - +22.3
+   * - func
+     - TT
+     - +108.5
+     - +109.9
+     - +20.1
+     - +18.6
+   * - func
+     - FF
+     - +156.4
+     - +156.4
+     - +12.6
+     - +12.6
+   * - shift
+     - SS
+     - +423.9
+     - +423.6
+     - +22.9
+     - +22.3
+   * - shift
+     - TT
+     - +583.4
+     - +582.0
+     - +20.1
+     - +18.6
+   * - shift
+     - FF
+     - +673.2
+     - +673.2
+     - +12.6
+     - +12.6
+
+The worst paths of R8 end where R7's do (``fab_rd_data[216]`` to
+``u_line_buffer.fabric_data[216]_reg`` for hold at TT, ``rst_n`` to
+``u_reset_sync.rst_n_first_reg`` for setup at TT), far from the change, and yet their slack
+moved by up to 1.5 ps at TT and 0.6 ps at SS. The cause was not traced. Clock slew (49.7 ps at
+TT), port-register skew (39.1, 33.3 and 31.4 ps), IR drop (1.50% and 1.17%), power (130.0 mW),
+coverage and mutants are R7's to the digits shown.
+
+The DRC markers of ``xmv_rev2`` in the stock rule classes are R7's, 77,539 in the same 17 rules
+(``python3 flow/drc_classes.py build/signoff/release_rev2 --name R8 --before build/signoff/xmv
+--before-name R7``), since the default seed draws the same windows and none of them holds the
+ECO region. The windows of the ECO region were judged by further seeds (DRC runs over the ECO
+region). The table by rule and the cause of each class are in the record of the DRC marker
+classes.

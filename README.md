@@ -9,12 +9,55 @@ order. It is one flat ASAP7 block, `xmv`, clocked at 1.0 GHz, with about 51,000 
 SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, because the
 64x256 macro that it was planned on has been withdrawn.
 
-![Routed block, run R7: wiring on M4 to M7 over the cell and macro outlines](runs/xmv_routed.png)
+Release 1.1 is revision 2, an ECO on the routed database of release 1.0 that sets the ID
+register's revision field to 0x02 (0x584D5602). Nothing else in the function differs.
+
+![Routed block, revision 2 (run R8): wiring on M4 to M7 over the cell and macro outlines](runs/xmv_rev2_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.1: revision 2
+
+Revision 2 is built by `make rev2` on release 1.0's final database: the patches in
+`eco/rev2/` change the RTL package's ID constant and the bench's expected value in a copy in
+`build/rev2`, and the ECO script `eco/rev2/eco.tcl` (then `eco/rev2/finish.tcl`) adds three
+gates in the read multiplexer's cones of `ack_rdata[0]` and `ack_rdata[1]`, reroutes the seven
+nets whose pins changed and writes its own final database, netlist and GDS. Its sign-off
+configuration is `signoff/xmv_rev2.toml`, with the same locked limits and a `[frozen]` table
+against release 1.0's final database (Hulun-XMV specification, ECOs after release 1.0).
+
+The figures of revision 2 come from run R8 of commit 4610a3e: `make rev2` on the build folder
+of R7, whose frozen stages the content stamps found current (runs/eco_rev2.rst).
+`signoff run signoff/xmv_rev2.toml --release` on R8 ended `SIGNOFF PASS xmv_rev2: 31 passed;
+not applicable: antenna, rebuilt, levels`, and the same run of `signoff/xmv.toml` on R7 ended
+`SIGNOFF PASS xmv: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+(runs/signoff.rst, Revision 2). The whole run with `--record` on R8 was stopped when the
+machine ran out of memory beside the release runs, so runs/signoff.csv holds the figures of
+`xmv_rev2` from the trial run on the route before the last fix, and the release run's `record`
+check found R8 within them.
+
+ECO size, from sign-off's `frozen` check on R8: 3 cells added, none removed, resized or moved,
+and 7 nets rerouted. The route changed the wires of those seven nets alone and ended with no
+violation, at a peak of 19 GB and 14 threads, in 18 minutes on a quiet machine (30 in R8,
+beside two sign-off runs; runs/eco_rev2.rst).
+
+Closed with revision 2: the ECO stage's whole-block route (R6 and R7 stalled at 475 and 764
+violations). Its cause was the clock nets' non-default rule, whose doubled spacing the router
+checks again on the unchanged clock wires once it reads them back, and the ECO script now
+routes with that spacing at the layers' own. The clock report reads only the sign-off run's
+SPEF of the configuration that it judges.
+
+Open: release 1.1 is not released yet. The release needs one `make signoff` from an empty build
+folder on one commit that signs off both `xmv` and `xmv_rev2`, and that run has not been made.
+The router still passes over every window of the block in each of its two iterations (about 9
+minutes each). R7's own worst paths, far from the change, moved by up to 1.5 ps at TT in R8,
+and the cause was not traced. The SRAM clock pin of `u_line_buffer.u_bank0_lane2.u_ram` reads 60.5 ps at TT,
+which sign-off's clock slew check does not judge, against the macro's own Liberty limit of
+227 ps on that pin (runs/cts.rst). The SRAM models are typical only, so every figure on a path
+through a macro, and the power and IR figures, are estimates.
 
 ## Release 1.0
 
@@ -33,8 +76,9 @@ drop on VSS (R5 3.36%, now 1.17%) and the ECO stage's open nets (R6, now none).
 
 Open, and not judged by sign-off: the clock pin of one SRAM reads 60.5 ps at TT, 0.5 ps over
 the 60 ps that the register clock pins meet, since sign-off's clock slew counts only register
-clock pins (runs/cts.rst). An ECO that adds or moves a cell needs a detailed route of the whole
-block, which stalled at 764 violations in R7's first ECO stage (runs/eco.rst). The SRAM
+clock pins (runs/cts.rst). An ECO that adds or moves a cell needed a detailed route of the whole
+block, which stalled at 764 violations in R7's first ECO stage (runs/eco.rst); revision 2 found
+and removed the cause (Release 1.1 above). The SRAM
 models are typical only, so every figure on a path through a macro, and the power and IR
 figures, are estimates.
 
@@ -55,45 +99,53 @@ of R3's sign-off run. It left the outline unchanged and raised the starting util
 
 ## Targets and results
 
-The figures come from R7, the release run (commit 7469866; stages up to the detailed route of
-commit d663611), except where a row names another run.
+Release 1.0's figures come from R7 (commit 7469866; stages up to the detailed route of commit
+d663611), revision 2's from R8 (commit 4610a3e, on R7's database), except where a row names
+another run. A figure that revision 2 cannot change, because `[frozen]` keeps placement, pins,
+outline and clock tree, is given once.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | R7, `signoff` bench, test=workload (runs/bench.rst, runs/signoff.csv) |
-| 256-byte moves, 8 outstanding, 40-cycle fabric | at most 8.0 cycles per move | 8.000 | same |
-| Beat latency, fabric to store pins | at most 9 cycles | 8 | same |
-| Issue latency, operation to first fetch | at most 8 cycles | 8 | same |
-| Unaligned-source 256-byte moves | fabric bound 16 cycles | 16.000 | same |
-| 32-byte moves | fabric bound 8 cycles | 8.000 | same |
-| Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 after synthesis (46,697 without buffers and ties; 49,263 at RTL freeze, first synthesis 48,606) | R7, `make synth` and `signoff` size |
-| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | R7, `make check-withdrawn` |
-| Die area | at most 43,700 um2 (outline of the RTL freeze) | 43,693 um2 (die 328.914 x 132.840 um) | R7, `signoff` goals |
-| Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | R7, `make check-floorplan` |
-| Aspect ratio | about 2.5:1 | 2.50 | same |
-| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly | R7, `make check-floorplan` and `make scan-flush` on the final netlist |
-| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` and 245 `hclk` cycles | R7, `make fourstate` |
-| SLVT share | at most 32% of cells | 8.9% of the final netlist | R7, `make vt-mix` |
-| Line and branch coverage | at least 90% | 99.8% and 98.8% | R7, `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | R7, `signoff` mutants |
-| Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | `make model` on the frozen RTL's models, not repeated since (doc/protocol_models.rst) |
-| Global route | no overflow | 0, 835,421 um of wire | R7 (runs/route.rst) |
-| Detailed route | no violation | none after 1 h 56 min; 699,388 um of signal wire, 800,174 vias | R7 (runs/route.rst) |
-| Routing, LVS and parasitics | no open, every loaded net extracted | met | R7, `signoff` routing, lvs, parasitics |
-| Setup in both modes at SS, TT and FF, extracted | no violation | met: +5.4, +108.5 and +156.4 ps in `func`, +423.9, +583.4 and +673.2 ps in `shift` | R7, `signoff` slack (runs/signoff.rst) |
-| Hold in both modes at SS, TT and FF, extracted | no violation | met: +22.9, +20.1 and +12.6 ps | R7, `signoff` slack |
-| Slew and capacitance | within Liberty limits | met (worst slew 300.4 ps against 320 ps at SS) | R7, `signoff` electrical |
-| Clock slew | at most 60 ps at TT | 49.7 ps on register clock pins (R6: 75.3 ps); one SRAM clock pin 60.5 ps, not judged by sign-off | R7, `signoff` clocks; the SRAM pin from a separate TT timing (runs/cts.rst) |
-| Port-register skew | at most 50 ps from the mean | 39.1, 33.3 and 31.4 ps at SS, TT and FF (R5: 56.7 ps) | R7, `signoff` clocks |
-| Power | | 130.0 mW at TT, 108.6 mW of it in the macros (their Liberty power and the specification's 2 or 5 mW each) | R7, `signoff` power (workload activity) |
-| Static IR drop | at most 3% per rail | 1.50% on VDD, 1.17% on VSS (R5: 2.51% and 3.36%) | R7, `signoff` ir (runs/ir_drop.rst) |
-| DRC | no error class beyond a stock block's | pass | R7, `signoff` drc |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | R7, `signoff run signoff/xmv.toml --record` (runs/signoff.rst, runs/signoff.csv) |
+| Target | Required | Release 1.0 (R7) | Revision 2 (R8) | Source |
+|---|---|---|---|---|
+| ID register | block code 0x584D56, layout revision | 0x584D5601 | 0x584D5602, in the bench on the patched RTL and on R8's final netlist | `signoff` bench and gatesim |
+| Beat rate, long moves, line-aligned sources | at least 1.0 beat per cycle | 1.000 | 1.000 | `signoff` bench, test=workload (runs/bench.rst, runs/signoff.csv) |
+| 256-byte moves, 8 outstanding, 40-cycle fabric | at most 8.0 cycles per move | 8.000 | 8.000 | same |
+| Beat latency, fabric to store pins | at most 9 cycles | 8 | 8 | same |
+| Issue latency, operation to first fetch | at most 8 cycles | 8 | 8 | same |
+| Unaligned-source 256-byte moves | fabric bound 16 cycles | 16.000 | 16.000 | same |
+| 32-byte moves | fabric bound 8 cycles | 8.000 | 8.000 | same |
+| Cells, QUEUE_DEPTH 8 | about 48,000 | 51,056 after synthesis (46,697 without buffers and ties; 49,263 at RTL freeze, first synthesis 48,606), 68,593 placed | 51,175 in the patched synthesis, which is the equivalence reference and is not placed; 68,596 placed, R7's and the three new gates | `make synth`, `make rev2-synth` and `signoff` size |
+| ECO size | small, reported as measured | | `cells_added` 3, `cells_removed` 0, `cells_resized` 0, `cells_moved` 0, `nets_rerouted` 7 | R8, `signoff` frozen |
+| SRAM macros | 20, none of the withdrawn shape | 20 (16 `fakeram7_128x64`, 4 `fakeram_256x128`); `check_withdrawn` passes on every netlist | the same macros; `check_withdrawn` passes on R8's netlists | `make check-withdrawn`, `make check-withdrawn-rev2` |
+| Die area | at most 43,700 um2 (outline of the RTL freeze) | 43,693 um2 (die 328.914 x 132.840 um) | the same | R7, `signoff` goals; R8, `signoff` frozen outline |
+| Starting utilization | 46% | 46.5% (core 326.754 x 130.680 um; 46.2% at RTL freeze) | the same placement | R7, `make check-floorplan` |
+| Aspect ratio | about 2.5:1 | 2.50 | the same | same |
+| Scan | 16 `clk` chains and 1 `hclk` chain, balanced | 780 or 781 flops on `clk`, 89 on `hclk`; all 17 shift correctly | all 17 shift correctly on R8's final netlist | `make check-floorplan`, `make scan-flush`, `make scan-flush-rev2` |
+| Four-state reset | no control output unknown after reset | 10 control outputs (29 bits) known over 1,000 `clk` and 245 `hclk` cycles | the same on the patched RTL | `make fourstate`, `make fourstate-rev2` |
+| SLVT share | at most 32% of cells | 8.9% of the final netlist | 8.9% | `make vt-mix`, `make vt-mix-rev2` |
+| Line and branch coverage | at least 90% | 99.8% and 98.8% | 99.8% and 98.8% | `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | `signoff` mutants |
+| Protocol models | pass, under 5 minutes each | pass, 10 s, 12 s, 49 s | not affected | `make model` on the frozen RTL's models, not repeated since (doc/protocol_models.rst) |
+| Global route | no overflow | 0, 835,421 um of wire | the incremental global route of the seven nets | R7 (runs/route.rst), R8 (runs/eco_rev2.rst) |
+| Detailed route | no violation | none after 1 h 56 min; 699,388 um of signal wire, 800,174 vias | none after the ECO's route of seven nets; 699,424 um, 800,221 vias | R7 (runs/route.rst), R8 (runs/eco_rev2.rst) |
+| Routing, LVS and parasitics | no open, every loaded net extracted | met | met | `signoff` routing, lvs, parasitics |
+| Setup in both modes at SS, TT and FF, extracted | no violation | met: +5.4, +108.5 and +156.4 ps in `func`, +423.9, +583.4 and +673.2 ps in `shift` | met: +5.4, +109.9 and +156.4 ps in `func`, +423.6, +582.0 and +673.2 ps in `shift` | `signoff` slack (runs/signoff.rst) |
+| Hold in both modes at SS, TT and FF, extracted | no violation | met: +22.9, +20.1 and +12.6 ps | met: +22.3, +18.6 and +12.6 ps | `signoff` slack |
+| Slew and capacitance | within Liberty limits | met (worst slew 300.4 ps against 320 ps at SS) | met | `signoff` electrical |
+| Clock slew | at most 60 ps at TT | 49.7 ps on register clock pins (R6: 75.3 ps); one SRAM clock pin 60.5 ps, not judged by sign-off, against the macro's own limit of 227 ps | 49.7 ps on register clock pins | `signoff` clocks; the SRAM pin from a separate TT timing of R7 (runs/cts.rst) |
+| Port-register skew | at most 50 ps from the mean | 39.1, 33.3 and 31.4 ps at SS, TT and FF (R5: 56.7 ps) | 39.1, 33.3 and 31.4 ps at SS, TT and FF | `signoff` clocks |
+| Power | | 130.0 mW at TT, 108.6 mW of it in the macros (their Liberty power and the specification's 2 or 5 mW each) | 130.0 mW | `signoff` power (workload activity) |
+| Static IR drop | at most 3% per rail | 1.50% on VDD, 1.17% on VSS (R5: 2.51% and 3.36%) | 1.50% on VDD, 1.17% on VSS | `signoff` ir (runs/ir_drop.rst) |
+| DRC | no error class beyond a stock block's | pass, 77,539 markers in stock classes | pass; every window of the ECO region judged in further runs (runs/drc_eco_rev2.rst) | `signoff` drc (runs/drc_classes.rst) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | not made on R8 (stopped when the machine ran out of memory); the trial on the route before the last fix: SIGNOFF PASS, 30 checks pass | `signoff run ... --record` (runs/signoff.rst, runs/signoff.csv) |
+| Release run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, on R7 with the configuration that plants the ID constant fault | SIGNOFF PASS: 31 checks pass | `signoff run ... --release` (runs/signoff.rst) |
 
 ## Status
 
-The block is signed off at R7 (Release 1.0 above). The store port's `st_ready` select is the
-one RTL change since freeze, made for R3's setup miss of 49.2 ps.
+Release 1.0 is signed off at R7. Revision 2 passes sign-off at R8, built on R7's database,
+and release 1.1 waits for the single `make signoff` from an empty build folder (Release 1.1
+above). The store port's `st_ready` select is the one RTL change since freeze, made for R3's
+setup miss of 49.2 ps, and revision 2's ID constant is a patch in `eco/rev2/`, not an edit of
+the frozen RTL.
 
 ## Test command
 
@@ -101,29 +153,41 @@ one RTL change since freeze, made for R3's setup miss of 49.2 ps.
 make ci
 ```
 
-It runs `signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage`, the proof
-that the fetch unit's advance condition needs no `!line_first` term and the checks of the
-directed case files, each with its self-test, then synthesis, floorplan, scan stitching and
-placement at 1.0 GHz (failing on an unconstrained endpoint, a constraint that matches nothing,
-an illegal placement or an unconnected supply), the floorplan and scan-chain check, the
-withdrawn-macro check, the four-state reset simulation and the Vt-mix check, each with its
-self-test, the self-tests of the clock report and the overflow check, and
-`signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
+It runs `signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage` and, on revision
+2's patched copy, `signoff run signoff/xmv_rev2.toml --only lock,design,bench`, the proof that
+the fetch unit's advance condition needs no `!line_first` term and the checks of the directed
+case files, each with its self-test, then synthesis, floorplan, scan stitching and placement at
+1.0 GHz (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
+placement or an unconnected supply), the floorplan and scan-chain check, the withdrawn-macro
+check, the four-state reset simulation and the Vt-mix check, each with its self-test, the
+self-tests of the clock report and the overflow check, and `signoff run --early` on the placed
+database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, scan,
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS (synthesis, floorplan, scan,
 placement, clock trees, global and detailed routing, the ECO stage with its filler cells, GDS),
-runs `signoff run signoff/xmv.toml --record` in both modes at SS, TT and FF, and then the
-project's own checks: the scan flush through all 17 chains, the four-state reset simulation,
-the Vt mix of the final netlist, the withdrawn-macro check on every netlist, the floorplan and
-scan-chain check, the clock report at each corner, and the hand-off views with the check of
-their timing model and abstract against the flat block, each with its self-test. It fails if
-any of them fails.
+then revision 2 on its final database (the patched copy and its synthesis, the ECO script, the
+filler cells, GDS, the timing check of the new cells and the pictures). It runs
+`signoff run signoff/xmv.toml --record` and `signoff run signoff/xmv_rev2.toml --record` in both
+modes at SS, TT and FF, in that order, and then the project's own checks: the scan flush
+through all 17 chains, the four-state reset simulation, the Vt mix of the final netlist, the
+withdrawn-macro check on every netlist, the floorplan and scan-chain check, the clock report at
+each corner, and the hand-off views with the check of their timing model and abstract against
+the flat block, each with its self-test, for both layouts where they differ. It fails if any of
+them fails.
+
+To build one of them: `make eco gds` gives release 1.0's final database and GDS, and
+`make signoff-run` signs it off. `make rev2` gives revision 2 (it builds release 1.0 first
+where that is not current), and `make signoff-run-rev2` signs it off. The ECO's route runs at
+14 threads and takes about 20 minutes.
 
 Other targets: `make sim` (the twelve testbench runs, or `make sim TEST=name`), `make model`
 (the two protocol models), `make fetch-proof`, `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make route` (detailed route), `make eco` (the ECO stage and the final
-database), `make gds`, `make views` (hand-off views), `make check-views`, `make clock-report`,
-`make scan-flush`, `make fourstate`, `make vt-mix`. Every stage keeps its database and reruns
+database), `make gds`, `make views` (hand-off views of both layouts), `make check-views`,
+`make clock-report` and `make clock-report-rev2` (each after its sign-off run, whose SPEF it
+reads), `make scan-flush`, `make fourstate`, `make vt-mix`, and for revision 2
+`make rev2-sources`, `make rev2-synth`, `make scan-flush-rev2`, `make fourstate-rev2`,
+`make vt-mix-rev2`, `make eco-timing-selftest`. Every stage keeps its database and reruns
 only when the content of its inputs or settings changes. The thread counts are settings
 (`NUM_CORES` 8, `ROUTE_CORES` 14), because results repeat exactly only at a fixed count, so
 passing another count to make builds the placement again.
@@ -145,7 +209,8 @@ repository at build time, without the withdrawn `fakeram7_64x256`.
 | `model/` | reference model (SystemVerilog package used by the bench) and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow by stage, pin order, platform setup and the project's own checks |
-| `mk/` | make fragments: simulation, models, CI, scan, four-state, Vt mix, sign-off |
+| `mk/` | make fragments: simulation, models, CI, scan, four-state, Vt mix, views, revision 2, sign-off |
+| `eco/rev2/` | revision 2: RTL and bench patches, the ECO scripts, its timing check and the ECO region's picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes, protocol models |
 | `runs/` | runs table, run records, the sign-off record and layout pictures |
