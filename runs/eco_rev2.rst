@@ -277,8 +277,34 @@ Worst slack of each mode and corner, extracted, R7 beside R8 (ps):
      - +12.6
      - +12.6
 
-The worst paths end where R7's do, far from the change, and still moved by up to 1.4 ps of
-setup and 1.5 ps of hold at TT. The cause was not traced. The paths through the three new cells have hundreds of picoseconds of setup slack and at least
+The worst paths of both layouts are port paths far from the change (``st_data[178]`` out and
+``st_ready`` in for setup, ``fab_rd_data[216]`` in for hold), and they moved by 1.4 ps of setup
+and 1.5 ps of hold at TT and 0.6 ps of hold at SS, but not at FF. Sign-off counts the port
+budgets from the register whose clock arrival lies nearest the mean over all registers, and
+writes it as ``-reference_pin`` into each corner's effective SDC. Those files of the two release
+runs name different registers at SS and TT and the same at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Reference pin, R7
+     - Reference pin, R8
+   * - SS
+     - ``st_data[60]_reg/CLK``
+     - ``u_op_queue.entry_nbytes[1][32]_reg/CLK``
+   * - TT
+     - ``u_line_buffer.written[132]_reg/CLK``
+     - ``u_byte_xbar.coarse_info[30]_reg/CLK``
+   * - FF
+     - ``u_op_queue.desc_select[7]_reg/CLK``
+     - ``u_op_queue.desc_select[7]_reg/CLK``
+
+At TT the new reference's rising arrival is 1.4 ps later (301.3 against 299.9 ps) and its
+arrival at the hold check 1.4 ps earlier (262.9 against 264.3 ps), which is the whole move of
+the port paths. What shifted the mean enough to change the choice between two registers so
+near it was not traced: the clock nets' wires are R7's, as the final DEFs differ in the seven
+changed nets alone. The paths through the three new cells have hundreds of picoseconds of setup slack and at least
 42.3 ps of hold (``build/rev2/timing.rpt``, from ``eco/rev2/timing.tcl``)::
 
    eco timing: max slow slack 435.4 ps through eco_rev2_bit1/Y, from req_addr[2]_reg/QN to ack_rdata[1]_reg/D
