@@ -378,8 +378,9 @@ final database, and its record is the revision 2 ECO run record.
        folder and sign-off configuration ``signoff/xmv_rev2.toml``.
      - one ``make signoff`` from an empty build folder on one commit, signing off both
        configurations
-     - Open. R8 was built in R7's build folder, where the content stamps kept the frozen stages,
-       and the single ``make signoff`` from an empty build folder has not been run yet.
+     - Closed with run R9: one ``make signoff`` from an empty build folder on commit 7d74d83
+       rebuilt release 1.0 and revision 2 and ended SIGNOFF PASS for ``xmv`` and ``xmv_rev2``,
+       every own check of both passing, with R7's and R8's worst slacks to the digits shown.
    * - E5
      - The clock report falls back to placement estimates when its SPEF is missing.
      - medium

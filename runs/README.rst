@@ -161,6 +161,16 @@ violations.
      - n/a
      - 0
      - 22,190
+   * - R9
+     - commit 7d74d83 (release 1.0's frozen design and revision 2's patches and ECO script)
+     - ``make signoff`` from an empty build folder: release 1.0 to GDS, revision 2's ECO, both
+       sign-off runs, own checks, views and release runs (release 1.1)
+     - +5.4 (sign-off, SS)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0
+     - 0
+     - 22,190
 
 The classes that R5's whole sign-off run left open, by run (each class's record gives the
 tool's lines, the diagnosis and the fix):
@@ -216,7 +226,7 @@ Records:
 - setup.rst: the setup miss of R5 and the buffer trees rebuilt at placement
 - ir_drop.rst: the static drop of R5, the M7 straps and the chip's feed straps
 - eco.rst: the ECO stage on the routed block, tried on R5 and run on R6 and R7
-- eco_rev2.rst: revision 2 as an ECO on R7's database (R8), and the cause of the whole-block
+- eco_rev2.rst: revision 2 as an ECO on R7's database (R8) and on R9's rebuild, and the cause of the whole-block
   route of R6's and R7's ECO stages
 - drc_classes.rst: the DRC markers of the stock rule classes by rule, R5, R7 and R8
 - drc_eco_rev2.rst: sign-off DRC runs with further seeds over the windows of R8's ECO region

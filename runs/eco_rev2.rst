@@ -189,6 +189,30 @@ iteration on.
      - 0 after 2 iterations
      - 30 min, beside two sign-off runs
      - 19 GB
+   * - R9, the same script from an empty build folder (7 nets)
+     - 22
+     - 0 after 2 iterations
+     - 19 min, on a quiet machine
+     - 19 GB
+
+R9 is the single ``make signoff`` from an empty build folder on commit 7d74d83, whose ECO
+script is R8's. Its frozen stages rebuilt R7's final database, and the ECO on it read::
+
+   eco: 595741 filler cells removed
+   eco: 7 nets to route: _13622_ _13623_ _16292_ _16303_ eco_rev2_bit0_d eco_rev2_bit1_d eco_rev2_word0
+   eco: 700 layer rules of 70 non-default rules at the layers' spacing for the route
+   eco: wires of 150 clock nets kept aside
+   [INFO DRT-0199]   Number of violations = 22.      (0th iteration)
+   [INFO DRT-0267] cpu time = 02:01:58, elapsed time = 00:09:34, memory = 16962.57 (MB), peak = 18685.79 (MB)
+   [INFO DRT-0199]   Number of violations = 0.       (1st iteration)
+   [INFO DRT-0267] cpu time = 04:04:37, elapsed time = 00:19:07, memory = 17490.39 (MB), peak = 19342.44 (MB)
+   eco: 0 routing violations
+
+with the three new cells at R8's places. Its sign-off run measured the same ECO size as R8's
+(``cells_added`` 3, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 7) and R8's worst slack in every mode and corner (the table below). The
+effective SDC of each of its two sign-off runs names R7's and R8's reference pins at SS and TT,
+so the choice of reference repeats with the layout.
 
 Comparing the nets of R7's and R8's final DEF text, exactly the seven nets above differ, and
 sign-off's ``frozen`` check on R8 counts the rerouted nets below.

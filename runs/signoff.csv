@@ -29,11 +29,11 @@ xmv_rev2,core_area_um2,42700.2
 xmv_rev2,die_area_um2,43692.9
 xmv_rev2,excepted_endpoints,420
 xmv_rev2,exceptions,14
-xmv_rev2,hold_slack_ns,0.012231
+xmv_rev2,hold_slack_ns,0.012586
 xmv_rev2,max_delays_ns,1
 xmv_rev2,period_ns,1
 xmv_rev2,power_mw,130.046
-xmv_rev2,setup_slack_ns,0.005371
+xmv_rev2,setup_slack_ns,0.005391
 xmv_rev2,synth_cells,51175
 xmv_rev2,timed_endpoints,54940
 xmv_rev2,wire_length_um,699424

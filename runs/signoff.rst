@@ -618,7 +618,9 @@ Worst slack of each mode and corner, R7's release run beside R8's (ps):
 The worst paths of R8 end where R7's do (``fab_rd_data[216]`` to
 ``u_line_buffer.fabric_data[216]_reg`` for hold at TT, ``rst_n`` to
 ``u_reset_sync.rst_n_first_reg`` for setup at TT), far from the change, and yet their slack
-moved by up to 1.5 ps at TT and 0.6 ps at SS. The cause was not traced. Clock slew (49.7 ps at
+moved by up to 1.5 ps at TT and 0.6 ps at SS. The move is that of sign-off's port-budget
+reference pin, which names another register at SS and TT in R8 than in R7 (the revision 2 ECO
+run record, Sign-off of R8); what moved the mean clock arrival that picks it was not traced. Clock slew (49.7 ps at
 TT), port-register skew (39.1, 33.3 and 31.4 ps), IR drop (1.50% and 1.17%), power (130.0 mW),
 coverage and mutants are R7's to the digits shown.
 
@@ -628,3 +630,47 @@ The DRC markers of ``xmv_rev2`` in the stock rule classes are R7's, 77,539 in th
 ECO region. The windows of the ECO region were judged by further seeds (DRC runs over the ECO
 region). The table by rule and the cause of each class are in the record of the DRC marker
 classes.
+
+Release 1.1 (R9)
+----------------
+
+R9 is one ``make signoff`` on commit 7d74d83, from a clean clone and an empty build folder on a
+quiet 15-core machine (``NUM_CORES`` 8, ``ROUTE_CORES`` 14). It built release 1.0 from
+synthesis to GDS, then revision 2 (the patched copy and its synthesis, the ECO script, filler
+cells, GDS, the timing check of the new cells and the pictures), and ran both sign-off runs with
+``--record -j 12``, one after the other. They ended::
+
+   SIGNOFF PASS xmv: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS xmv_rev2: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+``lock`` was not applicable there because the clean clone stood where no locked copy of the
+limits lay beside it; ``record`` wrote the figures. The figures of ``xmv`` in runs/signoff.csv
+came out unchanged, and those of ``xmv_rev2`` are now R9's, which differ from the trial's of the
+route before the last fix in ``setup_slack_ns`` (0.005391, before 0.005371) and
+``hold_slack_ns`` (0.012586, before 0.012231). ``frozen`` measured ``cells_added`` 3,
+``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 7, with 0
+changes to placement, pins, pin order, outline and clock tree.
+
+Every worst slack of R9's ``xmv`` equals R7's, and every one of R9's ``xmv_rev2`` equals R8's, in
+both modes at SS, TT and FF (the table of Revision 2 above): the frozen design rebuilt exactly,
+and the ECO repeated at 14 threads.
+
+``make signoff`` then ran every own check of both layouts, and all passed: the scan flush through
+all 17 chains (1,293 shift cycles), the four-state reset simulation, the Vt mix (8.9% SLVT), the
+withdrawn-macro check on every netlist, the floorplan and scan-chain check, the clock report at
+each corner from each sign-off run's SPEF, the hand-off views with the check of their timing
+models at SS, TT and FF and of their abstract, and the timing check of the new cells, each
+self-test failing on its bad inputs as it must. It ended ``make signoff: signoff and every own
+check ran`` with exit status 0, 5 hours 23 minutes after it started.
+
+Release runs
+~~~~~~~~~~~~
+
+On R9's build folder, beside the end of ``make signoff``, with the locked limits beside the
+clone for ``lock``::
+
+   signoff run signoff/xmv.toml --release --out build/signoff/release -j 4
+   SIGNOFF PASS xmv: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff run signoff/xmv_rev2.toml --release --out build/signoff/release_rev2 -j 4
+   SIGNOFF PASS xmv_rev2: 31 passed; not applicable: antenna, rebuilt, levels

@@ -29,32 +29,31 @@ nets whose pins changed and writes its own final database, netlist and GDS. Its 
 configuration is `signoff/xmv_rev2.toml`, with the same locked limits and a `[frozen]` table
 against release 1.0's final database (Hulun-XMV specification, ECOs after release 1.0).
 
-The figures of revision 2 come from run R8 of commit 4610a3e: `make rev2` on the build folder
-of R7, whose frozen stages the content stamps found current (runs/eco_rev2.rst).
-`signoff run signoff/xmv_rev2.toml --release` on R8 ended `SIGNOFF PASS xmv_rev2: 31 passed;
-not applicable: antenna, rebuilt, levels`, and the same run of `signoff/xmv.toml` on R7 ended
-`SIGNOFF PASS xmv: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
-(runs/signoff.rst, Revision 2). The whole run with `--record` on R8 was stopped when the
-machine ran out of memory beside the release runs, so runs/signoff.csv holds the figures of
-`xmv_rev2` from the trial run on the route before the last fix, and the release run's `record`
-check found R8 within them.
+Release 1.1 is run R9 of commit 7d74d83: one `make signoff` from an empty build folder built
+release 1.0 to GDS and revision 2 on its final database, and ended
+`SIGNOFF PASS xmv: 28 passed` and `SIGNOFF PASS xmv_rev2: 29 passed`, with every own check of
+both layouts passing. `signoff run --release` on the same build ended
+`SIGNOFF PASS xmv: 30 passed` and `SIGNOFF PASS xmv_rev2: 31 passed` (runs/signoff.rst, Release 1.1). R9's
+figures equal R7's for release 1.0 and R8's for revision 2 in every worst slack, so the frozen
+design rebuilds exactly and the ECO repeats; runs/signoff.csv holds R9's.
 
-ECO size, from sign-off's `frozen` check on R8: 3 cells added, none removed, resized or moved,
-and 7 nets rerouted. The route changed the wires of those seven nets alone and ended with no
-violation, at a peak of 19 GB and 14 threads, in 18 minutes on a quiet machine (30 in R8,
-beside two sign-off runs; runs/eco_rev2.rst).
+ECO size, from sign-off's `frozen` check on R8 and on R9: 3 cells added, none removed, resized
+or moved, and 7 nets rerouted. The route changed the wires of those seven nets alone and ended
+with no violation, at a peak of 19 GB and 14 threads, in 19 minutes on a quiet machine in R9
+(runs/eco_rev2.rst).
 
 Closed with revision 2: the ECO stage's whole-block route (R6 and R7 stalled at 475 and 764
 violations). Its cause was the clock nets' non-default rule, whose doubled spacing the router
 checks again on the unchanged clock wires once it reads them back, and the ECO script now
 routes with that spacing at the layers' own. The clock report reads only the sign-off run's
-SPEF of the configuration that it judges.
+SPEF of the configuration that it judges. The single `make signoff` from an empty build folder
+that signs off both configurations is R9.
 
-Open: release 1.1 is not released yet. The release needs one `make signoff` from an empty build
-folder on one commit that signs off both `xmv` and `xmv_rev2`, and that run has not been made.
-The router still passes over every window of the block in each of its two iterations (about 9
-minutes each). R7's own worst paths, far from the change, moved by up to 1.5 ps at TT in R8,
-and the cause was not traced. The SRAM clock pin of `u_line_buffer.u_bank0_lane2.u_ram` reads 60.5 ps at TT,
+Open: the router still passes over every window of the block in each of its two iterations
+(about 9 minutes each). R7's own worst paths, far from the change, moved by up to 1.5 ps at TT
+in R8 (and again in R9), because sign-off's port-budget reference pin, the register nearest the
+mean clock arrival, is another register in revision 2 at SS and TT; what moved the mean was not
+traced. The SRAM clock pin of `u_line_buffer.u_bank0_lane2.u_ram` reads 60.5 ps at TT,
 which sign-off's clock slew check does not judge, against the macro's own Liberty limit of
 227 ps on that pin (runs/cts.rst). The SRAM models are typical only, so every figure on a path
 through a macro, and the power and IR figures, are estimates.
@@ -101,7 +100,8 @@ of R3's sign-off run. It left the outline unchanged and raised the starting util
 
 Release 1.0's figures come from R7 (commit 7469866; stages up to the detailed route of commit
 d663611), revision 2's from R8 (commit 4610a3e, on R7's database), except where a row names
-another run. A figure that revision 2 cannot change, because `[frozen]` keeps placement, pins,
+another run. R9 (commit 7d74d83, `make signoff` from an empty build folder) gave the same worst
+slacks, ECO size and recorded figures for both. A figure that revision 2 cannot change, because `[frozen]` keeps placement, pins,
 outline and clock tree, is given once.
 
 | Target | Required | Release 1.0 (R7) | Revision 2 (R8) | Source |
@@ -136,16 +136,16 @@ outline and clock tree, is given once.
 | Power | | 130.0 mW at TT, 108.6 mW of it in the macros (their Liberty power and the specification's 2 or 5 mW each) | 130.0 mW | `signoff` power (workload activity) |
 | Static IR drop | at most 3% per rail | 1.50% on VDD, 1.17% on VSS (R5: 2.51% and 3.36%) | 1.50% on VDD, 1.17% on VSS | `signoff` ir (runs/ir_drop.rst) |
 | DRC | no error class beyond a stock block's | pass, 77,539 markers in stock classes | pass; every window of the ECO region judged in further runs (runs/drc_eco_rev2.rst) | `signoff` drc (runs/drc_classes.rst) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | not made on R8 (stopped when the machine ran out of memory); the trial on the route before the last fix: SIGNOFF PASS, 30 checks pass | `signoff run ... --record` (runs/signoff.rst, runs/signoff.csv) |
-| Release run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, on R7 with the configuration that plants the ID constant fault | SIGNOFF PASS: 31 checks pass | `signoff run ... --release` (runs/signoff.rst) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (R7, and again in R9) | SIGNOFF PASS: 29 checks pass (R9; not made on R8) | `make signoff` (runs/signoff.rst, runs/signoff.csv) |
+| Release run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, on R7 with the configuration that plants the ID constant fault; 30 checks pass on R9 | SIGNOFF PASS: 31 checks pass on R8; 31 checks pass on R9 | `signoff run ... --release` (runs/signoff.rst) |
 
 ## Status
 
-Release 1.0 is signed off at R7. Revision 2 passes sign-off at R8, built on R7's database,
-and release 1.1 waits for the single `make signoff` from an empty build folder (Release 1.1
-above). The store port's `st_ready` select is the one RTL change since freeze, made for R3's
-setup miss of 49.2 ps, and revision 2's ID constant is a patch in `eco/rev2/`, not an edit of
-the frozen RTL.
+Release 1.0 is signed off at R7 and release 1.1 (revision 2) at R9, one `make signoff` from an
+empty build folder on commit 7d74d83 that rebuilt release 1.0 exactly and signed off both
+configurations. The store port's `st_ready` select is the one RTL change since freeze, made
+for R3's setup miss of 49.2 ps, and revision 2's ID constant is a patch in `eco/rev2/`, not an
+edit of the frozen RTL.
 
 ## Test command
 
