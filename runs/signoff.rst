@@ -674,3 +674,9 @@ clone for ``lock``::
 
    signoff run signoff/xmv_rev2.toml --release --out build/signoff/release_rev2 -j 4
    SIGNOFF PASS xmv_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Not repeated on R9: the drc runs with further seeds over the windows of the ECO region were made
+on R8 (DRC runs over the ECO region), and R8's build folder was no longer there to compare R9's
+final DEF with R8's. R9's ECO placed the three cells at R8's places, rerouted the same seven
+nets and gave R8's slacks and ``frozen`` figures, but that the seven nets took R8's exact wires
+was not checked.
