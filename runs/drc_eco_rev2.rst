@@ -146,3 +146,6 @@ Not checked: the 276 windows of the present build that none of seeds 3 to 5 drew
 186 between them), and the draw of R8's whole sign-off run with the default seed, which was not
 in hand when these runs were made. The script reads no wire with a non-default rule and no via
 defined in the DEF, and stops if a rerouted net has one. None of the seven does.
+
+R9, the release build of revision 2, was judged again with seed 5 alone, and both ECO windows
+were judged with no marker outside the stock classes (the sign-off run record, Release 1.1).

@@ -675,8 +675,16 @@ clone for ``lock``::
    signoff run signoff/xmv_rev2.toml --release --out build/signoff/release_rev2 -j 4
    SIGNOFF PASS xmv_rev2: 31 passed; not applicable: antenna, rebuilt, levels
 
-Not repeated on R9: the drc runs with further seeds over the windows of the ECO region were made
-on R8 (DRC runs over the ECO region), and R8's build folder was no longer there to compare R9's
-final DEF with R8's. R9's ECO placed the three cells at R8's places, rerouted the same seven
-nets and gave R8's slacks and ``frozen`` figures, but that the seven nets took R8's exact wires
-was not checked.
+DRC of the ECO region on R9: ``signoff run signoff/xmv_rev2.toml --only drc --seed 5 --out
+build/signoff/drc_seed5 -j 4`` on R9's revision 2 ended ``PASS  drc  3 of 3 items passed``
+(76,491 markers in the 17 stock rules of its 93 windows, not judged), and
+``eco/rev2/drc_windows.py`` with that run alone found both windows of the ECO region judged::
+
+   window 27,2 x 269.111 to 279.079 y 18.977 to 28.466: _13623_, _16292_, _16303_, eco_rev2_bit0, eco_rev2_bit0_d, eco_rev2_select, eco_rev2_word0; judged by build/signoff/drc_seed5
+   window 27,3 x 269.111 to 279.079 y 28.466 to 37.954: _13622_, _13623_, _16303_, eco_rev2_bit0_d, eco_rev2_bit1, eco_rev2_bit1_d, eco_rev2_word0; judged by build/signoff/drc_seed5
+   drc_windows: every one of the 2 ECO windows was judged
+
+Not checked on R9: R8's build folder was no longer there, so R9's final DEF was not compared
+with R8's. R9's ECO placed the three cells at R8's places, rerouted the same seven nets and gave
+R8's slacks and ``frozen`` figures, but that the seven nets took R8's exact wires was not
+checked.
