@@ -618,7 +618,7 @@ Registers are 32-bit words in the ``clk`` domain, reset by ``rst_n`` alone.
    * - 0x000
      - ID
      - RO
-     - 0x584D5601 or 0x584D5602
+     - 0x584D5601, 0x584D5602 or 0x584D5603
      - block code and layout revision, a constant of the layout, below
    * - 0x004
      - CONFIG
@@ -696,9 +696,13 @@ Writes to read-only registers are ignored, with OKAY.
    * - 0x02
      - revision 2, release 1.1
      - 0x584D5602
+   * - 0x03
+     - revision 3, release 1.2
+     - 0x584D5603
 
-Software and test tell the two layouts apart by the revision field. Nothing else in the function
-differs between them, so every other port, register and rule in this document holds for both.
+Software and test tell the three layouts apart by the revision field. Nothing else in the
+function differs between them, so every other port, register and rule in this document holds
+for all three.
 
 .. list-table:: CONFIG
    :header-rows: 1

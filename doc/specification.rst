@@ -1217,8 +1217,38 @@ ECOs after release 1.0
 Once a release is signed off, the block takes later changes as ECOs on its routed database
 rather than as a new build from RTL. Release 1.0 is the frozen design. Its RTL, bench,
 constraints and flow scripts stay in the tree unedited, so that ``make`` rebuilds its database
-exactly and sign-off still signs it off as ``xmv``. Each ECO is built on top of that database,
-with a patch folder, a script, a build folder and a sign-off configuration of its own.
+exactly and sign-off still signs it off as ``xmv``. Each ECO is built on the final database of
+the layout before it, with a patch folder, a script, a build folder and a sign-off configuration
+of its own, and no ECO edits an earlier one. Every earlier layout therefore still builds and
+signs off as it did at its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 16 28
+
+   * - Layout
+     - Release
+     - Built from
+     - ID register
+     - Sign-off configuration
+   * - release 1.0
+     - 1.0
+     - the RTL, by the flow
+     - 0x584D5601
+     - ``signoff/xmv.toml``, ``xmv``
+   * - revision 2
+     - 1.1
+     - release 1.0's final database
+     - 0x584D5602
+     - ``signoff/xmv_rev2.toml``, ``xmv_rev2``
+   * - revision 3
+     - 1.2
+     - revision 2's final database
+     - 0x584D5603
+     - ``signoff/xmv_rev3.toml``, ``xmv_rev3``
+
+Revision 2 changes the ID register alone. Revision 3 is the base-layer revision that puts spare
+cells into the block and makes the revision field programmable by wiring (Revision 3, below).
 
 Revision 2 (release 1.1) is the first ECO. It gives the ID register its block code and layout
 revision fields and raises the revision from 0x01 to 0x02 (Hulun-XMV interface, Registers).
@@ -1278,3 +1308,347 @@ equivalence passes, and the frozen check's figures ``cells_added``, ``cells_remo
 gives them as measured. Timing is held to the same limits as release 1.0 at SS, TT and FF.
 Release 1.1 is signed off when one ``make signoff`` from an empty build folder ends SIGNOFF PASS
 for both ``xmv`` and ``xmv_rev2``.
+
+
+Revision 3
+----------
+
+Release 1.0 and revision 2 carry no spare cells, so any logic fix, however small, needs new
+cells and with them new base layers. Revision 3 (release 1.2) is the base-layer revision that
+puts spare cells into the block, so that a fix found late, or found in silicon, can be made in
+metal and vias alone. It is an all-layer ECO on revision 2's final database, in the same way as
+revision 2 is on release 1.0's. Its one function change is the layout revision, 0x03, so that
+the ID register reads 0x584D5603 (Hulun-XMV interface, Registers). Release 1.0 and revision 2
+stay in the tree unedited, and both still build and sign off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Revision 3
+   * - RTL and bench change
+     - ``eco/rev3/rtl.patch`` (the revision constant) and ``eco/rev3/bench.patch`` (the ID that
+       the bench expects), which ``make`` applies to a copy of the RTL and bench in
+       ``build/rev3``
+   * - ECO script
+     - in ``eco/rev3/``, run on revision 2's final database
+   * - sign-off configuration
+     - ``signoff/xmv_rev3.toml``, name ``xmv_rev3``
+   * - spare cells
+     - ``spare_<island>_<kind>_<n>`` (for example ``spare_i12_nand2_0``), and the island's tie
+       cell ``spare_<island>_tie``
+   * - revision field
+     - tie nets ``revision_one`` and ``revision_zero``
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells stand in small islands. Every placed standard cell must lie within 30 um,
+Manhattan, of a spare of every kind, so that a fix never has to run a longer wire to reach one.
+The islands are placed by region rather than on one regular grid, because the macros leave
+no regular pitch that reaches every cell. In the west, columns 0 and 1 of the line buffer, and
+columns 2 and 3, face each other across 20 um channels, which leave 16 um of rows between the
+2 um halos, while columns 1 and 2 stand back to back with no rows between them. In the middle,
+the translation macros run from y 46 um up to the north edge, and their channels of about 12 um
+leave 8 um of rows. The rest of the cells lie in the 9 um strip along the west edge, in the
+strips of about 21 um north and south of the array, in the strip of about 46 um under the
+translation macros, and in the open east third.
+
+As an example, take a 30 by 30 um grid and drop every point that falls on a macro or its halo.
+The rows of the source channel (x 143 to 151 um) and of the destination channel (x 192 to
+200 um) lie 41 to 57 um apart, and no multiple of 30 um falls in that span, so at most one of
+the two channels gets a column of points. Nothing reaches the other channel from the north,
+where its macros meet the edge, so every cell in it more than 30 um above the strip under the
+macros, that is above y of about 74 um, is out of reach.
+
+The revision 3 ECO script therefore finds the islands from the block as it stands, by query on
+the database and not from typed coordinates. It reads the rows and the free sites that the
+macros and their halos leave, and the placed standard cells that must be reached. For each
+window of sign-off's DRC grid (Tie-off, below) it tries an island in the free sites nearest the
+window's centre, and then takes windows until every placed standard cell is within reach of
+one island. The islands thus follow the channels and strips where the cells are. The revision 3
+run record gives their count and the number of spare cells.
+
+A standard island holds the kinds that small logic fixes use, all LVT at small drives, and
+its own tie cell. The buffer of drive 4 serves load fixes, and the flip-flop a fix that needs a
+register (The spare flip-flop, below). Standard islands are named ``i00`` onwards and fast
+islands (below) ``f00`` onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - 1
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - 1
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+   * - ``buf4``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+The reach is held by the project's spare reach check (in ``eco/rev3/``, run by ``make
+signoff``). It measures the Manhattan distance from every placed standard cell to the nearest
+spare of each kind and fails when any distance exceeds 30 um. It also tables, for each island,
+the worst setup slack at SS of the cells that it serves. That slack says whether a fix through
+the island can meet timing (Cost of a spare fix, below).
+
+Fast islands
+~~~~~~~~~~~~
+
+The regions of the known timing risks are the operation queue and fault priority, the
+translation channels and the strip under the translation macros, and the store port. There an
+island's served slack can lie below the cost of a fix with an LVT spare 30 um away. The ECO
+adds fast islands over the cells whose served slack is below that cost, denser, within a
+shorter reach, and with SLVT gates at drive 2 where the kind has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_SL``
+     - 2
+   * - ``nand2``
+     - ``NAND2x2_ASAP7_75t_SL``
+     - 2
+   * - ``nor2``
+     - ``NOR2x2_ASAP7_75t_SL``
+     - 2
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_SL``
+     - 1
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_SL``
+     - 1
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_SL``
+     - 1
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_SL``
+     - 1
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+How many fast islands there are and where they stand comes from the revision 3 run record. Their
+SLVT cells count against the 32% cap on SLVT cells, against which revision 2 stands at 8.9%
+(``make vt-mix-rev2``).
+
+Tie-off
+~~~~~~~
+
+Every input of a spare is tied low through its island's own tie cell, never straight to a rail,
+and every output is left open. A fix that takes a spare cuts the inputs that it needs from the
+tie net and wires them, and the output, into the logic. The spares are marked do-not-touch, so
+that no repair step of a later run removes or resizes them.
+
+Each island's cells and tie wiring stand inside one window of sign-off's fixed DRC grid, which
+cuts the die into 33 by 14 windows of about 9.97 by 9.49 um. An island therefore costs one
+window to judge. Sign-off's ``drc`` judges a weighted draw of the windows for each seed, so the
+windows that hold islands are judged by a fixed set of further seeds run outside ``make
+signoff``. Revision 2's window script, carried over, lists which seed judged which window and
+names the windows left, and the revision 3 run record states them.
+
+The spare flip-flop
+~~~~~~~~~~~~~~~~~~~
+
+The flip-flop of a standard island is an ``SDFHx1`` with its clock, scan enable, scan input and
+D tied low, so it never toggles and takes no power from the clock tree. It stands outside the
+scan chains. The floorplan and scan check accepts a tied ``spare_*`` flip-flop outside the
+chains and still fails any working flop outside them.
+
+A fix that takes the flip-flop splices it, by wiring, into the nearest chain of its own clock
+domain, so the chains of that domain then differ in length by at most one flop more than
+before. It connects the scan enable to ``scan_en``. It connects the clock to a leaf of the right
+tree, which is an ungated ``clk`` leaf or the gated leaf of the logic that the flop joins, and
+not simply the nearest leaf. Near the register file the nearest leaf may be the gated read-data
+leaf, which clocks only on register reads, or a leaf of the ``hclk`` tree, which would put the
+flop in the other domain with no synchronizer.
+
+Revision field
+~~~~~~~~~~~~~~
+
+In release 1.0 and revision 2 the layout revision is a constant folded into the register read
+multiplexer, so changing it takes new gates. From revision 3 each of the eight revision bits
+reaches the read multiplexer from one of two tie nets, ``revision_one`` (driven by a
+``TIEHIx1``) and ``revision_zero`` (driven by a ``TIELOx1``), each with its own tie cell near
+the register file.
+
+Revision 3 removes revision 2's three gates (``eco_rev2_select``, ``eco_rev2_bit0`` and
+``eco_rev2_bit1``) and puts an eight-bit selection into the D cones of ``ack_rdata[7:0]``. A
+NOR2 and an OR2 of the two address-decode nets that revision 2's select takes (address bits 11
+to 3 clear, and bit 2 clear) give the select of register word 0 and its complement. Each bit
+then has an ``AO22x1`` whose output is (word 0 AND revision bit) OR (NOT word 0 AND the bit's
+original D), where the original D is release 1.0's. Revision 3 wires bits 0 and 1 to
+``revision_one`` and bits 2 to 7 to ``revision_zero``, which reads 0x03. A later revision
+changes the field by moving bit inputs between the two tie nets, by wiring alone. A revision
+0x04, for example, moves bits 0 and 1 to ``revision_zero`` and bit 2 to ``revision_one``.
+
+Cost of a spare fix
+~~~~~~~~~~~~~~~~~~~
+
+A fix that takes a spare at Manhattan distance d from the logic that it joins adds three
+delays to its path at SS:
+
+* the spare's own delay, driving d of wire back and one input pin,
+* the RC delay of the wire there and back (2d), and
+* the extra delay of the existing driver under the added load of d of wire and the spare's
+  input pin.
+
+``eco/rev3/spare_cost.py`` derives them from the flow's SS Liberty files (LVT and SLVT, 0.63 V,
+100 C) by interpolation in their NLDM tables, and from the signal wire RC of the flow's
+estimates (the kit's ``set_wire_rc -signal``, 32.32 ohm and 0.1733 fF per um, which the flow's
+session setup sources). It takes the worst of rise and fall over every arc, an input slew of
+40 ps at the spare and at the driver, a driver of the spare's own cell with a base load of two
+input pins and 10 um of wire, a load pin that is one input of an x1 NAND2 of the same Vt, and
+each wire leg as 0.69 R (C/2 + pin). The pin capacitances are read from the same files
+(0.957 fF for the LVT ``NAND2x1``, 0.986 fF for the SLVT one, 2.030 fF for the SLVT ``NAND2x2``
+and 1.190 fF for the SLVT ``INVx2``). The table is the script's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare and driver
+     - d (um)
+     - Spare (ps)
+     - Wire there and back (ps)
+     - Driver, added load (ps)
+     - Cost (ps)
+     - Driver's slew with the added load (ps)
+     - Cost with the spare at that slew (ps)
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 30
+     - 51.0
+     - 4.8
+     - 31.2
+     - 87.0
+     - 124.2
+     - 111.6
+   * - ``NAND2x2_ASAP7_75t_SL``
+     - 10
+     - 22.1
+     - 1.1
+     - 9.1
+     - 32.2
+     - 52.2
+     - 34.7
+   * - ``NAND2x2_ASAP7_75t_SL``
+     - 15
+     - 24.2
+     - 1.9
+     - 11.0
+     - 37.1
+     - 56.2
+     - 40.5
+   * - ``NAND2x2_ASAP7_75t_SL``
+     - 20
+     - 26.3
+     - 2.9
+     - 12.9
+     - 42.1
+     - 60.2
+     - 46.6
+   * - ``INVx2_ASAP7_75t_SL``
+     - 10
+     - 16.1
+     - 0.9
+     - 7.5
+     - 24.5
+     - 42.2
+     - 24.8
+   * - ``INVx2_ASAP7_75t_SL``
+     - 15
+     - 18.6
+     - 1.6
+     - 9.5
+     - 29.7
+     - 46.1
+     - 30.5
+   * - ``INVx2_ASAP7_75t_SL``
+     - 20
+     - 20.9
+     - 2.5
+     - 11.4
+     - 34.9
+     - 50.0
+     - 36.4
+
+An LVT spare at the standard reach of 30 um costs 87.0 ps. Its parts come out close to the
+estimate that revision 3 was planned with (about 49 ps for the spare, 5 ps of wire and 29 ps
+on the x1 driver), but their sum lies above the 55 to 80 ps that the estimate gave for the
+whole. The input slew of 40 ps is optimistic, too. Under the added load the x1 driver's output
+slew reaches 124.2 ps, and with the spare at that slew the fix costs 111.6 ps. The fast SLVT
+spares cost 24.5 to 46.6 ps at 10 to 20 um.
+
+The block's worst setup slack is +5.4 ps at SS in ``func``, on the path from
+``u_byte_xbar.coarse_info[12]_reg`` to ``beat_data[1]_reg`` (release 1.0's sign-off in run R7,
+and the same in revision 2's). Even the cheapest case in the table, an SLVT inverter 10 um
+away, costs 24.5 ps, so no spare can serve the tightest paths. A fix on such a path needs slack
+won back elsewhere on the path first, or a new base-layer revision. For every other fix, the
+spare reach check's served slack of each island, set against the cost of its kind at its
+distance in the table, says which islands can serve it.
+
+Metal-only revisions
+~~~~~~~~~~~~~~~~~~~~
+
+From revision 4 on, revisions are metal-only ECOs on the final database of revision 3 or a
+later one. They keep the placement of every cell, spares included, the base layers and the
+pins, and change only the wires and vias of the routing layers. A fix reconnects spare inputs
+from their island's tie net to the logic and wires their outputs in, and a new layout revision
+moves bit inputs of the revision field between ``revision_one`` and ``revision_zero``.
+
+Sign-off of revision 3
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/xmv_rev3.toml`` includes the same locked limits as ``xmv``. Its design is the patched
+copy, and its ``files.synth`` is the patched synthesis, so ``equiv`` proves the ECO netlist
+against the changed RTL, as for revision 2. The bench and gatesim checks run the patched bench,
+which expects 0x584D5603.
+
+Its ``[frozen]`` table takes revision 2's final database as its start and keeps placement, pins,
+pin order, outline and clock tree. Under ``except`` stand revision 2's three gates that the new
+selection replaces, and the spare flip-flops, which the clock-tree comparison counts as added
+sinks although their clocks are tied low, each with its reason. The figures ``cells_added``,
+``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted`` are reported as
+measured. ``cells_added`` is expected near the number of spare cells, and ``nets_rerouted``
+near the number of tie nets and nets of the revision field. How ``equiv``, ``rtl``, ``lvs``,
+``electrical``, ``gatesim`` and ``frozen`` treat spares with open outputs, and the tied
+flip-flop in particular, is tried on one island before all of them are inserted, and the
+revision 3 run record gives the outcome.
+
+Timing, slew, IR drop and power are held to the same limits at SS, TT and FF. The spares add no
+path, so every worst slack outside the revision field is expected to equal revision 2's, and
+the run record traces any that moves.

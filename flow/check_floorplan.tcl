@@ -274,7 +274,35 @@ for {set k 0} {$k < 17} {incr k} {
     }
     dict lappend lengths $domain $length
 }
-set unchained [expr {[llength $flops] - [dict size $chained]}]
+# A spare flip-flop (spare_*) stands outside the chains while its clock, scan enable and scan
+# input are tied low through a tie cell; any other flop outside them is a working flop and fails.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+set tied_spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match $::env(SCAN_FLOP_PATTERN) [[$inst getMaster] getName]]
+            && ![dict exists $chained [$inst getName]]} {
+        set tied 1
+        foreach pin {CLK SE SI} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || ![tied_low $iterm]} {
+                set tied 0
+            }
+        }
+        if {$tied} {
+            incr tied_spares
+        } else {
+            lappend chain_errors "[$inst getName] is a spare flop outside the chains whose clock, scan enable or scan input is not tied low"
+        }
+    }
+}
+set unchained [expr {[llength $flops] - [dict size $chained] - $tied_spares}]
 foreach domain {clk hclk} {
     set domain_lengths [dict get $lengths $domain]
     if {[llength $domain_lengths] && [tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] > 1} {
@@ -282,7 +310,7 @@ foreach domain {clk hclk} {
     }
 }
 verdict [expr {[llength $chain_errors] == 0 && $unchained == 0}] \
-    "17 scan chains, clk lengths [dict get $lengths clk], hclk [dict get $lengths hclk], $unchained flops outside them"
+    "17 scan chains, clk lengths [dict get $lengths clk], hclk [dict get $lengths hclk], $unchained flops outside them, and $tied_spares tied spare flops"
 foreach error [lrange $chain_errors 0 9] {
     puts "    $error"
 }

@@ -1,9 +1,9 @@
 # Continuous integration: sign-off of the sources, bench and coverage, placement at 1.0 GHz, the floorplan
 # and scan checks, and the four-state and Vt checks
 
-.PHONY: ci ci-signoff ci-signoff-rev2 ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
+.PHONY: ci ci-signoff ci-signoff-rev2 ci-signoff-rev3 ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
 
-ci: ci-signoff ci-signoff-rev2 ci-bench ci-flow
+ci: ci-signoff ci-signoff-rev2 ci-signoff-rev3 ci-bench ci-flow
 
 # the fetch unit's proof and the directed cases' own checks, each with its self-test
 ci-bench: fetch-proof fetch-proof-selftest sim-case-selftest
@@ -14,6 +14,10 @@ ci-signoff:
 # revision 2's patched RTL and bench
 ci-signoff-rev2: rev2-sources
 	signoff run signoff/xmv_rev2.toml --only lock,design,bench
+
+# revision 3's patched RTL and bench
+ci-signoff-rev3: rev3-sources
+	signoff run signoff/xmv_rev3.toml --only lock,design,bench
 
 ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
          check-withdrawn-selftest check-logs-selftest early fourstate fourstate-selftest \
