@@ -1,5 +1,6 @@
-# Continuous integration: sign-off of the sources, bench and coverage, placement at 1.0 GHz, the floorplan
-# and scan checks, and the four-state and Vt checks
+# Continuous integration: sign-off of the sources, bench and coverage (revisions 2 and 3: their
+# patched bench), placement at 1.0 GHz, the floorplan and scan checks, the four-state and Vt
+# checks, and the spare reach check's self-test on the placed block
 
 .PHONY: ci ci-signoff ci-signoff-rev2 ci-signoff-rev3 ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
 
@@ -21,7 +22,7 @@ ci-signoff-rev3: rev3-sources
 
 ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
          check-withdrawn-selftest check-logs-selftest early fourstate fourstate-selftest \
-         ci-vt-mix vt-mix-selftest check-overflow-selftest clock-report-selftest
+         ci-vt-mix vt-mix-selftest check-overflow-selftest clock-report-selftest reach-selftest-placed
 
 ci-vt-mix: $(RESULTS_DIR)/place.odb
 	$(MAKE) vt-mix NETLIST=$(RESULTS_DIR)/place.v

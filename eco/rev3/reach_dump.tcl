@@ -12,8 +12,12 @@ if {!$estimate && ($spef eq "" || ![file isfile $spef])} {
     error "reach_dump: no SPEF at '$spef'; the slacks are read only from extracted parasitics"
 }
 
+# The placed database has no clock tree, so its clocks stay ideal. With the tree flag set, the
+# constraints would propagate them from the ports and measure budgets from those latencies.
 set input_db $database
-set ::clock_tree_built 1
+if {!$estimate} {
+    set ::clock_tree_built 1
+}
 source flow/load.tcl
 
 # parasitics
@@ -25,11 +29,52 @@ if {$estimate} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     set parasitics $spef
+
+    # A SPEF of another layout leaves the nets that differ without parasitics. Drivers without a
+    # load, such as the spares' open outputs, are not counted.
     sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found 0 unannotated drivers} $annotation]} {
-        error "reach_dump: $spef leaves nets of $database without parasitics:\n$annotation"
+    report_parasitic_annotation -report_unannotated
+    set annotation [split [sta::redirect_string_end] \n]
+    set listed 0
+    set found 0
+    set missing {}
+    foreach line $annotation {
+        if {[regexp {^Found ([0-9]+) (?:partially )?unannotated drivers\.$} $line -> count]} {
+            incr found $count
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        incr listed
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL"} {
+            set net [$port getNet]
+        } elseif {[get_pins -quiet $name] ne ""} {
+            set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        } else {
+            error "reach_dump: cannot read the parasitic annotation report at '$line'"
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        foreach bterm [$net getBTerms] {
+            incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+        }
+        if {$loads} {
+            lappend missing $name
+        }
+    }
+    if {$listed != $found} {
+        error "reach_dump: the parasitic annotation report counts $found drivers and lists $listed"
+    }
+    if {[llength $missing]} {
+        error "reach_dump: $spef leaves [llength $missing] driven nets of $database without parasitics: [lrange $missing 0 9]"
     }
 }
 
@@ -73,13 +118,18 @@ proc centre {inst} {
 
 # Worst setup slack at the slow corner over the cell's pins. Pin properties give the worst over
 # every corner, so the slow corner's figures come from its own slack report; they can never be
-# worse than the property.
+# worse than the property. Pins in the clock network are left out, because OpenSTA gives a
+# register's clock pin a slack thousands of ps off the paths that start there.
 set slow [sta::find_scene slow]
 if {$slow eq "NULL"} {
     error "reach_dump: no corner named slow"
 }
+report_worst_slack -max -digits 1
 set slack_of {}
 foreach pin [get_pins -of_objects [get_cells *]] {
+    if {[sta::is_clock $pin]} {
+        continue
+    }
     sta::redirect_string_begin
     sta::report_slack_wrt_clks $pin $slow 0 3
     set report [sta::redirect_string_end]
@@ -117,14 +167,19 @@ foreach pin [get_pins -of_objects [get_cells *]] {
 }
 
 # outputs
+set timed 0
 set stream [open $out_dir/cells.tsv.part w]
 puts $stream "# placed standard cells of $database, without filler, tap, physical-only, macro and spare cells"
 puts $stream "# parasitics: $parasitics"
-puts $stream "# slack: worst setup slack at the slow corner over the cell's pins, ps"
+puts $stream "# slack: worst setup slack at the slow corner over the cell's pins outside the clock network, ps"
 puts $stream "instance\tmaster\tx_um\ty_um\tslack_ps"
 foreach inst $cells {
     set name [$inst getName]
-    set slack [expr {[dict exists $slack_of $name] ? [format %.3f [dict get $slack_of $name]] : "none"}]
+    set slack none
+    if {[dict exists $slack_of $name]} {
+        set slack [format %.3f [dict get $slack_of $name]]
+        incr timed
+    }
     puts $stream "$name\t[[$inst getMaster] getName]\t[centre $inst]\t$slack"
 }
 close $stream
@@ -171,4 +226,5 @@ close $stream
 
 file rename -force $out_dir/cells.tsv.part $out_dir/cells.tsv
 file rename -force $out_dir/spares.tsv.part $out_dir/spares.tsv
-puts "reach_dump: [llength $cells] cells and [llength $spares] spare cells of $database in $out_dir ([dict size $slack_of] cells with a setup path at SS)"
+puts "reach_dump: [llength $cells] cells and [llength $spares] spare cells of $database in $out_dir,\
+    $timed cells with a setup path at SS"
