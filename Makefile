@@ -22,12 +22,13 @@ export DESIGN_NAME BUILD_DIR RESULTS_DIR NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS
 FORCE:
 
 # A stage reruns when the content of its inputs or its settings change, never on dates.
-# Its stamp holds their hash and is rewritten only when the hash differs.
+# Its stamp holds their hash and is rewritten only when the hash differs. The hash goes through
+# a file of the make process's own, so that makes side by side can judge the same stamp.
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),"$(v)=$($(v))"); } \
-	  | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
+	  | sha256sum > $@.next.$$PPID
+	@if cmp -s $@.next.$$PPID $@; then rm $@.next.$$PPID; else mv $@.next.$$PPID $@; echo "$@: inputs changed"; fi
 endef
 
 # platform copy without the withdrawn macro
