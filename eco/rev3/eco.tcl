@@ -69,7 +69,7 @@ global_route -start_incremental
 # The revision bit comes from revision_one or revision_zero, each with its own tie cell, so a
 # later revision changes the field by moving bit inputs between the two nets, by wiring alone.
 # Each edit first checks the connection that it expects, so that a start other than revision 2
-# stops the script.
+# stops the script. No net takes the name of a cell, which the Verilog netlist cannot hold.
 proc eco_iterm {pin} {
     set inst [[ord::get_db_block] findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
@@ -142,8 +142,8 @@ foreach name {eco_rev2_word0 eco_rev2_bit0_d eco_rev2_bit1_d} {
 }
 
 set new_cells {
-    eco_rev3_word0    NOR2x1_ASAP7_75t_L   {A _16303_ B _16292_ Y eco_rev3_word0}
-    eco_rev3_other    OR2x2_ASAP7_75t_L    {A _16303_ B _16292_ Y eco_rev3_other}
+    eco_rev3_word0    NOR2x1_ASAP7_75t_L   {A _16303_ B _16292_ Y eco_rev3_word0_y}
+    eco_rev3_other    OR2x2_ASAP7_75t_L    {A _16303_ B _16292_ Y eco_rev3_other_y}
     eco_rev3_tie_one  TIEHIx1_ASAP7_75t_L  {H revision_one}
     eco_rev3_tie_zero TIELOx1_ASAP7_75t_L  {L revision_zero}
 }
@@ -151,7 +151,7 @@ set moved_pins {}
 foreach {bit pin data output d_net} $bits {
     set tie [expr {($revision >> $bit) & 1 ? "revision_one" : "revision_zero"}]
     lappend new_cells eco_rev3_bit$bit AO22x1_ASAP7_75t_L \
-        [list A1 eco_rev3_word0 A2 $tie B1 eco_rev3_other B2 $data Y eco_rev3_bit${bit}_d]
+        [list A1 eco_rev3_word0_y A2 $tie B1 eco_rev3_other_y B2 $data Y eco_rev3_bit${bit}_d]
     lappend moved_pins $pin eco_rev3_bit${bit}_d
 }
 foreach {name master pins} $new_cells {
