@@ -52,9 +52,13 @@ rev3-synth: $(REV3_RESULTS)/synth.v
 # islands, placement and route, then the filler cells and the final database
 ECO_SETTINGS_REV3 = REV3_CORES REV3_REVISION REV3_ISLANDS REV3_FAST_ABOVE REV3_FAST_BELOW REV3_FAST_REACH FILL_CELLS TAP_CELL_NAME \
                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER MACRO_HALO
-ECO_ENV_REV3 = ECO_START=$(REV2_RESULTS)/final.odb ECO_START_SPEF=$(REV2)/final.spef ECO_DIR=$(REV3) \
+ECO_ENV_REV3 = ECO_START=$(REV2_RESULTS)/final.odb ECO_START_SPEF=$(REV2)/final.spef REV3_ROUTE_MAP=$(REV3)/route_map.txt ECO_DIR=$(REV3) \
                ECO_RESULTS=$(REV3_RESULTS) NUM_CORES=$(REV3_CORES)
-$(REV3)/eco.stamp: $(REV2_RESULTS)/final.odb flow/load.tcl eco/rev3/eco.tcl eco/rev3/islands.tcl $(SDC_FUNC) FORCE
+# wires of the start near which the islands stay
+$(REV3)/route_map.txt: $(REV2_RESULTS)/final.odb eco/rev3/route_map.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) eco/rev3/route_map.py $(REV2_RESULTS)/final.def $@
+$(REV3)/eco.stamp: $(REV2_RESULTS)/final.odb $(REV3)/route_map.txt flow/load.tcl eco/rev3/eco.tcl eco/rev3/islands.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(ECO_SETTINGS_REV3))
 $(REV3)/route.odb: $(REV3)/eco.stamp
 	$(ECO_ENV_REV3) openroad -no_init -no_splash -exit -threads $(REV3_CORES) -log $(REV3)/eco.log eco/rev3/eco.tcl

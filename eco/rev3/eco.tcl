@@ -225,6 +225,7 @@ foreach name {eco_rev3_tie_one eco_rev3_tie_zero} {
 }
 
 # --- spare islands -------------------------------------------------------------------------
+set ::rev3_route_map $::env(REV3_ROUTE_MAP)
 rev3_rows_load
 set points [rev3_cell_points]
 set limit [expr {[info exists ::env(REV3_ISLANDS)] ? $::env(REV3_ISLANDS) : 0}]
@@ -415,6 +416,18 @@ if {$violations} {
 
 foreach {layer_rule spacing} $spacings {
     $layer_rule setSpacing $spacing
+}
+# A clock wire that the router moved cannot go back as it was, since a new wire may stand in
+# its old place: the script stops on it.
+set moved_clocks {}
+dict for {name copy} $kept {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [$wire length] != [$copy length] || [$wire count] != [$copy count]} {
+        lappend moved_clocks $name
+    }
+}
+if {[llength $moved_clocks]} {
+    error "eco: the router moved the wires of [llength $moved_clocks] clock nets: [lrange $moved_clocks 0 9]"
 }
 dict for {name copy} $kept {
     $copy attach [$block findNet $name]

@@ -49,6 +49,8 @@ set ::rev3_window_rows 14
 proc rev3_rows_load {} {
     set block [ord::get_db_block]
     set ::rev3_rows {}
+    set ::rev3_rows_at {}
+    array unset ::rev3_busy
     set index 0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -91,6 +93,58 @@ proc rev3_rows_take {box} {
             }
         }
     }
+}
+
+# Wires of the start (eco/rev3/route_map.py: "KIND y x_low x_high" in database units) of the
+# kinds given count as taken in the row that their centre line crosses, and in both rows where it
+# runs on a row edge: "m2" so that no spare needs pin access through another net's M2 wire,
+# "clock" to keep islands off the clock nets' wires. Each row's intervals are merged.
+proc rev3_rows_take_wires {file kinds} {
+    set h $::rev3_row_height
+    set listing [open $file]
+    set count 0
+    while {[gets $listing line] >= 0} {
+        if {[string index $line 0] eq "#"} {
+            continue
+        }
+        if {[scan $line "%s %d %d %d" kind y x0 x1] != 4 || $kind ni {m2 clock}} {
+            error "islands: cannot read '$line' in $file"
+        }
+        if {$kind ni $kinds} {
+            continue
+        }
+        set offset [expr {($y - $::rev3_row_base) % $h}]
+        set row_y [expr {$y - $offset}]
+        foreach ry [expr {$offset == 0 ? [list $row_y [expr {$row_y - $h}]] : [list $row_y]}] {
+            if {![dict exists $::rev3_rows_at $ry]} {
+                continue
+            }
+            foreach index [dict get $::rev3_rows_at $ry] {
+                lassign [lindex $::rev3_rows $index] - rx0 - rx1
+                if {$x0 < $rx1 && $x1 > $rx0} {
+                    lappend ::rev3_busy($index) [list $x0 $x1]
+                }
+            }
+        }
+        incr count
+    }
+    close $listing
+    if {!$count} {
+        error "islands: $file holds no wire"
+    }
+    foreach index [array names ::rev3_busy] {
+        set merged {}
+        foreach interval [lsort -integer -index 0 $::rev3_busy($index)] {
+            lassign $interval a b
+            if {[llength $merged] && $a <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max($b, [lindex $merged end 1])}]
+            } else {
+                lappend merged [list $a $b]
+            }
+        }
+        set ::rev3_busy($index) $merged
+    }
+    puts "islands: $count wires ([join $kinds {, }]) of $file kept clear"
 }
 
 # free intervals of a row inside [lo, hi]
@@ -262,9 +316,11 @@ proc rev3_cell_points {} {
     return $points
 }
 
-# Greedy cover of points by candidate islands. points: name x y ...; candidates: key {x y spread}
-# ... Each point goes to a 2 um bin, which an island covers if the bin's centre lies within
-# reach - spread - 2.5 um of the island's centre. Returns the chosen keys in the order taken.
+# Greedy cover of points by candidate islands. points: name x y ...; candidates: key {x y spread
+# clear} ... Candidates clear of other nets' wires are taken while any of them reaches a cell not
+# yet reached, and redundant islands leave the others first. Each point goes to a 2 um bin,
+# which an island covers if the bin's centre lies within reach - spread - 2.5 um of the island's
+# centre. Returns the chosen keys in the order taken.
 proc rev3_cover {points candidates reach {strict 1}} {
     array set bins {}
     foreach {name x y} $points {
@@ -305,14 +361,23 @@ proc rev3_cover {points candidates reach {strict 1}} {
         puts "islands: cells in the 2 um bin $bin lie beyond every possible island within $reach um"
         unset bins($bin)
     }
+    array set preferred {}
+    foreach {key candidate} $candidates {
+        set preferred($key) [expr {[llength $candidate] > 3 && [lindex $candidate 3]}]
+    }
     set chosen {}
     while 1 {
         set best ""
         set best_count 0
-        foreach key [lsort [array names count]] {
-            if {$count($key) > $best_count} {
-                set best $key
-                set best_count $count($key)
+        foreach class {1 0} {
+            foreach key [lsort [array names count]] {
+                if {$preferred($key) == $class && $count($key) > $best_count} {
+                    set best $key
+                    set best_count $count($key)
+                }
+            }
+            if {$best ne ""} {
+                break
             }
         }
         if {$best eq ""} {
@@ -339,7 +404,9 @@ proc rev3_cover {points candidates reach {strict 1}} {
             incr times($bin)
         }
     }
-    foreach key [lreverse $chosen] {
+    set order [concat [lmap key [lreverse $chosen] {expr {$preferred($key) ? [continue] : $key}}] \
+                      [lmap key [lreverse $chosen] {expr {$preferred($key) ? $key : [continue]}}]]
+    foreach key $order {
         set needed 0
         foreach bin $covers($key) {
             if {$times($bin) == 1} {
@@ -393,41 +460,66 @@ proc rev3_create_island {island placed} {
 # can reach (else they are listed and left). Returns a list of island records
 # {name column row x y spread cells}.
 proc rev3_insert_islands {kinds prefix points reach {limit 0} {strict 1}} {
+    # Each window is tried first clear of other nets' M2 wires, where a route map is given, and
+    # otherwise in any free sites off the clock nets' wires; the cover takes clear windows while
+    # they reach new cells.
     set candidates {}
     array set tried {}
+    set clear 0
+    if {[info exists ::rev3_route_map]} {
+        rev3_rows_load
+        rev3_rows_take_wires $::rev3_route_map {m2 clock}
+        for {set column 0} {$column < $::rev3_window_columns} {incr column} {
+            for {set row 0} {$row < $::rev3_window_rows} {incr row} {
+                set result [rev3_try_island $column $row $kinds 0]
+                if {$result ne ""} {
+                    lassign $result x y spread
+                    lappend candidates "$column,$row" [list $x $y $spread 1]
+                    set tried($column,$row) $result
+                    incr clear
+                }
+            }
+        }
+    }
+    rev3_rows_load
+    if {[info exists ::rev3_route_map]} {
+        rev3_rows_take_wires $::rev3_route_map {clock}
+    }
     for {set column 0} {$column < $::rev3_window_columns} {incr column} {
         for {set row 0} {$row < $::rev3_window_rows} {incr row} {
+            if {[info exists tried($column,$row)]} {
+                continue
+            }
             set result [rev3_try_island $column $row $kinds 0]
             if {$result ne ""} {
                 lassign $result x y spread
-                lappend candidates "$column,$row" [list $x $y $spread]
+                lappend candidates "$column,$row" [list $x $y $spread 0]
                 set tried($column,$row) $result
             }
         }
     }
-    puts "islands: $prefix islands fit in [expr {[llength $candidates] / 2}] of [expr {$::rev3_window_columns * $::rev3_window_rows}] windows"
+    puts "islands: $prefix islands fit in [expr {[llength $candidates] / 2}] of [expr {$::rev3_window_columns * $::rev3_window_rows}] windows, $clear of them clear of other nets' M2 wires"
     set chosen [rev3_cover $points $candidates $reach $strict]
     if {$limit > 0} {
         set chosen [lrange $chosen 0 [expr {$limit - 1}]]
     }
-    # names by window, west to east and south to north
+    # names by window, west to east and south to north; windows do not overlap, so each island
+    # takes the sites that its try found
     set chosen [lsort -command rev3_window_order $chosen]
     set islands {}
     set number 0
     foreach key $chosen {
         lassign [split $key ,] column row
-        set result [rev3_try_island $column $row $kinds 1]
-        if {$result eq ""} {
-            error "islands: the island of window $key no longer fits"
-        }
-        lassign $result x y spread placed
+        lassign $tried($key) x y spread placed
         set island [format "%s%02d" $prefix $number]
         incr number
         set names [rev3_create_island $island $placed]
-        lappend islands [list $island $column $row $x $y $spread $names]
-        puts [format "islands: %s in window %d,%d at %.2f %.2f, spread %.2f um, %d cells" \
-            $island $column $row $x $y $spread [llength $names]]
+        set is_clear [lindex [dict get $candidates $key] 3]
+        lappend islands [list $island $column $row $x $y $spread $names $is_clear]
+        puts [format "islands: %s in window %d,%d at %.2f %.2f, spread %.2f um, %d cells%s" \
+            $island $column $row $x $y $spread [llength $names] [expr {$is_clear ? ", clear of M2 wires" : ""}]]
     }
+    rev3_rows_load
     return $islands
 }
 
