@@ -390,3 +390,82 @@ final database, and its record is the revision 2 ECO run record.
      - ``make clock-report-selftest`` (missing SPEF, and a sign-off run of other content)
      - Closed. The self-test fails on both bad inputs, and the reports of R7 and R8 read their
        own sign-off SPEF.
+
+Review of the revision 3 plan
+-----------------------------
+
+Revision 3 puts spare cell islands into the block and makes the ID register's revision field
+settable by wiring, as an all-layer ECO on revision 2's final database (Hulun-XMV
+specification, Revision 3). Its plan was reviewed in the same way before the ECO was built.
+The findings carry the plan review's own labels, S1 to S5, in this table of their own; the S
+rows of the first table are the second review of the original plan. R10 is the revision 3 ECO
+built on a rebuild of release 1.0 and revision 2 from an empty build folder, and its record is
+the revision 3 ECO run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 17 17
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - S1
+     - ``make signoff`` for three layouts cannot end within six hours by adding stages end to
+       end (R9 took 5 h 23 min for two).
+     - high
+     - ``make signoff`` runs each layout's sign-off run and own checks as a side line beside
+       the next layout's ECO, and revision 3's sign-off run last; ``make signoff-all`` runs the
+       same one step after another. Content stamps go through a file of each make's own, so
+       that makes side by side judge one stamp.
+     - the stage times of R10 and its memory trial (a sign-off run beside an ECO route), and
+       the release run of revision 3 with its stage times
+     - Open. R10 measured the stages on this machine (release 1.0 and revision 2 from an empty
+       folder in 59 minutes, revision 3's ECO in 11 minutes, its sign-off run in 14 minutes at
+       8 jobs) and a peak of 39.6 GB with a sign-off run at 4 jobs beside the revision 3 route.
+       The one ``make signoff`` from an empty build folder that signs off all three layouts
+       has not been run.
+   * - S2
+     - Sign-off's drc judges a weighted draw of 93 of 462 windows per seed, so some 60 islands
+       straddling window lines leave many windows unjudged.
+     - high
+     - Each island's cells stand inside one window of the fixed grid, 0.8 um or more from its
+       edges (``eco/rev3/islands.tcl``). Twelve fixed seeds run outside ``make signoff``, and
+       ``eco/rev3/drc_windows.py`` (revision 2's script, carried over) names the windows left
+       unjudged.
+     - the drc runs with seeds 1 to 12 on R10 and the window script's listing
+     - see the revision 3 ECO run record, DRC
+   * - S3
+     - A plain, clock-tied spare flip-flop breaks full scan and the frozen clock-tree
+       comparison, and a fix that takes the nearest clock leaf may clock it from the wrong tree.
+     - high
+     - The spare flop is an ``SDFHx1`` with clock, scan enable, scan input and D tied low. The
+       floorplan and scan check accepts a tied ``spare_*`` flop outside the chains and fails a
+       working one; the spare flops stand under ``except`` in ``signoff/xmv_rev3.toml``; the
+       specification says how a fix splices the flop into a chain of its own domain and
+       clocks it.
+     - the one-island trial of the sign-off checks (R10a), ``make check-floorplan-rev3`` and
+       ``make check-floorplan-rev3-selftest`` (a spare flop clocked from a clock leaf)
+     - Closed for the checks: on R10a ``equiv``, ``rtl``, ``lvs``, ``electrical``, ``gatesim``
+       and ``frozen`` passed with the tied flop and the open-output spares, ``frozen`` counting
+       the flop as one clock-tree change that ``except`` allows. The floorplan check passed
+       the tied flops and failed the clocked one on the placed block with islands.
+   * - S4
+     - One regular island grid cannot reach every cell within 30 um with these macro
+       positions.
+     - medium
+     - The islands are found by query: each window of the drc grid is tried, and a greedy
+       cover of the placed cells takes windows until every cell is within reach.
+     - the spare reach check on R10, and its self-test with one island removed
+     - see the revision 3 ECO run record, Spare reach
+   * - S5
+     - A spare 30 um away is far too slow for the block's tightest 1.0 GHz paths.
+     - medium
+     - The specification derives the cost (``eco/rev3/spare_cost.py``: 87.0 ps for an LVT
+       NAND2x1 at 30 um, 42.1 ps for an SLVT NAND2x2 at 20 um). The ECO adds fast islands (SLVT,
+       drive 2) within 20 um of the risk regions' cells whose slack at SS lies between those
+       two costs, and the reach check tables each island's served slack.
+     - the reach check's report on R10
+     - see the revision 3 ECO run record, Spare reach

@@ -192,7 +192,7 @@ proc clock_port {flop} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[string match BUF* $master]} {
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             return ""
@@ -217,7 +217,7 @@ proc chain_next {net} {
         set master [[$inst getMaster] getName]
         if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found $iterm
-        } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        } elseif {([string match BUF* $master] || [string match HB* $master]) && [[$inst findITerm Y] getNet] ne "NULL"} {
             lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
         }
     }

@@ -135,3 +135,17 @@ $(foreach corner,$(CLOCK_CORNERS),$(REV3)/clock_$(corner).rpt): $(REV3)/clock_%.
 	$(call clock_report,$(REV3_RESULTS)/final.odb,$(CLOCK_SIGNOFF_REV3))
 $(CLOCK_SIGNOFF_REV3)/%:
 	$(error clock report: $@ is missing. It comes from the sign-off run of xmv_rev3, and the report never estimates parasitics)
+
+# DRC of revision 3's windows: sign-off's drc with twelve fixed seeds, three at a time, each in a
+# folder of its own, outside make signoff; then the window script names the windows that hold a
+# new cell or a rerouted net and that no seed judged (it exits 1 if any is left)
+REV3_DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+REV3_DRC_JOBS = 4
+.PHONY: drc-seeds-rev3 drc-windows-rev3
+drc-seeds-rev3: $(REV3_RESULTS)/final.gds
+	printf '%s\n' $(REV3_DRC_SEEDS) | xargs -P 3 -I {} sh -c \
+	  'signoff run signoff/xmv_rev3.toml --only drc --seed {} --out build/signoff/drc_rev3_seed{} -j $(REV3_DRC_JOBS) \
+	   > build/signoff/drc_rev3_seed{}.log 2>&1; echo "seed {}: $$(grep -m 1 "drc " build/signoff/drc_rev3_seed{}.log)"'
+drc-windows-rev3: $(REV3_RESULTS)/final.odb
+	$(PYTHON_EXE) eco/rev3/drc_windows.py $(REV3_RESULTS)/final.def $(REV3)/rerouted_nets.txt \
+	  $(foreach seed,$(REV3_DRC_SEEDS),build/signoff/drc_rev3_seed$(seed)) | tee $(REV3)/drc_windows.txt

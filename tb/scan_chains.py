@@ -329,6 +329,15 @@ def main():
     other_flops = [name for name, (master, _) in netlist.instances.items() if role(master) == "flop"]
     placed = [name for flops in chains.values() for name in flops]
     missing = scan_flops - set(placed)
+    # A spare flop (spare_*) stands on no chain while its clock, scan enable and scan input are
+    # tied low by a tie cell; any other scan flop on no chain fails.
+    tied_low = {bit for name, (master, pins) in netlist.instances.items() if master.startswith("TIELO")
+                for bit in pins.get("L", [])}
+    tied_spares = {name for name in missing if name.startswith("spare_")
+                   and all(set(netlist.instances[name][1].get(pin, [None])) <= tied_low for pin in ("CLK", "SE", "SI"))}
+    missing -= tied_spares
+    if tied_spares:
+        print(f"scan_chains: {len(tied_spares)} tied spare flops on no chain, as the specification keeps them")
     unknown = set(placed) - scan_flops
     repeated = len(placed) - len(set(placed))
     print(f"scan_chains: {len(scan_flops)} scan flops in the netlist, {len(placed)} in the report")

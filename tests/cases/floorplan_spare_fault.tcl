@@ -22,6 +22,9 @@ foreach inst [$block getInsts] {
 if {$first eq ""} {
     error "floorplan_spare_fault: no working scan flop"
 }
+# A fix takes the spare off do-not-touch first.
+$spare setDoNotTouch 0
+[[$spare findITerm CLK] getNet] setDoNotTouch 0
 set clock [$spare findITerm CLK]
 $clock disconnect
 $clock connect [[$first findITerm CLK] getNet]
