@@ -161,7 +161,7 @@ CLOCK_DB=$(1) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
   $(OPENROAD) -log $(@D)/clock_$*.log flow/clock_report.tcl
 endef
 
-.PHONY: clock-report-rev2
+.PHONY: clock-report-rev2 clock-report-rev3
 
 # release 1.0
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt)
@@ -180,6 +180,17 @@ $(foreach corner,$(CLOCK_CORNERS),$(REV2)/clock_$(corner).rpt): $(REV2)/clock_%.
 	$(call clock_report,$(REV2_RESULTS)/final.odb,$(CLOCK_SIGNOFF_REV2))
 $(CLOCK_SIGNOFF_REV2)/%:
 	$(error clock report: $@ is missing. It comes from the sign-off run of xmv_rev2, and the report never estimates parasitics)
+
+# revision 3
+CLOCK_SIGNOFF_REV3 = build/signoff/xmv_rev3
+.PHONY: clock-report-rev3
+clock-report-rev3: $(foreach corner,$(CLOCK_CORNERS),$(REV3)/clock_$(corner).rpt)
+	flow/clock_summary.py $^
+$(foreach corner,$(CLOCK_CORNERS),$(REV3)/clock_$(corner).rpt): $(REV3)/clock_%.rpt: $(CLOCK_SIGNOFF_REV3)/parasitics/%.spef \
+  $(CLOCK_SIGNOFF_REV3)/report.json $(REV3_RESULTS)/final.odb flow/clock_report.tcl flow/port_registers.tcl
+	$(call clock_report,$(REV3_RESULTS)/final.odb,$(CLOCK_SIGNOFF_REV3))
+$(CLOCK_SIGNOFF_REV3)/%:
+	$(error clock report: $@ is missing. It comes from the sign-off run of xmv_rev3, and the report never estimates parasitics)
 
 # checks
 NETLISTS = $(wildcard $(R)/*.v)

@@ -20,6 +20,9 @@ def latency_table(log_text):
 
 def main(reports):
     failed = False
+    if not reports:
+        print("clock_summary: FAIL no clock report given")
+        return 1
     print(f"{'corner':6} {'clock':5} {'latency min':>11} {'latency max':>11} {'skew':>6} "
           f"{'port regs':>9} {'mean':>7} {'spread':>7}")
     print("mean: over every register; spread: the port registers' largest distance from it (ps)")

@@ -125,17 +125,6 @@ eco-timing-rev3-selftest: $(REV3_RESULTS)/final.odb
 	  { tail -n 3 $(REV3)/timing_fault.log; echo "eco timing failed, but not on its margin"; exit 1; }
 	@echo "eco timing failed with a margin of 1000 ps, as it must"
 
-# clock trees at each corner, from the SPEF of revision 3's own sign-off run
-CLOCK_SIGNOFF_REV3 = build/signoff/xmv_rev3
-.PHONY: clock-report-rev3
-clock-report-rev3: $(foreach corner,$(CLOCK_CORNERS),$(REV3)/clock_$(corner).rpt)
-	flow/clock_summary.py $^
-$(foreach corner,$(CLOCK_CORNERS),$(REV3)/clock_$(corner).rpt): $(REV3)/clock_%.rpt: $(CLOCK_SIGNOFF_REV3)/parasitics/%.spef \
-  $(CLOCK_SIGNOFF_REV3)/report.json $(REV3_RESULTS)/final.odb flow/clock_report.tcl flow/port_registers.tcl
-	$(call clock_report,$(REV3_RESULTS)/final.odb,$(CLOCK_SIGNOFF_REV3))
-$(CLOCK_SIGNOFF_REV3)/%:
-	$(error clock report: $@ is missing. It comes from the sign-off run of xmv_rev3, and the report never estimates parasitics)
-
 # DRC of revision 3's windows: sign-off's drc with twelve fixed seeds, three at a time, each in a
 # folder of its own, outside make signoff; then the window script names the windows that hold a
 # new cell or a rerouted net and that no seed judged (it exits 1 if any is left)

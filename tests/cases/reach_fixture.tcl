@@ -42,7 +42,12 @@ foreach inst [$block getInsts] {
 if {[llength $cells] == 0} {
     error "reach_fixture: no cell of island $island in $::env(REACH_FIXTURE_DB)"
 }
+# The spares and their tie nets are do-not-touch, which odb keeps from being destroyed.
+foreach net $nets {
+    $net setDoNotTouch 0
+}
 foreach inst $cells {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 }
 set removed_nets 0

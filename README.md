@@ -12,12 +12,58 @@ SRAM macros. The line buffer is built on sixteen `fakeram7_128x64` macros, becau
 Release 1.1 is revision 2, an ECO on the routed database of release 1.0 that sets the ID
 register's revision field to 0x02 (0x584D5602). Nothing else in the function differs.
 
+Release 1.2 is to be revision 3, an all-layer ECO on revision 2's routed database that puts 100
+islands of spare cells into the block and wires the revision field from two tie nets, set to
+0x03 (0x584D5603). Revision 3 is built and checked in the development build R10, but the one
+`make signoff` from an empty build folder that signs off all three layouts has not been run,
+so release 1.2 is not signed off (Revision 3, below).
+
 ![Routed block, revision 2 (run R8): wiring on M4 to M7 over the cell and macro outlines](runs/xmv_rev2_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst).
+
+## Revision 3 (release 1.2, not yet signed off)
+
+Revision 3 is built by `make rev3` on revision 2's final database: the patches in `eco/rev3/`
+set the revision constant to 0x03 and the bench's expected ID to 0x584D5603 in a copy in
+`build/rev3`; the ECO script `eco/rev3/eco.tcl` (with `eco/rev3/islands.tcl`, then
+`eco/rev3/finish.tcl`) replaces revision 2's three gates by an AO22 in front of each of
+`ack_rdata[7:0]` that takes its revision bit from `revision_one` or `revision_zero`, inserts the
+spare islands, routes the nets whose pins changed and writes its own final database, netlist
+and GDS. Its sign-off configuration is `signoff/xmv_rev3.toml`, with the same locked limits and
+a `[frozen]` table against revision 2's final database (Hulun-XMV specification, Revision 3).
+`make views` writes its views with `xmv_spares.txt`, the listing of every spare (name, island,
+kind, cell, place, drc window).
+
+Figures of R10d (commit ef3fd92 for the ECO, on a rebuild of release 1.0 and revision 2 from an
+empty build folder; runs/eco_rev3.rst):
+
+| Target | Release 1.0 (R7) | Revision 2 (R8, R9) | Revision 3 (R10d) |
+|---|---|---|---|
+| ID register | 0x584D5601 | 0x584D5602 | 0x584D5603 in the bench on the patched RTL and in gatesim on the final netlist |
+| ECO size (`frozen`) | | 3 cells added, 7 nets rerouted | 1,289 cells added (1,277 spare and tie cells, 12 of the revision field), 3 removed, 0 resized, 0 moved, 209 nets rerouted (122 routed by the script, 85 moved by the router as neighbours, the rest new or removed) |
+| Spare islands | none | none | 59 standard (13 LVT spares and a tie cell), 41 fast (10 SLVT spares at drive 2 and a tie cell) |
+| Spare reach, 30 um to every kind | | | met: 68,605 cells, worst 28.0 um (`make reach`) |
+| Setup at SS, TT, FF in `func` | +5.4, +108.5, +156.4 ps | +5.4, +109.9, +156.4 ps | +5.4, +114.3, +157.6 ps |
+| Setup at SS, TT, FF in `shift` | +423.9, +583.4, +673.2 ps | +423.6, +582.0, +673.2 ps | +395.1, +578.8, +672.7 ps (SS and TT now through the revision field) |
+| Hold at SS, TT, FF | +22.9, +20.1, +12.6 ps | +22.3, +18.6, +12.6 ps | +20.3, +20.0, +12.1 ps |
+| Power at TT | 130.0 mW | 130.0 mW | 130.1 mW |
+| IR drop VDD, VSS | 1.50%, 1.17% | 1.50%, 1.17% | 1.50%, 1.17% |
+| SLVT share | 8.9% | 8.9% | 9.4% |
+| Whole sign-off run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | 30 passed, `record` failed for want of a row in runs/signoff.csv (before `--record`) |
+
+Closed in R10: the one-island trial of `equiv`, `rtl`, `lvs`, `electrical`, `gatesim` and
+`frozen` (all passed with open-output spares and the tied flip-flop, which `frozen` counts as a
+clock-tree change that `except` allows); every own check of revision 3 on R10d.
+
+Open: the one `make signoff` from an empty build folder on one commit for all three layouts,
+its release run of `xmv_rev3`, and the tag `v1.2`; the router moves 85 neighbour nets that the
+ECO did not touch; slack moves of up to 2 ps outside the revision field are not traced;
+leakage was not read out; the DRC windows that the twelve seeds leave unjudged are named in
+runs/eco_rev3.rst, DRC.
 
 ## Release 1.1: revision 2
 
@@ -141,7 +187,9 @@ outline and clock tree, is given once.
 
 ## Status
 
-Release 1.0 is signed off at R7 and release 1.1 (revision 2) at R9, one `make signoff` from an
+Revision 3 (to be release 1.2) is built and checked in R10 but not signed off: the one `make
+signoff` from an empty build folder that builds and signs off all three layouts has not been
+run. Release 1.0 is signed off at R7 and release 1.1 (revision 2) at R9, one `make signoff` from an
 empty build folder on commit 7d74d83 that rebuilt release 1.0 exactly and signed off both
 configurations. The store port's `st_ready` select is the one RTL change since freeze, made
 for R3's setup miss of 49.2 ps, and revision 2's ID constant is a patch in `eco/rev2/`, not an
@@ -165,29 +213,36 @@ database. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS (synthesis, floorplan, scan,
 placement, clock trees, global and detailed routing, the ECO stage with its filler cells, GDS),
-then revision 2 on its final database (the patched copy and its synthesis, the ECO script, the
-filler cells, GDS, the timing check of the new cells and the pictures). It runs
-`signoff run signoff/xmv.toml --record` and `signoff run signoff/xmv_rev2.toml --record` in both
-modes at SS, TT and FF, in that order, and then the project's own checks: the scan flush
-through all 17 chains, the four-state reset simulation, the Vt mix of the final netlist, the
-withdrawn-macro check on every netlist, the floorplan and scan-chain check, the clock report at
-each corner, and the hand-off views with the check of their timing model and abstract against
-the flat block, each with its self-test, for both layouts where they differ. It fails if any of
-them fails.
+then revision 2 on its final database and revision 3 on revision 2's (each: the patched copy
+and its synthesis, the ECO script, the filler cells, GDS, the timing check of the new cells and
+the pictures). Each layout's `signoff run ... --record` and own checks run as a side line beside
+the next layout's ECO, at 4 jobs; revision 3's sign-off run comes last at 12 jobs, then its own
+checks (with the spare reach check) and the hand-off views of all three layouts. The own
+checks are the scan flush through all 17 chains, the four-state reset simulation, the Vt mix of
+the final netlist, the withdrawn-macro check on every netlist, the floorplan and scan-chain
+check, the clock report at each corner, the spare reach check, and the hand-off views with the
+check of their timing model and abstract against the flat block, each with its self-test. It
+prints each stage's time and fails if any step fails. `make signoff-all` does the same one step
+after another. This arrangement has not yet been run end to end.
 
 To build one of them: `make eco gds` gives release 1.0's final database and GDS, and
 `make signoff-run` signs it off. `make rev2` gives revision 2 (it builds release 1.0 first
-where that is not current), and `make signoff-run-rev2` signs it off. The ECO's route runs at
-14 threads and takes about 20 minutes.
+where that is not current), and `make signoff-run-rev2` signs it off. `make rev3` gives
+revision 3 (building release 1.0 and revision 2 first where they are not current), and
+`make signoff-run-rev3` signs it off; `make reach` then checks the spare reach against that
+run's SPEF. Each ECO's route runs at 14 threads (revision 3's: 7 minutes in R10d). The DRC of
+revision 3's windows runs outside `make signoff`: `make drc-seeds-rev3` (seeds 1 to 12, three
+at a time) and `make drc-windows-rev3`.
 
 Other targets: `make sim` (the twelve testbench runs, or `make sim TEST=name`), `make model`
 (the two protocol models), `make fetch-proof`, `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make route` (detailed route), `make eco` (the ECO stage and the final
 database), `make gds`, `make views` (hand-off views of both layouts), `make check-views`,
-`make clock-report` and `make clock-report-rev2` (each after its sign-off run, whose SPEF it
-reads), `make scan-flush`, `make fourstate`, `make vt-mix`, and for revision 2
-`make rev2-sources`, `make rev2-synth`, `make scan-flush-rev2`, `make fourstate-rev2`,
-`make vt-mix-rev2`, `make eco-timing-selftest`. Every stage keeps its database and reruns
+`make clock-report`, `make clock-report-rev2` and `make clock-report-rev3` (each after its
+sign-off run, whose SPEF it reads), `make scan-flush`, `make fourstate`, `make vt-mix`, for
+revision 2 `make rev2-sources`, `make rev2-synth`, `make scan-flush-rev2`, `make fourstate-rev2`,
+`make vt-mix-rev2`, `make eco-timing-selftest`, and the same with `rev3` for revision 3, with
+`make check-floorplan-rev3`, `make reach`, `make reach-selftest` and `make reach-selftest-placed`. Every stage keeps its database and reruns
 only when the content of its inputs or settings changes. The thread counts are settings
 (`NUM_CORES` 8, `ROUTE_CORES` 14), because results repeat exactly only at a fixed count, so
 passing another count to make builds the placement again.
@@ -209,8 +264,9 @@ repository at build time, without the withdrawn `fakeram7_64x256`.
 | `model/` | reference model (SystemVerilog package used by the bench) and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow by stage, pin order, platform setup and the project's own checks |
-| `mk/` | make fragments: simulation, models, CI, scan, four-state, Vt mix, views, revision 2, sign-off |
+| `mk/` | make fragments: simulation, models, CI, scan, four-state, Vt mix, views, revisions 2 and 3, spare reach, sign-off |
 | `eco/rev2/` | revision 2: RTL and bench patches, the ECO scripts, its timing check and the ECO region's picture |
+| `eco/rev3/` | revision 3: RTL and bench patches, the ECO and island scripts, the route map, the spare reach check, the cost of a spare fix, the spare listing, the DRC window script and the island picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes, protocol models |
 | `runs/` | runs table, run records, the sign-off record and layout pictures |
