@@ -1366,8 +1366,11 @@ The revision 3 ECO script therefore finds the islands from the block as it stand
 the database and not from typed coordinates. It reads the rows and the free sites that the
 macros and their halos leave, and the placed standard cells that must be reached. For each
 window of sign-off's DRC grid (Tie-off, below) it tries an island in the free sites nearest the
-window's centre, and then takes windows until every placed standard cell is within reach of
-one island. The islands thus follow the channels and strips where the cells are. The revision 3
+window's centre, first clear of every other net's M2 wire and otherwise anywhere 0.3 um off
+the clock nets' M2 and M3 wires (``eco/rev3/route_map.py`` reads the start's wires), and then
+takes windows, clear ones while they reach new cells, until every placed standard cell is
+within reach of one island. A spare under another net's M2 wire needs pin access through it,
+and the router then moves that net too. The islands thus follow the channels and strips where the cells are. The revision 3
 run record gives their count and the number of spare cells.
 
 A standard island holds the kinds that small logic fixes use, all LVT at small drives, and
@@ -1428,8 +1431,14 @@ Fast islands
 The regions of the known timing risks are the operation queue and fault priority, the
 translation channels and the strip under the translation macros, and the store port. There an
 island's served slack can lie below the cost of a fix with an LVT spare 30 um away. The ECO
-adds fast islands over the cells whose served slack is below that cost, denser, within a
-shorter reach, and with SLVT gates at drive 2 where the kind has one.
+finds the regions by query: the middle 90% of the ``u_op_queue`` and of the ``u_store_port``
+registers' places, each grown by 5 um, and the span of the translation macros with their halos
+over the core's height. It reads the setup slack at SS of each of their cells from revision 2's
+extracted parasitics, and adds fast islands, denser, with SLVT gates at drive 2 where the kind
+has one, within 20 um of every such cell whose slack lies between the cost of a fast fix at
+20 um (42.1 ps, SLVT ``NAND2x2``) and that of a standard fix at 30 um (87.0 ps): those are the
+cells that a fast island can serve and a standard one cannot (Cost of a spare fix, below). A
+cell below 42.1 ps is served by no spare.
 
 .. list-table::
    :header-rows: 1
