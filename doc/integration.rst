@@ -536,6 +536,13 @@ outline and clock tree are those of release 1.0 (the sign-off ``frozen`` check o
 that takes revision 2 swaps the folder and nothing else. Software tells the two apart by the ID
 register (Hulun-XMV interface, Registers).
 
+Revision 3 (to be release 1.2) has the same set in ``build/rev3/views``, from its own final
+database, with ports, pins, outline and clock tree again unchanged (the sign-off ``frozen``
+check of R10d), and one file more: ``xmv_spares.txt`` lists every spare cell with its island,
+kind, cell, place and drc window, for the metal-only fixes that later take them (Hulun-XMV
+specification, Revision 3). The views of revision 3 have not been written by ``make views``
+yet; they come with its ``make signoff``.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 26 62
