@@ -37,3 +37,22 @@ xmv_rev2,setup_slack_ns,0.005391
 xmv_rev2,synth_cells,51175
 xmv_rev2,timed_endpoints,54940
 xmv_rev2,wire_length_um,699424
+xmv_rev3,bench_beat_latency_cycles,8
+xmv_rev3,bench_beats_per_cycle,1
+xmv_rev3,bench_issue_latency_cycles,8
+xmv_rev3,bench_move256_cycles,8
+xmv_rev3,bench_move256_unaligned_cycles,16
+xmv_rev3,bench_move32_cycles,8
+xmv_rev3,cell_area_um2,10761
+xmv_rev3,core_area_um2,42700.2
+xmv_rev3,die_area_um2,43692.9
+xmv_rev3,excepted_endpoints,420
+xmv_rev3,exceptions,14
+xmv_rev3,hold_slack_ns,0.012097
+xmv_rev3,max_delays_ns,1
+xmv_rev3,period_ns,1
+xmv_rev3,power_mw,130.054
+xmv_rev3,setup_slack_ns,0.005363
+xmv_rev3,synth_cells,51097
+xmv_rev3,timed_endpoints,54940
+xmv_rev3,wire_length_um,700556
