@@ -171,6 +171,18 @@ violations.
      - 0
      - 0
      - 22,190
+   * - R10
+     - commit a984b3f to revision 2, then revision 3's patches and ECO script of commits
+       4a3951e (R10a, R10b), b4215b4 (R10c) and ef3fd92 (R10d)
+     - development build from an empty folder: release 1.0 and revision 2 rebuilt, revision 3's
+       one-island trial (R10a), ECO runs (R10d the layout of record), sign-off, release and
+       twelve drc runs of ``xmv_rev3`` on R10d; not a release
+     - +5.4 (sign-off, SS, R10d)
+     - 0
+     - +12.1 (sign-off, FF, R10d)
+     - 0
+     - 0
+     - 22,335 (R10d; its revision 2: 22,190)
 
 The classes that R5's whole sign-off run left open, by run (each class's record gives the
 tool's lines, the diagnosis and the fix):
@@ -230,5 +242,11 @@ Records:
   route of R6's and R7's ECO stages
 - drc_classes.rst: the DRC markers of the stock rule classes by rule, R5, R7 and R8
 - drc_eco_rev2.rst: sign-off DRC runs with further seeds over the windows of R8's ECO region
+- eco_rev3.rst: revision 3 (spare islands and the revision field from tie nets) as an ECO on
+  R10's revision 2: stage times, the one-island trial, the islands, spare reach, sign-off, DRC
+  windows and open items
+- spare_reach_rev3.txt: the spare reach check's table of R10d (eco/rev3/reach.py)
+- xmv_rev3_routed.png: R10d's routed block with the standard islands framed in black and the
+  fast ones in magenta
 - signoff.rst: the checks of ``signoff`` run on the tree's databases before routing, the fault
   in the scan reorder that they found, and the whole sign-off runs on the routed block

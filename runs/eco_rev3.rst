@@ -183,8 +183,18 @@ Sign-off of R10d
 
    SIGNOFF FAIL xmv_rev3 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 
-``record`` fails only because runs/signoff.csv had no row for ``xmv_rev3`` before a run with
-``--record``. ``frozen`` measured ``cells_added`` 1,289, ``cells_removed`` 3, ``cells_resized``
+``record`` failed only because runs/signoff.csv had no row for ``xmv_rev3`` before a run with
+``--record``. The same configuration with ``--record -j 6`` on the same database, and then the
+release run into a folder of its own, ended::
+
+   signoff run signoff/xmv_rev3.toml --record -j 6
+   SIGNOFF PASS xmv_rev3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+   signoff run signoff/xmv_rev3.toml --release --out build/signoff/release_rev3 -j 6
+   SIGNOFF PASS xmv_rev3: 31 passed; not applicable: antenna, rebuilt, levels
+
+runs/signoff.csv holds the recorded figures. These verdicts are of the development build R10d;
+they do not make a release (Open items). ``frozen`` measured ``cells_added`` 1,289, ``cells_removed`` 3, ``cells_resized``
 0, ``cells_moved`` 0 and ``nets_rerouted`` 209. Power was 130.1 mW at TT (revision 2: 130.0 mW in
 R8 and in this build's run of ``xmv``), IR drop 1.50% on VDD and 1.17% on VSS. Leakage alone was
 not read out.
@@ -259,6 +269,93 @@ and R8's do and moved by up to 2 ps (hold at SS, ``op_len[6]`` to
 that the router moved are candidates, and so is sign-off's port-budget reference pin, as in
 revision 2; the registers' clock arrivals of the two layouts were not compared.
 
+Clock report of R10d from its sign-off SPEF (``make clock-report-rev3``): port-register spread
+39.1, 33.2 and 31.3 ps at SS, TT and FF (revision 2: 39.1, 33.3 and 31.4), mean ``clk``
+arrival 282.2 ps at TT.
+
+DRC
+---
+
+The sign-off run's default seed judged 93 of the 462 windows, and its markers lie in the 17
+stock rules of R7 (``python3 flow/drc_classes.py build/signoff/xmv_rev3 --name R10d``; R7's
+column from the record of the DRC marker classes). The counts rose in five kit-cell and via
+rules, with spare cells in the judged windows (one ``M1.S.2`` and one ``LIG.S.4-5`` marker
+stand in each ``SDFHx1``); the cause of each new marker was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - R7
+     - R10d
+   * - ``V7.M8.AUX.2``
+     - 35,140
+     - 35,140
+   * - ``V4.M5.AUX.2``
+     - 11,026
+     - 11,026
+   * - ``V6.M7.AUX.2``
+     - 8,870
+     - 8,870
+   * - ``V2.M3.AUX.2``
+     - 5,134
+     - 5,134
+   * - ``M1.S.2``
+     - 4,923
+     - 4,939
+   * - ``LIG.S.4-5``
+     - 4,756
+     - 4,770
+   * - ``V5.M6.AUX.2``
+     - 4,236
+     - 4,260
+   * - ``M4.S.5``
+     - 2,155
+     - 2,153
+   * - ``V1.S.4``
+     - 941
+     - 950
+   * - ``LIG.LISD.S.7``
+     - 28
+     - 132
+   * - ``M5.S.5``
+     - 124
+     - 128
+   * - ``M1.S.6``
+     - 121
+     - 121
+   * - ``V0.S.1``
+     - 30
+     - 56
+   * - ``GATE.S.1``
+     - 22
+     - 22
+   * - ``M4.S.3``
+     - 18
+     - 18
+   * - ``M4.S.4``
+     - 8
+     - 8
+   * - ``GATE.ACTIVE.S.4``
+     - 7
+     - 7
+   * - stock classes
+     - 77,539
+     - 77,734
+
+``make drc-seeds-rev3 REV3_DRC_JOBS=2`` ran seeds 1 to 12 on R10d, three at a time, beside the
+sign-off runs, 16 to 18 minutes each; every one ended ``PASS  drc  3 of 3 items passed``.
+``make drc-windows-rev3`` (``eco/rev3/drc_windows.py``, revision 2's window script carried
+over) found 93 windows that hold a new cell or a rerouted wire, 78 of them judged by at least
+one seed, and named the 15 that no seed judged::
+
+   drc_windows: FAIL 15 of 93 ECO windows judged by no run: 0,5 0,6 0,10 0,11 4,12 12,13 19,12 20,0 24,0 29,0 30,9 30,13 31,10 32,1 32,6
+
+Each of the 15 holds one standard island and its tie net and nothing else of the ECO; they lie
+along the west edge (column 0), the north and south strips and the sparse east, where the draw,
+weighted towards signal wire, seldom falls. Their DRC is not judged. (The first listing counted
+an island's tie net among its cells, 15 for 14; the script now counts cells alone.)
+
 Own checks of R10d
 ------------------
 
@@ -266,7 +363,10 @@ All passed: ``vt-mix-rev3`` (SLVT share 9.4% of 69,660 standard cells, including
 islands), ``check-withdrawn-rev3``, ``fourstate-rev3``, ``check-floorplan-rev3`` (17 chains, 0
 flops outside them and 59 tied spare flops), ``check-floorplan-rev3-selftest`` (a spare flop
 clocked from a leaf of ``hclk`` fails the chain check), ``scan-flush-rev3`` (17 chains, 1,293
-shift cycles; 59 tied spare flops on no chain), ``eco-timing-rev3-selftest``, ``reach``. The
+shift cycles; 59 tied spare flops on no chain), ``eco-timing-rev3-selftest``, ``reach``,
+``reach-selftest`` (fails with island ``i11`` taken out: 766 cells beyond 30 um, worst 36.0 um,
+and on 11 damaged inputs) and ``clock-report-rev3``. The views of revision 3 and their check
+were not run in R10. The
 floorplan check and the scan flush first failed on R10d, since neither had been run on a final
 database with spares: the first did not follow hold buffers along chains and clock paths, the
 second counted the tied spares as scan flops on no chain (commit 9eb8340 fixed both; each
@@ -281,3 +381,6 @@ Open items
   is not limited to the new nets.
 - Slack moves of up to 2 ps outside the revision field are not traced.
 - Leakage of revision 3 beside revision 2's was not read out.
+- 15 windows that hold a standard island were judged by none of the twelve drc seeds (DRC).
+- The views of revision 3 (``make views``) and their check were not run.
+- The side lines of ``make signoff`` have been tried only as the memory trial above.

@@ -69,6 +69,7 @@ def main():
 
     pitch_x, pitch_y = die.width() / columns, die.height() / rows
     judged = {folder: {(int(c.x // pitch_x), int(c.y // pitch_y)) for _, c, _ in run["windows"]} for folder, run in runs.items()}
+    new_set = set(cells)
     touched = {}
     for name, boxes in shapes.items():
         for box in boxes:
@@ -82,7 +83,7 @@ def main():
     for (i, j), names in sorted(touched.items()):
         by = [folder for folder in runs if (i, j) in judged[folder]]
         missing += [] if by else [(i, j)]
-        cells_here = sorted(name for name in names if NEW_CELL.match(name))
+        cells_here = sorted(name for name in names if name in new_set)
         nets_here = len(names) - len(cells_here)
         print(f"window {i},{j} x {i * pitch_x:.3f} to {(i + 1) * pitch_x:.3f} y {j * pitch_y:.3f} to {(j + 1) * pitch_y:.3f}:"
               f" {len(cells_here)} new cells, {nets_here} rerouted nets; judged by {', '.join(by) or 'no run'}")

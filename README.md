@@ -53,17 +53,23 @@ empty build folder; runs/eco_rev3.rst):
 | Power at TT | 130.0 mW | 130.0 mW | 130.1 mW |
 | IR drop VDD, VSS | 1.50%, 1.17% | 1.50%, 1.17% | 1.50%, 1.17% |
 | SLVT share | 8.9% | 8.9% | 9.4% |
-| Whole sign-off run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | 30 passed, `record` failed for want of a row in runs/signoff.csv (before `--record`) |
+| DRC | pass | pass | pass with the default seed and with seeds 1 to 12; 15 of the 93 windows that hold a new cell or wire judged by no seed |
+| Whole sign-off run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | `SIGNOFF PASS xmv_rev3: 30 passed` with `--record` on R10d, a development build |
+| Release run | SIGNOFF PASS (30) | SIGNOFF PASS (31) | `SIGNOFF PASS xmv_rev3: 31 passed` on R10d |
 
 Closed in R10: the one-island trial of `equiv`, `rtl`, `lvs`, `electrical`, `gatesim` and
 `frozen` (all passed with open-output spares and the tied flip-flop, which `frozen` counts as a
-clock-tree change that `except` allows); every own check of revision 3 on R10d.
+clock-tree change that `except` allows); every own check of revision 3 on R10d but the views
+(scan flush, four-state reset, Vt mix, withdrawn macro, floorplan and scan with its self-test,
+clock report, spare reach with its self-test, timing of the new cells); sign-off and release
+runs of `xmv_rev3` on R10d.
 
-Open: the one `make signoff` from an empty build folder on one commit for all three layouts,
-its release run of `xmv_rev3`, and the tag `v1.2`; the router moves 85 neighbour nets that the
-ECO did not touch; slack moves of up to 2 ps outside the revision field are not traced;
-leakage was not read out; the DRC windows that the twelve seeds leave unjudged are named in
-runs/eco_rev3.rst, DRC.
+Open: the one `make signoff` from an empty build folder on one commit for all three layouts
+(so release 1.2 is not signed off and not tagged); the views of revision 3; the router moves 85
+neighbour nets that the ECO did not touch; slack moves of up to 2 ps outside the revision field
+are not traced; leakage was not read out; 15 DRC windows that hold a standard island were judged
+by none of the twelve seeds: 0,5 0,6 0,10 0,11 4,12 12,13 19,12 20,0 24,0 29,0 30,9 30,13 31,10
+32,1 32,6 (runs/eco_rev3.rst, DRC).
 
 ## Release 1.1: revision 2
 
