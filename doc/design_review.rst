@@ -424,7 +424,9 @@ the revision 3 ECO run record.
        the release run of revision 3 with its stage times
      - Open. R10 measured the stages on this machine (release 1.0 and revision 2 from an empty
        folder in 59 minutes, revision 3's ECO in 11 minutes, its sign-off run in 14 minutes at
-       8 jobs) and a peak of 39.6 GB with a sign-off run at 4 jobs beside the revision 3 route.
+       8 jobs) and a peak of 39.6 GB with a sign-off run at 4 jobs beside the revision 3 route
+       (that run's drc and lvs stopped at once for want of release 1.0's GDS, so the trial is
+       short of their memory).
        The one ``make signoff`` from an empty build folder that signs off all three layouts
        has not been run.
    * - S2
@@ -436,7 +438,9 @@ the revision 3 ECO run record.
        ``eco/rev3/drc_windows.py`` (revision 2's script, carried over) names the windows left
        unjudged.
      - the drc runs with seeds 1 to 12 on R10 and the window script's listing
-     - see the revision 3 ECO run record, DRC
+     - Open. On R10d the twelve seeds each passed and judged 78 of the 93 windows that hold a
+       new cell or wire; 15 windows, each holding one standard island, were judged by no seed
+       and are named in the revision 3 ECO run record, DRC.
    * - S3
      - A plain, clock-tied spare flip-flop breaks full scan and the frozen clock-tree
        comparison, and a fix that takes the nearest clock leaf may clock it from the wrong tree.
@@ -450,8 +454,9 @@ the revision 3 ECO run record.
        ``make check-floorplan-rev3-selftest`` (a spare flop clocked from a clock leaf)
      - Closed for the checks: on R10a ``equiv``, ``rtl``, ``lvs``, ``electrical``, ``gatesim``
        and ``frozen`` passed with the tied flop and the open-output spares, ``frozen`` counting
-       the flop as one clock-tree change that ``except`` allows. The floorplan check passed
-       the tied flops and failed the clocked one on the placed block with islands.
+       the flop as one clock-tree change that ``except`` allows. On R10d the floorplan check
+       passed 59 tied spare flops and its self-test failed one clocked from an ``hclk`` leaf;
+       the scan flush passed all 17 chains with the tied flops on no chain.
    * - S4
      - One regular island grid cannot reach every cell within 30 um with these macro
        positions.
@@ -459,7 +464,9 @@ the revision 3 ECO run record.
      - The islands are found by query: each window of the drc grid is tried, and a greedy
        cover of the placed cells takes windows until every cell is within reach.
      - the spare reach check on R10, and its self-test with one island removed
-     - see the revision 3 ECO run record, Spare reach
+     - Closed on R10d: 100 islands (59 standard, 41 fast); every one of 68,605 placed cells
+       within 30 um of each kind, worst 28.0 um; the self-test fails with island ``i11`` taken
+       out (766 cells beyond 30 um) and, on the placed block in CI, with ``i38`` taken out.
    * - S5
      - A spare 30 um away is far too slow for the block's tightest 1.0 GHz paths.
      - medium
@@ -468,4 +475,6 @@ the revision 3 ECO run record.
        drive 2) within 20 um of the risk regions' cells whose slack at SS lies between those
        two costs, and the reach check tables each island's served slack.
      - the reach check's report on R10
-     - see the revision 3 ECO run record, Spare reach
+     - Closed as derived and tabled: on R10d 42 of 59 standard and 39 of 41 fast islands serve
+       a cell below 87 ps (runs/spare_reach_rev3.txt); 271 cells of the risk regions lie below
+       42 ps, where no spare can serve a fix.
