@@ -246,6 +246,8 @@ Records:
   R10's revision 2: stage times, the one-island trial, the islands, spare reach, sign-off, DRC
   windows and open items
 - spare_reach_rev3.txt: the spare reach check's table of R10d (eco/rev3/reach.py)
+- drc_windows_rev3.txt: the windows of R10d that hold a new cell or rerouted wire, and the drc
+  seeds that judged each (eco/rev3/drc_windows.py)
 - xmv_rev3_routed.png: R10d's routed block with the standard islands framed in black and the
   fast ones in magenta
 - signoff.rst: the checks of ``signoff`` run on the tree's databases before routing, the fault
