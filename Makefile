@@ -145,7 +145,6 @@ gds: $(R)/final.gds
 CLOCK_CORNERS = SS TT FF
 CLOCK_DB ?= $(R)/final.odb
 CLOCK_SIGNOFF = build/signoff/xmv
-CLOCK_SIGNOFF_REV2 = build/signoff/xmv_rev2
 
 # database judged by the sign-off run (database, run folder)
 clock_judged = recorded=$$(jq -r --arg database $(1) '.inputs[$$database] // "nothing"' $(2)/report.json) && \
@@ -161,9 +160,6 @@ CLOCK_DB=$(1) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
   $(OPENROAD) -log $(@D)/clock_$*.log flow/clock_report.tcl
 endef
 
-.PHONY: clock-report-rev2 clock-report-rev3
-
-# release 1.0
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt)
 	flow/clock_summary.py $^
 $(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt): $(B)/clock_%.rpt: $(CLOCK_SIGNOFF)/parasitics/%.spef \
@@ -171,26 +167,6 @@ $(foreach corner,$(CLOCK_CORNERS),$(B)/clock_$(corner).rpt): $(B)/clock_%.rpt: $
 	$(call clock_report,$(CLOCK_DB),$(CLOCK_SIGNOFF))
 $(CLOCK_SIGNOFF)/%:
 	$(error clock report: $@ is missing. It comes from the sign-off run of xmv, and the report never estimates parasitics)
-
-# revision 2
-clock-report-rev2: $(foreach corner,$(CLOCK_CORNERS),$(REV2)/clock_$(corner).rpt)
-	flow/clock_summary.py $^
-$(foreach corner,$(CLOCK_CORNERS),$(REV2)/clock_$(corner).rpt): $(REV2)/clock_%.rpt: $(CLOCK_SIGNOFF_REV2)/parasitics/%.spef \
-  $(CLOCK_SIGNOFF_REV2)/report.json $(REV2_RESULTS)/final.odb flow/clock_report.tcl flow/port_registers.tcl
-	$(call clock_report,$(REV2_RESULTS)/final.odb,$(CLOCK_SIGNOFF_REV2))
-$(CLOCK_SIGNOFF_REV2)/%:
-	$(error clock report: $@ is missing. It comes from the sign-off run of xmv_rev2, and the report never estimates parasitics)
-
-# revision 3
-CLOCK_SIGNOFF_REV3 = build/signoff/xmv_rev3
-.PHONY: clock-report-rev3
-clock-report-rev3: $(foreach corner,$(CLOCK_CORNERS),$(REV3)/clock_$(corner).rpt)
-	flow/clock_summary.py $^
-$(foreach corner,$(CLOCK_CORNERS),$(REV3)/clock_$(corner).rpt): $(REV3)/clock_%.rpt: $(CLOCK_SIGNOFF_REV3)/parasitics/%.spef \
-  $(CLOCK_SIGNOFF_REV3)/report.json $(REV3_RESULTS)/final.odb flow/clock_report.tcl flow/port_registers.tcl
-	$(call clock_report,$(REV3_RESULTS)/final.odb,$(CLOCK_SIGNOFF_REV3))
-$(CLOCK_SIGNOFF_REV3)/%:
-	$(error clock report: $@ is missing. It comes from the sign-off run of xmv_rev3, and the report never estimates parasitics)
 
 # checks
 NETLISTS = $(wildcard $(R)/*.v)
@@ -216,13 +192,10 @@ clock-report-selftest:
 	  echo "clock_summary passed a report without hclk figures"; exit 1; \
 	else echo "clock_summary failed on tests/cases/clock_FF.rpt, as it must"; fi
 	@mkdir -p $(CLOCK_FAULTS)
-	@for run in clock-report:CLOCK_SIGNOFF clock-report-rev2:CLOCK_SIGNOFF_REV2; do \
-	  target=$${run%:*}; \
-	  if $(MAKE) --no-print-directory -n $$target $${run#*:}=tests/cases/clock_signoff \
-	    > $(CLOCK_FAULTS)/$$target.log 2>&1; then echo "$$target ran without its sign-off SPEF"; exit 1; fi; \
-	  grep -m 1 'clock_signoff/parasitics/SS.spef is missing' $(CLOCK_FAULTS)/$$target.log || \
-	    { tail -n 3 $(CLOCK_FAULTS)/$$target.log; echo "$$target failed, but not on the missing SPEF"; exit 1; }; \
-	done
+	@if $(MAKE) --no-print-directory -n clock-report CLOCK_SIGNOFF=tests/cases/clock_signoff \
+	  > $(CLOCK_FAULTS)/clock-report.log 2>&1; then echo "clock-report ran without its sign-off SPEF"; exit 1; fi; \
+	grep -m 1 'clock_signoff/parasitics/SS.spef is missing' $(CLOCK_FAULTS)/clock-report.log || \
+	  { tail -n 3 $(CLOCK_FAULTS)/clock-report.log; echo "clock-report failed, but not on the missing SPEF"; exit 1; }
 	@if ($(call clock_judged,tests/cases/clock_FF.rpt,tests/cases/clock_signoff)) > $(CLOCK_FAULTS)/stale.log; then \
 	  echo "the clock report took the SPEF of a sign-off run that judged other content"; exit 1; fi; \
 	cat $(CLOCK_FAULTS)/stale.log

@@ -320,7 +320,7 @@ Review of the revision 2 ECO plan
 ---------------------------------
 
 Revision 2 changes the ID register's revision field as an ECO on release 1.0's routed database
-(Hulun-XMV specification, ECOs after release 1.0). Its plan was reviewed in the same way
+(Hulun-XMV specification, Layout revisions). Its plan was reviewed in the same way
 before the ECO was built, and rows E1 to E5 give the findings. R8 is the ECO built on R7's
 final database, and its record is the revision 2 ECO run record.
 

@@ -36,7 +36,7 @@ periods.
      - every register outside the AHB-Lite slave, and the 20 macro clock pins
    * - ``hclk``
      - south edge, east end
-     - 4.0 ns
+     - 4.0 ns or longer (250 MHz or slower)
      - 10 ns
      - the AHB-Lite slave and its half of the register handshake
 
@@ -50,7 +50,8 @@ included.
 every signal that crosses between them passes a two-flop synchronizer or the four-phase register
 handshake. It must not run ``hclk`` faster than 250 MHz, because the handshake's recovery from
 an ``hresetn`` alone relies on ``clk`` seeing a request that was high for a single ``hclk``
-cycle (Hulun-XMV specification, Resets).
+cycle (Hulun-XMV specification, Resets). ``hclk`` may stop while no register transfer is under
+way, and the ``clk`` domain runs without it.
 
 The scan shift clock is the pair of clock pins, driven at 10 ns (100 MHz) while ``scan_en`` is
 high. One shift clock may drive both pins, as it does in the scan flush, or two clocks may,

@@ -4,8 +4,8 @@ Hulun-XMV interface
 Hulun-XMV has two clock domains. The core side runs on ``clk`` at 1.0 GHz. It takes operations
 and returns completions to the core and asks the core's table walker for translations, all on
 the north edge. It fetches source lines from the cache fabric on the west edge and sends store
-beats on the east edge. The register slave runs on ``hclk`` at 250 MHz, asynchronous to ``clk``,
-and has a 32-bit AHB-Lite port on the south edge.
+beats on the east edge. The register slave runs on ``hclk`` at 250 MHz or slower, asynchronous to
+``clk``, and has a 32-bit AHB-Lite port on the south edge.
 
 Cycles are counted as in Hulun-XMV specification, Pipelines. The rule for an operation whose
 operands overlap is explained with examples in Hulun-XMV specification, Ordering.
@@ -325,7 +325,7 @@ South edge
    * - ``hclk``
      - in
      - 1
-     - AHB-Lite clock, 250 MHz, asynchronous to ``clk``
+     - AHB-Lite clock, 250 MHz or slower (4.0 ns or longer), asynchronous to ``clk``
      - clock
    * - ``hresetn``
      - in
@@ -413,7 +413,8 @@ beat latencies and the rates are given in Hulun-XMV specification, Verification 
 For an accepted operation the ports show exactly the following.
 
 * One fetch request for each 256-byte source line that holds source bytes 0 to b-1, in order
-  of offset, with ``fab_req_addr`` the real line address.
+  of offset, with ``fab_req_addr`` the real line address. Lines are counted per source page, so a
+  real line that both source pages reach is fetched for each.
 * One store beat for each 32-byte destination beat that holds destination bytes 0 to b-1, in
   order of offset, with ``st_addr`` the real beat address and ``st_mask`` set for exactly those
   bytes. A beat that holds none of them is not sent.
@@ -479,9 +480,9 @@ Other codes are not used. A status of 1 to 5 puts the engine in the halted state
 younger operation completes with status 8 until RESUME takes effect. That includes operations
 with length 0 or above 4096. Completions leave in operation order, each at a later edge than
 the acceptance of its operation's last store beat. The completion unit holds four records
-besides the output register. While ``cpl_ready`` is low, finished operations wait there. Once
-fewer than two records are free, the next operation's last store beat waits too, and it is not
-presented at ``st_*`` until two are free again. Nothing is lost.
+besides the output register. While ``cpl_ready`` is low, finished operations wait there, up to
+five with the output register, and the last store beats of later operations wait at the store
+port. Nothing is lost.
 
 
 Exceptions
@@ -618,7 +619,7 @@ Registers are 32-bit words in the ``clk`` domain, reset by ``rst_n`` alone.
    * - 0x000
      - ID
      - RO
-     - 0x584D5601, 0x584D5602 or 0x584D5603
+     - 0x584D5604
      - block code and layout revision, a constant of the layout, below
    * - 0x004
      - CONFIG
@@ -697,12 +698,17 @@ Writes to read-only registers are ignored, with OKAY.
      - revision 2, release 1.1
      - 0x584D5602
    * - 0x03
-     - revision 3, release 1.2
+     - revision 3, not released
      - 0x584D5603
+   * - 0x04
+     - revision 4, release 1.2
+     - 0x584D5604
 
-Software and test tell the three layouts apart by the revision field. Nothing else in the
-function differs between them, so every other port, register and rule in this document holds
-for all three.
+This document describes revision 4. Software and test tell the layouts apart by the revision
+field. The first three differ from revision 4 only in the reset crossing of the AHB-Lite slave.
+In them a reset of the ``clk`` domain alone that no ``hclk`` edge samples leaves a transfer in its
+data phase waiting until ``hresetn``, and a write that the slave answers with ERROR just after
+``rst_n`` falls may be made after the reset (Resets).
 
 .. list-table:: CONFIG
    :header-rows: 1
@@ -771,21 +777,27 @@ The engine holds no operation when every accepted operation's completion has bee
      - Ignored while ``purge_busy`` is 1. Otherwise ``purge_busy`` is set, ``purge_done`` cleared and
        ``op_ready`` lowered. Once every accepted operation has had its last store beat accepted,
        both translation caches are swept invalid in 256 cycles. Then ``purge_done`` is set,
-       ``purge_busy`` cleared and ``op_ready`` released.
+       ``purge_busy`` cleared and ``op_ready`` released. ``op_ready`` rises no earlier than 256
+       cycles after the write and after the acceptance of every older last store beat, and no
+       later than 264 cycles after the end of the write's data phase, that acceptance and the
+       presentation of every older completion.
    * - [1]
      - RESUME
      - No effect unless halted. While halted, ``resume_pending`` is set. At the first ``clk`` edge at
        which the engine holds no operation and accepts none, ``halted`` and ``resume_pending`` are
-       cleared.
+       cleared. The engine still holds an operation at the edge at which its last completion is
+       accepted.
    * - [2]
      - CLEAR_COUNTERS
      - The five counters become 0. An event in the same ``clk`` cycle is not counted.
 
 Bits written 0 have no effect, and bits written together act as if written alone. A read of a
 register returns its value in one ``clk`` cycle during the transfer. A write that ends with OKAY
-is made at one ``clk`` edge during its transfer, so every later transfer sees its result.
+is made at one ``clk`` edge during its transfer, so every later transfer sees its result. A
+counter or STATUS field shows a port event at most three ``clk`` cycles after it.
 
-``op_ready`` is already low when the data phase of a PURGE write ends. Every operation accepted
+``op_ready`` is already low when the data phase of a PURGE write ends, unless the write was
+ignored because a purge was under way, which has ended meanwhile. Every operation accepted
 after that data phase has ended therefore uses translations that the walker gives after the
 sweep. A PURGE written during the sweep after reset waits for that sweep and then runs its own.
 
@@ -793,7 +805,8 @@ sweep. A PURGE written during the sweep after reset waits for that sweep and the
 Resets
 ------
 
-Each domain has its own reset, and either may be asserted alone, in mid-traffic.
+Each domain has its own reset, and either may be asserted alone, or both in any overlap, in
+mid-traffic.
 
 rst_n
 ~~~~~
@@ -838,16 +851,25 @@ the domain is in reset.
      - Beats start with the first operation after reset.
    * - AHB-Lite
      - Every transfer gets ERROR once the slave sees the domain in reset, which it does within 5
-       ``hclk`` cycles of ``rst_n`` falling. A transfer already waiting for the ``clk`` domain ends
-       with ERROR, unless its access was made before, in which case it ends with OKAY.
+       ``hclk`` cycles of ``rst_n`` falling. A transfer already waiting for the ``clk`` domain then
+       ends within 2 ``hclk`` cycles, with ERROR, unless its access was made before, in which case
+       it ends with OKAY.
      - Transfers get ERROR until the slave sees the domain out of reset, and the normal response
-       from then on. The change happens once, within 5 ``hclk`` cycles of ``rst_n`` rising.
+       from then on. The change happens once, within 9 ``hclk`` cycles of ``rst_n`` rising.
    * - registers
      - Reset values. The halted state and any purge are cleared.
      - STATUS shows the sweep (0x00000021) until it ends.
 
 A write that ends with ERROR has no effect once the ``clk`` domain has been reset, because the
 reset clears every register.
+
+The slave sees every reset of the ``clk`` domain, however short, at any phase of the two clocks:
+the domain holds its report of the reset until the slave has answered it, and keeps its half of
+the register handshake in reset until then (Hulun-XMV specification, Resets). The figures in the
+table count ``hclk`` cycles with ``hresetn`` high, from ``hresetn`` rising where that comes later
+than the ``rst_n`` edge. If ``rst_n`` falls before the slave sees the domain leave the previous
+reset, or within 4 ``hclk`` cycles after, both figures grow by up to 5 ``hclk`` cycles. If ``hclk``
+is stopped, the slave sees the reset and its end once ``hclk`` runs again.
 
 hresetn
 ~~~~~~~
@@ -911,8 +933,8 @@ Where requests meet
      - One or two walk requests for the page. Each operation uses a translation that the walker
        gave for it.
    * - A lookup and a refill of one set
-     - Order free. The lookup sees the entry before or after the refill, which changes only the
-       number of walks.
+     - They do not meet. No lookup is made while a walk is in flight, so every lookup after the
+       walk response sees the refill.
    * - A sweep (after reset or for PURGE) against lookups and refills
      - They never meet. No operation is in the queue and no walk is in flight while a sweep runs,
        and ``op_ready`` is low.

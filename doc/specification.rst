@@ -286,7 +286,8 @@ complete in order.
 
 Writing RESUME ends the halt at the first ``clk`` edge at which the engine holds no operation
 and accepts none. The engine holds no operation when the queue, the store port and the
-completion unit are empty and the last completion has been accepted at ``cpl_*``. An operation
+completion unit are empty and the last completion has been accepted at ``cpl_*``. The engine
+still holds an operation at the edge at which its last completion is accepted. An operation
 accepted at an edge at which the engine would otherwise have been empty is still not executed
 (status 8), and the halt then ends once its completion has been accepted. Software then
 reissues from the failed operation. We stop younger moves because they may depend on the failed
@@ -496,9 +497,10 @@ Core area and outline
 The plan took 48,000 cells at about 0.11 um2 (5,280 um2), rounded up. The first synthesis
 (``make synth``) counted 48,452 standard cells at ``QUEUE_DEPTH`` 8, of which 12,181 are flops
 and 54 are clock gates, besides the 20 macros. That is the planned count, so ``QUEUE_DEPTH``
-stays 8. The sign-off limits set the size check's ``cells`` at 96,000, twice the planned count,
-because synthesis settings alone move the count by about half. The planned 48,000 cells stay
-the target, but the planned area does not.
+stays 8. The sign-off limits set the size check's ``cells`` at the planned 48,000, and the check
+allows 1.5 times that, 72,000 synthesized cells, which covers the half by which synthesis
+settings alone move the count. The planned cell count stays the target, but the planned area
+does not.
 
 The first floorplan (``make floorplan``) sizes the core from the synthesized area grown by the
 scan flops. It gave a core of 325.620 by 130.140 um at 46.0% utilization and an aspect ratio of
@@ -923,6 +925,29 @@ of the core side as a whole. The fabric, walker and store partners are reset wit
 response to a request from before the reset arrives after it. While the ``clk`` domain is in
 reset, the slave answers every transfer with an ERROR response.
 
+A reset of ``rst_n`` alone may last only four ``clk`` cycles, shorter than one ``hclk`` cycle, so the
+slave cannot simply sample the domain's reset. The ``clk`` side instead reports it in a
+handshake of its own. Two edges after the domain enters reset, ``u_regs`` raises its report, and
+it holds the report, and its own half of the register handshake in reset, until the domain has
+left reset and the slave's answer has come back through a two-flop synchronizer. The slave
+answers one ``hclk`` cycle after its synchronizer shows the report. By then every transfer that
+saw the report has ended with ERROR without raising its request, or has dropped it, so the ``clk``
+side never performs a request that the slave then ends with ERROR. The ``clk`` side raises a new
+report only once the answer to the previous one has fallen, so the slave sees every reset as a
+rise of the report, however short the reset and whatever the phase of the clocks. The
+acknowledge is held until the request falls, across a reset too, and leads the report by two
+``clk`` cycles, more than the crossing paths' 1000 ps bound. An access made before the reset
+therefore ends with OKAY.
+
+The figures in Hulun-XMV interface, Resets, follow from this, with T the ``clk`` period and H the
+``hclk`` period, at least 4T. The report rises at most 4T after ``rst_n`` falls, and the slave's
+synchronizer shows it at most 3H later, counting one cycle lost to a metastable first stage, so
+the first transfer to get ERROR starts within 4T + 4H, at most 5H. The answer comes back 4T + H
+after the slave sees the report, and the slave sees the report fall at most 3H after it falls,
+so the normal response returns within 4T + 8H of ``rst_n`` rising, at most 9H. A report that
+must wait for the answer to the previous one to fall waits at most 4H + 2T more. The slave's
+answer is held at 0 while ``hresetn`` is low, which gives the four-state simulation a known start.
+
 A reset of ``hresetn`` alone returns the slave to idle, and the handshake recovers without
 losing or repeating a register write. ``hresetn`` may be asserted asynchronously, and at that
 edge some slave flops may take the reset while others do not. To keep such a partial reset
@@ -930,8 +955,8 @@ from writing the wrong register, the address, write data and direction flops of 
 handshake have no reset. They are loaded one ``hclk`` cycle before the request rises and held
 while it is high. A request starts only when the synchronized acknowledge is low, and the
 acknowledge synchronizer has no reset. The ``clk`` side, after its own reset, acts only on a
-request that it has first seen low. Because ``hclk`` is four times slower than ``clk``, the
-``clk`` side sees a request that was high for a single ``hclk`` cycle.
+request that it has first seen low. Because ``hclk`` is at least four times slower than ``clk``,
+the ``clk`` side sees a request that was high for a single ``hclk`` cycle.
 
 
 Modes
@@ -1211,16 +1236,15 @@ bench check, which gave the same values.
      - R7, ``make check-floorplan``
 
 
-ECOs after release 1.0
-----------------------
+Layout revisions
+----------------
 
-Once a release is signed off, the block takes later changes as ECOs on its routed database
-rather than as a new build from RTL. Release 1.0 is the frozen design. Its RTL, bench,
-constraints and flow scripts stay in the tree unedited, so that ``make`` rebuilds its database
-exactly and sign-off still signs it off as ``xmv``. Each ECO is built on the final database of
-the layout before it, with a patch folder, a script, a build folder and a sign-off configuration
-of its own, and no ECO edits an earlier one. Every earlier layout therefore still builds and
-signs off as it did at its release.
+The block has had four layouts. Release 1.0 was built from the RTL by the flow. Revisions 2 and
+3 are ECOs on the final database of the layout before, each with a patch folder, a script, a
+build folder and a sign-off configuration of its own, and neither edits an earlier one.
+Revision 4 is built from the RTL again, because it mends the reset crossing (Resets), which adds
+five flip-flops in both clock domains with their places on the clock trees and in the scan
+chains. Revision 2 has no spare cells, and revision 3, which has them, was not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1240,15 +1264,25 @@ signs off as it did at its release.
      - 1.1
      - release 1.0's final database
      - 0x584D5602
-     - ``signoff/xmv_rev2.toml``, ``xmv_rev2``
+     - ``eco/rev2/xmv_rev2.toml``, ``xmv_rev2``
    * - revision 3
-     - 1.2
+     - none
      - revision 2's final database
      - 0x584D5603
-     - ``signoff/xmv_rev3.toml``, ``xmv_rev3``
+     - ``eco/rev3/xmv_rev3.toml``, ``xmv_rev3``
+   * - revision 4
+     - 1.2
+     - the RTL, by the flow
+     - 0x584D5604
+     - ``signoff/xmv.toml``, ``xmv``
 
 Revision 2 changes the ID register alone. Revision 3 is the base-layer revision that puts spare
-cells into the block and makes the revision field programmable by wiring (Revision 3, below).
+cells into revision 2 and makes the revision field programmable by wiring (Revision 3, below).
+The first three layouts share the reset crossing that revision 4 mends. ``make`` builds
+revision 4 alone. The ECO folders ``eco/rev2`` and ``eco/rev3`` keep their scripts, patches, make
+files and sign-off configurations outside the build, and at commit ba464b0, where the make files
+stand in ``mk/`` and the configurations in ``signoff/``, ``make signoff-all`` builds and signs off
+release 1.0, revision 2 and revision 3.
 
 Revision 2 (release 1.1) is the first ECO. It gives the ID register its block code and layout
 revision fields and raises the revision from 0x01 to 0x02 (Hulun-XMV interface, Registers).
@@ -1314,12 +1348,12 @@ Revision 3
 ----------
 
 Release 1.0 and revision 2 carry no spare cells, so any logic fix, however small, needs new
-cells and with them new base layers. Revision 3 (release 1.2) is the base-layer revision that
-puts spare cells into the block, so that a fix found late, or found in silicon, can be made in
-metal and vias alone. It is an all-layer ECO on revision 2's final database, in the same way as
-revision 2 is on release 1.0's. Its one function change is the layout revision, 0x03, so that
-the ID register reads 0x584D5603 (Hulun-XMV interface, Registers). Release 1.0 and revision 2
-stay in the tree unedited, and both still build and sign off.
+cells and with them new base layers. Revision 3 is the base-layer revision that puts spare cells
+into the block, so that a fix found late, or found in silicon, can be made in metal and vias
+alone. It is an all-layer ECO on revision 2's final database, in the same way as revision 2 is
+on release 1.0's. Its one function change is the layout revision, 0x03, so that the ID register
+reads 0x584D5603. It was built and checked in the development build R10, but not signed off,
+and revision 4 replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -1633,11 +1667,12 @@ distance in the table, says which islands can serve it.
 Metal-only revisions
 ~~~~~~~~~~~~~~~~~~~~
 
-From revision 4 on, revisions are metal-only ECOs on the final database of revision 3 or a
-later one. They keep the placement of every cell, spares included, the base layers and the
-pins, and change only the wires and vias of the routing layers. A fix reconnects spare inputs
-from their island's tie net to the logic and wires their outputs in, and a new layout revision
-moves bit inputs of the revision field between ``revision_one`` and ``revision_zero``.
+Revision 3's spares serve metal-only revisions built on its final database. Such a revision
+keeps the placement of every cell, spares included, the base layers and the pins, and changes
+only the wires and vias of the routing layers. A fix reconnects spare inputs from their
+island's tie net to the logic and wires their outputs in, and a new layout revision moves bit
+inputs of the revision field between ``revision_one`` and ``revision_zero``. Revision 4, built
+from the RTL, carries no spare cells.
 
 Sign-off of revision 3
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1661,3 +1696,21 @@ revision 3 run record gives the outcome.
 Timing, slew, IR drop and power are held to the same limits at SS, TT and FF. The spares add no
 path, so every worst slack outside the revision field is expected to equal revision 2's, and
 the run record traces any that moves.
+
+
+Revision 4
+----------
+
+Revision 4 (release 1.2) is built from the RTL by the same flow, scripts and settings as
+release 1.0. Its RTL differs from release 1.0's in the reset crossing between the ``clk`` domain
+and the AHB-Lite slave (Resets), and in the ID register, which gains its block code and
+revision fields as in revision 2 and reads 0x584D5604. In the first three layouts a reset of the
+``clk`` domain alone reaches the slave only as a level through its synchronizer. A reset shorter
+than an ``hclk`` cycle can then pass unseen, and a transfer waiting in its data phase never ends.
+Or the slave sees the reset late, answers ERROR to a write that the ``clk`` side makes after its
+reset, and the write holds. Revision 4's reset report removes both.
+
+The testbench runs the reset-crossing tests with ``hclk`` at 4.0, 4.1 and 8.0 ns, a sweep of
+``rst_n`` pulses of 4 to 12 cycles against SCRATCH and CONTROL writes, and pulses close together
+(Verification runs). They fail on the RTL of the first three layouts. Revision 4 is signed off
+by ``signoff/xmv.toml`` as ``xmv``, with the same locked limits.

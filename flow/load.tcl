@@ -27,8 +27,9 @@ if {![info exists input_db]} {
 }
 
 # The flow times the functional constraints with scan_en left free, so that the shift paths
-# from QN to SI get hold repair too. The two modes set it by case analysis at sign-off. Setup
-# from scan_en counts only in shift, at 100 MHz, so the flow does not hold it to 1 GHz.
+# from QN to SI get hold repair too. At sign-off both modes hold scan_en constant by case
+# analysis (0 in func, 1 in shift), so no mode times a path from it, and the flow leaves out
+# its setup as well.
 # The constraints are read again once the clock tree is built.
 proc flow_constraints {} {
     read_sdc $::env(SDC_FUNC)

@@ -1,10 +1,9 @@
-# Continuous integration: sign-off of the sources, bench and coverage (revisions 2 and 3: their
-# patched bench), placement at 1.0 GHz, the floorplan and scan checks, the four-state and Vt
-# checks, and the spare reach check's self-test on the placed block
+# Continuous integration: sign-off of the sources, bench and coverage, placement at 1.0 GHz, the
+# floorplan and scan checks, and the four-state and Vt checks
 
-.PHONY: ci ci-signoff ci-signoff-rev2 ci-signoff-rev3 ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
+.PHONY: ci ci-signoff ci-bench ci-flow ci-vt-mix check-logs check-logs-selftest
 
-ci: ci-signoff ci-signoff-rev2 ci-signoff-rev3 ci-bench ci-flow
+ci: ci-signoff ci-bench ci-flow
 
 # the fetch unit's proof and the directed cases' own checks, each with its self-test
 ci-bench: fetch-proof fetch-proof-selftest sim-case-selftest
@@ -12,17 +11,9 @@ ci-bench: fetch-proof fetch-proof-selftest sim-case-selftest
 ci-signoff:
 	signoff run signoff/xmv.toml --only lock,design,bench,mutants,coverage
 
-# revision 2's patched RTL and bench
-ci-signoff-rev2: rev2-sources
-	signoff run signoff/xmv_rev2.toml --only lock,design,bench
-
-# revision 3's patched RTL and bench
-ci-signoff-rev3: rev3-sources
-	signoff run signoff/xmv_rev3.toml --only lock,design,bench
-
 ci-flow: place check-logs check-floorplan check-floorplan-selftest check-withdrawn \
          check-withdrawn-selftest check-logs-selftest early fourstate fourstate-selftest \
-         ci-vt-mix vt-mix-selftest check-overflow-selftest clock-report-selftest reach-selftest-placed
+         ci-vt-mix vt-mix-selftest check-overflow-selftest clock-report-selftest
 
 ci-vt-mix: $(RESULTS_DIR)/place.odb
 	$(MAKE) vt-mix NETLIST=$(RESULTS_DIR)/place.v

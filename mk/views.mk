@@ -1,20 +1,17 @@
-# Hand-off views of the final databases of release 1.0, revision 2 and revision 3, and the check
-# of their timing models and abstracts against them; revision 3's views add the listing of its
-# spare cells
+# Hand-off views of the final database, and the check of their timing models and abstract
+# against it
 
 VIEWS = $(BUILD_DIR)/views
-REV2_VIEWS = $(REV2)/views
-REV3_VIEWS = $(REV3)/views
 VIEW_CORNERS = SS TT FF
 view_libs = $(call corner_libs,$(1)) $(MACRO_LIBS) $(subst _SS_,_$(1)_,$(DRIVER_LIB_SLOW))
 
-.PHONY: views views-rev2 views-rev3 check-views check-views-selftest
+.PHONY: views check-views check-views-selftest
 
 # Each Liberty model is written in a session of its own, because with several corners loaded
 # every model gets the slow corner's clock to output. The first corner's session also writes
 # the LEF, the netlist and the SDC. Flow variables stay apart from the script's environment
 # (VIEW_DIR and so on), so that a hand-run `make tcl` keeps the folder it is given.
-views: $(RESULTS_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xmv_$(corner).lib) views-rev2 views-rev3
+views: $(RESULTS_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xmv_$(corner).lib)
 	cp $(RESULTS_DIR)/final.gds $(VIEWS)/xmv.gds
 	ls -l $(VIEWS)
 
@@ -24,26 +21,10 @@ $(VIEWS)/xmv_%.lib: $(RESULTS_DIR)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SH
 	  VIEW_LIBS="$(call view_libs,$*)" \
 	  $(OPENROAD) -log $(BUILD_DIR)/views_$*.log flow/views.tcl
 
-# Revision 2 from its own final database. The module keeps its name, so the files do too.
-views-rev2: $(REV2_RESULTS)/final.gds $(foreach corner,$(VIEW_CORNERS),$(REV2_VIEWS)/xmv_$(corner).lib)
-	cp $(REV2_RESULTS)/final.gds $(REV2_VIEWS)/xmv.gds
-	ls -l $(REV2_VIEWS)
-
-$(REV2_VIEWS)/xmv_%.lib: $(REV2_RESULTS)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	@mkdir -p $(REV2_VIEWS)
-	RESULTS_DIR=$(REV2_RESULTS) VIEW_DIR=$(REV2_VIEWS) VIEW_CORNER=$* \
-	  VIEW_FIRST=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) VIEW_LIBS="$(call view_libs,$*)" \
-	  $(OPENROAD) -log $(REV2)/views_$*.log flow/views.tcl
-
-# The check reads the views in CHECKED_VIEWS, REV2_CHECKED_VIEWS and REV3_CHECKED_VIEWS and builds none, so `make
-# check-views CHECKED_VIEWS=folder` judges any set of them against release 1.0's final database,
-# REV2_CHECKED_VIEWS=folder against revision 2's and REV3_CHECKED_VIEWS=folder against revision 3's.
+# The check reads the views in CHECKED_VIEWS and builds none, so `make check-views
+# CHECKED_VIEWS=folder` judges any set of them against the final database.
 CHECKED_VIEWS ?= $(VIEWS)
-REV2_CHECKED_VIEWS ?= $(REV2_VIEWS)
-REV3_CHECKED_VIEWS ?= $(REV3_VIEWS)
 VIEW_CHECK_DIR = $(BUILD_DIR)/check_views
-REV2_VIEW_CHECK_DIR = $(REV2)/check_views
-REV3_VIEW_CHECK_DIR = $(REV3)/check_views
 VIEW_FILES = xmv.gds xmv.lef xmv.v xmv_func.sdc xmv_shift.sdc \
              $(foreach corner,$(VIEW_CORNERS),xmv_$(corner).lib xmv_$(corner).spef)
 
@@ -74,12 +55,6 @@ endef
 $(VIEW_CHECK_DIR)/flat_%.rpt: FORCE
 	@mkdir -p $(@D)
 	$(call view_flat,$(RESULTS_DIR)/final.odb,$(CHECKED_VIEWS))
-$(REV2_VIEW_CHECK_DIR)/flat_%.rpt: FORCE
-	@mkdir -p $(@D)
-	$(call view_flat,$(REV2_RESULTS)/final.odb,$(REV2_CHECKED_VIEWS))
-$(REV3_VIEW_CHECK_DIR)/flat_%.rpt: FORCE
-	@mkdir -p $(@D)
-	$(call view_flat,$(REV3_RESULTS)/final.odb,$(REV3_CHECKED_VIEWS))
 
 # one set of views against the flat reports of its database (views, reports)
 define view_checks
@@ -91,39 +66,16 @@ $(foreach corner,$(VIEW_CORNERS),$(call view_check_timing,$(corner),$(1)/xmv_$(c
 $(call view_check_lef,$(1)/xmv.lef) | tee $(2)/lef.txt || failed="$$failed $(1):lef";
 endef
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).rpt) \
-             $(foreach corner,$(VIEW_CORNERS),$(REV2_VIEW_CHECK_DIR)/flat_$(corner).rpt) \
-             $(foreach corner,$(VIEW_CORNERS),$(REV3_VIEW_CHECK_DIR)/flat_$(corner).rpt)
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).rpt)
 	@failed=""; \
 	$(call view_checks,$(CHECKED_VIEWS),$(VIEW_CHECK_DIR)) \
-	$(call view_checks,$(REV2_CHECKED_VIEWS),$(REV2_VIEW_CHECK_DIR)) \
-	$(call view_checks,$(REV3_CHECKED_VIEWS),$(REV3_VIEW_CHECK_DIR)) \
-	test -s $(REV3_CHECKED_VIEWS)/xmv_spares.txt || { echo "check_views: $(REV3_CHECKED_VIEWS)/xmv_spares.txt is missing"; failed="$$failed spares"; }; \
 	if [ -n "$$failed" ]; then echo "check-views: failed:$$failed"; exit 1; fi; \
-	echo "check-views: $(CHECKED_VIEWS), $(REV2_CHECKED_VIEWS) and $(REV3_CHECKED_VIEWS) hold every view, and their models and abstracts" \
-	  "agree with their final databases"
+	echo "check-views: $(CHECKED_VIEWS) holds every view, and its models and abstract agree with the final database"
 
 # Each bad input must fail for its own reason. tests/cases/view_faults.py makes them from the
 # views: a model with one arc scaled, an abstract with a pin moved to another edge, one with two
 # pins swapped, one with a pin under an obstruction, and a flat report without one port.
 VIEW_FAULTS = $(VIEW_CHECK_DIR)/faults
-# Revision 3 from its own final database, with the spare cells listed (name, kind, master,
-# island, place) for the fixes that later take them
-views-rev3: $(REV3_RESULTS)/final.gds $(foreach corner,$(VIEW_CORNERS),$(REV3_VIEWS)/xmv_$(corner).lib) \
-            $(REV3_VIEWS)/xmv_spares.txt
-	cp $(REV3_RESULTS)/final.gds $(REV3_VIEWS)/xmv.gds
-	ls -l $(REV3_VIEWS)
-
-$(REV3_VIEWS)/xmv_%.lib: $(REV3_RESULTS)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	@mkdir -p $(REV3_VIEWS)
-	RESULTS_DIR=$(REV3_RESULTS) VIEW_DIR=$(REV3_VIEWS) VIEW_CORNER=$* \
-	  VIEW_FIRST=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) VIEW_LIBS="$(call view_libs,$*)" \
-	  $(OPENROAD) -log $(REV3)/views_$*.log flow/views.tcl
-
-$(REV3_VIEWS)/xmv_spares.txt: $(REV3_RESULTS)/final.odb eco/rev3/spare_list.py
-	@mkdir -p $(REV3_VIEWS)
-	$(PYTHON_EXE) eco/rev3/spare_list.py $(REV3_RESULTS)/final.def $@
-
 view_must_fail = if $(3) > $(VIEW_FAULTS)/$(1).log 2>&1; then cat $(VIEW_FAULTS)/$(1).log; \
   echo "check_views passed $(1)"; exit 1; fi; grep -m 2 -E '$(2)' $(VIEW_FAULTS)/$(1).log || \
   { tail -n 3 $(VIEW_FAULTS)/$(1).log; echo "check_views failed $(1), but not on its fault"; exit 1; }

@@ -585,27 +585,30 @@ module xmv
   logic [31:0] req_wdata;
   logic        ack;
   logic [31:0] ack_rdata;
+  logic        core_reset;
+  logic        core_reset_seen;
 
   xmv_ahb_slave u_ahb_slave (
-    .hclk       (hclk),
-    .hresetn    (hresetn),
-    .hsel       (hsel),
-    .haddr      (haddr),
-    .htrans     (htrans),
-    .hwrite     (hwrite),
-    .hsize      (hsize),
-    .hwdata     (hwdata),
-    .hready     (hready),
-    .hreadyout  (hreadyout),
-    .hresp      (hresp),
-    .hrdata     (hrdata),
-    .req        (req),
-    .req_addr   (req_addr),
-    .req_write  (req_write),
-    .req_wdata  (req_wdata),
-    .ack        (ack),
-    .ack_rdata  (ack_rdata),
-    .core_reset (rst)
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .hrdata          (hrdata),
+    .req             (req),
+    .req_addr        (req_addr),
+    .req_write       (req_write),
+    .req_wdata       (req_wdata),
+    .ack             (ack),
+    .ack_rdata       (ack_rdata),
+    .core_reset      (core_reset),
+    .core_reset_seen (core_reset_seen)
   );
 
   xmv_regs u_regs (
@@ -618,6 +621,8 @@ module xmv
     .hs_wdata       (req_wdata),
     .hs_ack         (ack),
     .hs_rdata       (ack_rdata),
+    .hs_reset       (core_reset),
+    .hs_reset_seen  (core_reset_seen),
     .status         (engine_status),
     .events         (engine_events),
     .purge_start    (purge_start),

@@ -1,8 +1,14 @@
 // AHB-Lite slave of the register file, in the hclk domain. Every address phase is taken
 // without wait states, and the data phase holds hreadyout low while a four-phase request and
 // acknowledge handshake carries the transfer to the clk domain. Transfers that are not word
-// sized, or that arrive while the clk domain is in reset, get a two-cycle ERROR. We use
-// hresetn directly as a synchronous reset, so a transfer in the first cycle after it is taken.
+// sized, or that arrive while the slave sees the clk domain in reset, get a two-cycle ERROR. We
+// use hresetn directly as a synchronous reset, so a transfer in the first cycle after it is
+// taken.
+//
+// The clk domain reports its reset on core_reset and holds that report, and its own half of
+// the handshake in reset, until core_reset_seen says that we have seen the report and acted on
+// it. A transfer during which we see the report ends with ERROR without raising req, or drops
+// req, unless its acknowledge has already come.
 module xmv_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
@@ -26,7 +32,8 @@ module xmv_ahb_slave (
   output logic [31:0] req_wdata,
   input  logic        ack,
   input  logic [31:0] ack_rdata,
-  input  logic        core_reset
+  input  logic        core_reset,
+  output logic        core_reset_seen
 );
   localparam logic [2:0] HSIZE_WORD = 3'b010;
 
@@ -64,8 +71,8 @@ module xmv_ahb_slave (
   assign refused = core_reset_sync || (hsize != HSIZE_WORD);
 
   // We raise req only once the acknowledge of the previous request has fallen. A reset of
-  // the clk domain during the handshake ends the transfer with ERROR, because that side
-  // will not answer a request that it did not see low after its reset.
+  // the clk domain seen during the transfer ends it with ERROR, unless the acknowledge has come,
+  // because that side will not answer a request that it did not see low after its reset.
   always_comb begin
     next_state = state;
     case (state)
@@ -79,10 +86,15 @@ module xmv_ahb_slave (
         next_state = IDLE;
       end
       LOAD: begin
-        next_state = WAIT_ACK_LOW;
+        if (core_reset_sync)
+          next_state = ERROR;
+        else
+          next_state = WAIT_ACK_LOW;
       end
       WAIT_ACK_LOW: begin
-        if (!ack_sync)
+        if (core_reset_sync)
+          next_state = ERROR;
+        else if (!ack_sync)
           next_state = WAIT_ACK_HIGH;
       end
       WAIT_ACK_HIGH: begin
@@ -111,6 +123,16 @@ module xmv_ahb_slave (
       hresp <= (next_state == ERROR) || (state == ERROR);
       hrdata <= read_done ? ack_rdata : '0;
     end
+  end
+
+  // The report of a clk-domain reset is answered one cycle after we first see it, once no
+  // transfer can still raise req on an earlier view. While hresetn is low we raise no request
+  // and answer nothing.
+  always_ff @(posedge hclk) begin
+    if (!hresetn)
+      core_reset_seen <= 1'b0;
+    else
+      core_reset_seen <= core_reset_sync;
   end
 
   // The handshake fields have no reset, so an hresetn that arrives mid-handshake cannot

@@ -1,7 +1,13 @@
 // Register file and event counters in the clk domain, reached from the AHB-Lite slave by a
 // four-phase handshake. We perform an access once, on a rising request, and hold the
-// acknowledge until the request falls. After a reset the request must first be seen low,
-// so a request that was high across the reset is never performed a second time.
+// acknowledge until the request falls, across a reset too. After a reset the request must
+// first be seen low, so a request that was high across the reset is never performed.
+//
+// A reset is reported to the slave on hs_reset, itself a four-phase handshake with
+// hs_reset_seen. The report rises once the slave's answer to the previous one has fallen, and
+// falls once the slave has answered it and rst has ended. Until then our half of the register
+// handshake stays in reset, so we never perform a request that the slave raised before it saw
+// the reset and then answers with ERROR, and the slave sees every reset, however short.
 module xmv_regs
   import xmv_pkg::*;
 (
@@ -16,6 +22,8 @@ module xmv_regs
   input  logic [31:0]    hs_wdata,
   output logic           hs_ack,
   output logic [31:0]    hs_rdata,
+  output logic           hs_reset,
+  input  logic           hs_reset_seen,
 
   // engine
   input  engine_status_t status,
@@ -32,6 +40,9 @@ module xmv_regs
 
   logic                req_sync;
   logic                req_low_seen;
+  logic                reset_seen_sync;
+  logic                reset_pending;
+  logic                hs_rst;
   logic                access;
   logic                control_write;
   logic                scratch_write;
@@ -51,17 +62,46 @@ module xmv_regs
     .q   (req_sync)
   );
 
-  // handshake
-  assign access = req_sync && req_low_seen;
+  // reset report to the slave
+  xmv_sync u_reset_seen_sync (
+    .clk (clk),
+    .d   (hs_reset_seen),
+    .q   (reset_seen_sync)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
+      reset_pending <= 1'b1;
+    else if (hs_reset && reset_seen_sync)
+      reset_pending <= 1'b0;
+  end
+
+  // The report rises two edges after rst, so that the acknowledge of the last access before
+  // the reset leads it by two clk cycles, more than the crossing paths' 1000 ps bound.
+  always_ff @(posedge clk) begin
+    if (reset_pending && !reset_seen_sync)
+      hs_reset <= 1'b1;
+    else if (reset_seen_sync && !rst)
+      hs_reset <= 1'b0;
+  end
+
+  assign hs_rst = rst || reset_pending;
+
+  // handshake
+  assign access = req_sync && req_low_seen && !hs_rst;
+
+  always_ff @(posedge clk) begin
+    if (hs_rst)
       req_low_seen <= 1'b0;
-      hs_ack <= 1'b0;
-    end else begin
+    else
       req_low_seen <= !req_sync;
-      hs_ack <= req_sync && (hs_ack || req_low_seen);
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!req_sync)
+      hs_ack <= 1'b0;
+    else if (access)
+      hs_ack <= 1'b1;
   end
 
   // write decode

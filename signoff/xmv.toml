@@ -75,9 +75,9 @@ from = ["req_reg", "ack_reg"]
 reason = "request and acknowledge of the four-phase register handshake (u_ahb_slave.req and u_regs.hs_ack in the RTL), each taken by a two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_reg"]
-reason = "the clk-domain reset (u_reset_sync.rst), seen by the AHB-Lite slave through its own two-flop synchronizer"
+scheme = "synchroniser"
+from = ["core_reset_reg", "core_reset_seen_reg"]
+reason = "report of a clk-domain reset and the AHB-Lite slave's answer (u_regs.hs_reset and u_ahb_slave.core_reset_seen in the RTL), a four-phase handshake whose report is held until the answer comes, each taken by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,4 +104,9 @@ reason = "only word transfers are taken, and NONSEQ and SEQ transfers are handle
 # ID constant changed in the RTL alone
 [[fault]]
 patch = "tests/cases/id_constant_fault.patch"
+fails = "bench"
+
+# the slave raises its request after it has seen the clk domain's reset report
+[[fault]]
+patch = "tests/cases/reset_report_fault.patch"
 fails = "bench"
