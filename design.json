@@ -63,17 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=exceptions",
+      "+test=exceptions,halt",
       "+test=resets",
-      "+test=interleave",
-      "+test=hold",
+      "+test=interleave,slots",
+      "+test=overlap,hold",
       "+test=ahb",
       "+test=cpl_stall",
       "+test=purge",
-      "+test=halt",
-      "+test=slots",
-      "+test=overlap",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=reset_pulse,reset_write,reset_pair +hclk_ns=4.0",
+      "+test=reset_pulse +hclk_ns=4.1",
+      "+test=reset_pulse +hclk_ns=8.0"
     ]
   },
   "spec": "doc/specification.rst",

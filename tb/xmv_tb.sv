@@ -15,7 +15,7 @@ module xmv_tb;
   localparam logic [11:0] REG_WALKS = 12'h01C;
   localparam logic [11:0] REG_LINES = 12'h020;
   localparam logic [11:0] REG_SCRATCH = 12'h024;
-  localparam logic [31:0] ID_VALUE = 32'h584D_5601;
+  localparam logic [31:0] ID_VALUE = 32'h584D_5604;
   localparam logic [31:0] CONTROL_PURGE = 32'h1;
   localparam logic [31:0] CONTROL_RESUME = 32'h2;
   localparam logic [31:0] CONTROL_CLEAR = 32'h4;
@@ -33,6 +33,14 @@ module xmv_tb;
   localparam int PORT_FAB_REQ = 3;
   localparam int PORT_ST = 4;
 
+  // figures of the register port against rst_n, in hclk edges
+  localparam int RESET_FALL_LIMIT = 5;
+  localparam int RESET_RISE_LIMIT = 9;
+  localparam int RESET_WAIT_LIMIT = 2;
+  localparam int RESET_CLOSE_WINDOW = 4;
+  localparam int RESET_CLOSE_ALLOWANCE = 5;
+  localparam int RESET_COUNT_END = 64;
+
   // AHB-Lite responses as the master sees them
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
@@ -41,6 +49,7 @@ module xmv_tb;
   // clocks and resets
   real  period_ns;
   real  hclk_period_ns;
+  real  hclk_stretch_ns;
   logic clk;
   logic hclk;
   logic rst_n;
@@ -266,9 +275,17 @@ module xmv_tb;
     logic [31:0] wdata;
   } ahb_cmd_t;
 
+  // a finished transfer, with rst_n as counted at its address phase
   typedef struct {
     logic [31:0] rdata;
     int          resp;
+    int          cycles;
+    bit          rst_level;
+    int          rst_edges;
+    int          fall_edges;
+    int          allowance;
+    longint      epoch;
+    real         address_ns;
   } ahb_rsp_t;
 
   // run control
@@ -397,11 +414,36 @@ module xmv_tb;
   bit          error_first_seen;
   longint      ahb_transfers;
   int          dphase_cycles;
-  longint      dphase_start;
-  longint      dphase_rst_change;
+
+  // rst_n against hclk, for the response rules of the register port
+  logic        rst_n_changes[$];
+  real         rst_n_change_ns[$];
+  logic        edge_rst_n_changes[$];
+  real         edge_rst_n_change_ns[$];
+  real         rst_rise_ns;
+  real         hresetn_rise_ns;
   logic        rst_level_h;
-  longint      rst_change_hcycle;
-  bit          okay_since_rise;
+  int          rst_edges;
+  int          fall_edges;
+  int          rst_allowance;
+  longint      rst_epoch;
+  bit          okay_since_seen;
+  bit          dphase_level;
+  int          dphase_edges;
+  int          dphase_fall_edges;
+  int          dphase_allowance;
+  longint      dphase_epoch;
+  real         dphase_address_ns;
+  bit          dphase_at_fall;
+  int          dphase_wait_edges;
+  int          dphase_wait_limit;
+  bit          dphase_wait_close;
+  bit          dphase_overdue;
+
+  // worst figures of the register port; index 1 for resets close behind another
+  int          fall_end_max[2];
+  int          rise_error_max[2];
+  int          dphase_max;
 
   // Partners, checks and tests are methods of one class, so that each compiles once.
   class xmv_bench;
@@ -420,12 +462,22 @@ module xmv_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The AHB-Lite clock runs slightly off 4.0 ns so that its phase against clk drifts.
+  // By default the AHB-Lite clock runs slightly off 4.0 ns so that its phase against clk
+  // drifts. A test moves that phase by stretching one low half of hclk.
   initial begin
     hclk = 1'b0;
     hclk_period_ns = 4.012;
+    hclk_stretch_ns = 0.0;
+    if ($value$plusargs("hclk_ns=%f", hclk_period_ns))
+      $display("hclk period %0.3f ns", hclk_period_ns);
     #(0.37);
-    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = ~hclk;
+      if (!hclk && hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -434,8 +486,20 @@ module xmv_tb;
     bench.clk_step();
   end
 
+  always @(rst_n) begin
+    rst_n_changes.push_back(rst_n);
+    rst_n_change_ns.push_back($realtime);
+  end
+
+  always @(posedge hresetn)
+    hresetn_rise_ns = $realtime;
+
   always @(posedge hclk) begin
     edge_hresetn = hresetn;
+    edge_rst_n_changes = rst_n_changes;
+    edge_rst_n_change_ns = rst_n_change_ns;
+    rst_n_changes.delete();
+    rst_n_change_ns.delete();
     #(hclk_period_ns * 0.2);
     bench.hclk_step();
   end

@@ -99,11 +99,31 @@
     error_first_seen = 0;
     ahb_transfers = 0;
     dphase_cycles = 0;
-    dphase_start = 0;
-    dphase_rst_change = 0;
-    rst_level_h = 0;
-    rst_change_hcycle = 0;
-    okay_since_rise = 0;
+    rst_level_h = 1'b0;
+    rst_rise_ns = 0.0;
+    hresetn_rise_ns = 0.0;
+    rst_edges = 0;
+    fall_edges = 0;
+    rst_allowance = 0;
+    rst_epoch = 0;
+    okay_since_seen = 0;
+    dphase_level = 1'b0;
+    dphase_edges = 0;
+    dphase_fall_edges = 0;
+    dphase_allowance = 0;
+    dphase_epoch = 0;
+    dphase_address_ns = 0.0;
+    dphase_at_fall = 0;
+    dphase_wait_edges = 0;
+    dphase_wait_limit = 0;
+    dphase_wait_close = 0;
+    dphase_overdue = 0;
+    fall_end_max = '{0, 0};
+    rise_error_max = '{0, 0};
+    dphase_max = 0;
+    reset_figures = 0;
+    reset_close_figures = 0;
+    trial_text = "";
 
     // inputs, all low and a word size on the bus
     drive = '0;
@@ -688,31 +708,102 @@
     case_step();
   endfunction
 
+  // rst_n against the slave's edges. Every change since the last hclk edge starts its count at
+  // this edge, however short the pulse. Edges count only with hresetn high, and the count
+  // starts over while hresetn is low until the figures have run out, because the figures of
+  // Hulun-XMV interface, Resets count from hresetn rising where that is later. The allowance
+  // for a reset close behind another is judged on the times themselves, since the fall may
+  // lie anywhere between two edges.
+  function void rst_n_step();
+    int edge_count;
+    real close_ns;
+    edge_count = edge_hresetn ? 1 : 0;
+    foreach (edge_rst_n_changes[i])
+      if (edge_rst_n_changes[i] !== rst_level_h && edge_rst_n_changes[i] !== 1'bx) begin
+        if (!edge_rst_n_changes[i]) begin
+          close_ns = real'(RESET_RISE_LIMIT + rst_allowance + RESET_CLOSE_WINDOW) * hclk_period_ns;
+          rst_allowance = edge_rst_n_change_ns[i] - (rst_rise_ns > hresetn_rise_ns ?
+                                                     rst_rise_ns : hresetn_rise_ns) <= close_ns ?
+                          RESET_CLOSE_ALLOWANCE : 0;
+          fall_edges = 0;
+          if (dphase_valid && !dphase_at_fall) begin
+            dphase_at_fall = 1;
+            dphase_wait_edges = 0;
+            dphase_wait_limit = RESET_FALL_LIMIT + rst_allowance + RESET_WAIT_LIMIT;
+            dphase_wait_close = rst_allowance != 0;
+          end
+        end
+        if (edge_rst_n_changes[i])
+          rst_rise_ns = edge_rst_n_change_ns[i];
+        rst_level_h = edge_rst_n_changes[i];
+        rst_edges = 0;
+        rst_epoch++;
+        okay_since_seen = 0;
+      end
+    if (edge_hresetn) begin
+      rst_edges = rst_edges < RESET_COUNT_END ? rst_edges + 1 : rst_edges;
+      fall_edges = fall_edges < RESET_COUNT_END ? fall_edges + 1 : fall_edges;
+    end else begin
+      rst_edges = rst_edges <= RESET_RISE_LIMIT + RESET_CLOSE_ALLOWANCE ? 0 : rst_edges;
+      fall_edges = fall_edges <= RESET_RISE_LIMIT + RESET_CLOSE_ALLOWANCE ? 0 : fall_edges;
+    end
+    if (dphase_at_fall)
+      dphase_wait_edges += edge_count;
+  endfunction
+
+  function string ahb_text(ahb_cmd_t cmd);
+    if (cmd.write)
+      return $sformatf("AHB-Lite write of %h", cmd.addr);
+    return $sformatf("AHB-Lite read of %h", cmd.addr);
+  endfunction
+
   // AHB-Lite transfer ended: response rules against the clk domain's reset
   function void ahb_complete(int resp);
-    bit settled;
-    ahb_done[dphase_cmd.seq] = '{rdata: prev_hrdata, resp: resp};
+    bit word;
+    bit same_epoch;
+    int fall_limit;
+    int rise_limit;
+    ahb_done[dphase_cmd.seq] = '{rdata: prev_hrdata, resp: resp, cycles: dphase_cycles,
+                                 rst_level: dphase_level, rst_edges: dphase_edges,
+                                 fall_edges: dphase_fall_edges, allowance: dphase_allowance,
+                                 epoch: dphase_epoch, address_ns: dphase_address_ns};
     ahb_transfers++;
     if (purge_command(dphase_cmd))
       purge_written = 1;
-    settled = rst_change_hcycle == dphase_rst_change && dphase_start - rst_change_hcycle >= 6;
-    if (dphase_cmd.size != 3'b010) begin
+    word = dphase_cmd.size == 3'b010;
+    same_epoch = dphase_epoch == rst_epoch;
+    fall_limit = RESET_FALL_LIMIT + dphase_allowance;
+    rise_limit = RESET_RISE_LIMIT + dphase_allowance;
+    if (dphase_cycles > dphase_max)
+      dphase_max = dphase_cycles;
+
+    if (!word) begin
       if (resp != RESP_ERROR)
         fail($sformatf("AHB-Lite transfer of size %0d ended with OKAY", dphase_cmd.size));
-    end else if (settled && !rst_level_h && resp != RESP_ERROR)
-      fail($sformatf("AHB-Lite transfer to %h ended with OKAY while the clk domain is in reset",
-                     dphase_cmd.addr));
-    else if (settled && rst_level_h && resp != RESP_OKAY)
-      fail($sformatf("AHB-Lite transfer to %h ended with ERROR with the clk domain running",
-                     dphase_cmd.addr));
-    if (settled && rst_level_h && dphase_cycles > 16)
+    end else if (!dphase_level && dphase_edges > fall_limit && resp != RESP_ERROR)
+      fail($sformatf("%s ended with OKAY, its address phase %0d hclk edges after rst_n fell",
+                     ahb_text(dphase_cmd), dphase_edges));
+    else if (dphase_level && dphase_edges > rise_limit && same_epoch && resp != RESP_OKAY)
+      fail($sformatf("%s ended with ERROR, its address phase %0d hclk edges after rst_n rose",
+                     ahb_text(dphase_cmd), dphase_edges));
+    if (dphase_level && dphase_edges > rise_limit && same_epoch && dphase_cycles > 16)
       fail($sformatf("AHB-Lite data phase took %0d hclk cycles", dphase_cycles));
-    if (dphase_cmd.size == 3'b010 && rst_change_hcycle == dphase_rst_change && rst_level_h) begin
+
+    // once the slave must have seen the fall: ERROR, then the normal response for good
+    if (word && dphase_level && same_epoch && dphase_fall_edges > fall_limit) begin
       if (resp == RESP_OKAY)
-        okay_since_rise = 1;
-      else if (okay_since_rise)
-        fail("AHB-Lite ERROR after OKAY with rst_n high throughout");
+        okay_since_seen = 1;
+      else if (okay_since_seen)
+        fail($sformatf("%s ended with ERROR after an OKAY, %0d hclk edges after rst_n rose",
+                       ahb_text(dphase_cmd), dphase_edges));
     end
+
+    // figures
+    if (word && dphase_level && same_epoch && resp == RESP_ERROR &&
+        dphase_edges > rise_error_max[dphase_allowance != 0])
+      rise_error_max[dphase_allowance != 0] = dphase_edges;
+    if (dphase_at_fall && dphase_wait_edges > fall_end_max[dphase_wait_close])
+      fall_end_max[dphase_wait_close] = dphase_wait_edges;
   endfunction
 
   // AHB-Lite master and checks, one hclk cycle
@@ -722,11 +813,7 @@
       drive.hresetn = 1'b1;
       hresetn_release_request = 0;
     end
-    if (drive.rst_n != rst_level_h) begin
-      rst_level_h = drive.rst_n;
-      rst_change_hcycle = hcycle;
-      okay_since_rise = 0;
-    end
+    rst_n_step();
 
     // slave in reset: HREADYOUT high, OKAY, and the master starts over
     if (!edge_hresetn) begin
@@ -741,13 +828,27 @@
       dphase_valid = aphase_valid;
       dphase_cmd = aphase_cmd;
       dphase_cycles = 1;
-      dphase_start = hcycle;
-      dphase_rst_change = rst_change_hcycle;
+      dphase_level = rst_level_h;
+      dphase_edges = rst_edges;
+      dphase_fall_edges = fall_edges;
+      dphase_allowance = rst_allowance;
+      dphase_epoch = rst_epoch;
+      dphase_address_ns = $realtime - 0.2 * hclk_period_ns;
+      dphase_at_fall = 0;
+      dphase_overdue = 0;
       aphase_valid = 0;
     end else if (dphase_valid)
       dphase_cycles++;
     if (!drive.hresetn)
       abandon_transfers();
+
+    // a transfer waiting when rst_n fell ends within the stated figures
+    if (dphase_valid && dphase_at_fall && !dphase_overdue &&
+        dphase_wait_edges >= dphase_wait_limit) begin
+      dphase_overdue = 1;
+      fail($sformatf("%s, waiting when rst_n fell, has not ended %0d hclk edges later",
+                     ahb_text(dphase_cmd), dphase_wait_edges));
+    end
 
     // response checks for the current cycle
     if (edge_hresetn && drive.hresetn) begin
@@ -792,9 +893,9 @@
 
   function void abandon_transfers();
     if (dphase_valid)
-      ahb_done[dphase_cmd.seq] = '{rdata: '0, resp: RESP_ABORTED};
+      ahb_done[dphase_cmd.seq] = '{rdata: '0, resp: RESP_ABORTED, default: 0};
     if (aphase_valid)
-      ahb_done[aphase_cmd.seq] = '{rdata: '0, resp: RESP_ABORTED};
+      ahb_done[aphase_cmd.seq] = '{rdata: '0, resp: RESP_ABORTED, default: 0};
     dphase_valid = 0;
     aphase_valid = 0;
   endfunction

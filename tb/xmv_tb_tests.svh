@@ -268,17 +268,19 @@
     $display("test %s: completions by status 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 8:%0d", test_name,
              status_count[0], status_count[1], status_count[2], status_count[3], status_count[4],
              status_count[5], status_count[8]);
+    print_reset_figures();
     end_run();
   endtask
 
-  // power-on resets; hresetn is released on an hclk edge
+  // Power-on resets. hresetn is released on an hclk edge, and the test starts once the slave
+  // must answer normally.
   task start_resets();
     wait_cycles(8);
     #(period_ns * 0.4);
     drive.rst_n = 1'b1;
     @(posedge hclk);
     hresetn_release_request = 1;
-    while (!drive.hresetn)
+    while (!drive.hresetn || rst_edges <= RESET_RISE_LIMIT + rst_allowance)
       @(posedge hclk);
   endtask
 
@@ -299,8 +301,28 @@
   `include "xmv_tb_directed.svh"
   `include "xmv_tb_random.svh"
   `include "xmv_tb_cases.svh"
+  `include "xmv_tb_resets.svh"
 
+  // A run may name several tests, separated by commas, which run one after another.
   task run_test();
+    string names[$];
+    string list;
+    int start;
+    list = test_name;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i]) begin
+      test_name = names[i];
+      run_one_test();
+    end
+    test_name = list;
+  endtask
+
+  task run_one_test();
     case (test_name)
       "workload": test_workload();
       "exceptions": test_exceptions();
@@ -314,6 +336,9 @@
       "slots": test_slots();
       "overlap": test_overlap();
       "random": test_random();
+      "reset_pulse": test_reset_pulse();
+      "reset_write": test_reset_write();
+      "reset_pair": test_reset_pair();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
