@@ -64,7 +64,7 @@ floorplan: $(R)/floorplan.odb
 
 # global and detailed placement
 PLACE_SETTINGS = ASAP7_USE_VT DONT_USE_CELLS PLACE_DENSITY PLACE_PAD NUM_CORES PLACE_IMAGE ROUTING_ADJUSTMENT
-$(B)/place.stamp: $(R)/floorplan.odb flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC_FUNC) FORCE
+$(B)/place.stamp: $(R)/floorplan.odb flow/load.tcl flow/place.tcl flow/store_region.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC_FUNC) FORCE
 	$(call content_stamp,$(PLACE_SETTINGS))
 $(R)/place.odb: $(B)/place.stamp
 	$(OPENROAD) -log $(B)/place.log flow/place.tcl

@@ -761,6 +761,12 @@ east region grows or shrinks with the synthesis count.
        registers along the east edge, and the AHB-Lite slave and register file at the east end
        of the south edge.
 
+The placement keeps the store port's 335 registers, those that ``st_ready`` reaches and those
+that drive the ``st_*`` outputs, in a fence along the east edge, as tall as the ``st_*`` pins'
+span and wide enough for a quarter density (``flow/store_region.tcl``). Without it the placer
+let 196 of the 256 ``st_data`` registers follow their data to the west half, and the ``st_ready``
+tree then crossed the block and missed setup by 21.9 ps in the first route of R11.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 14 14 42
@@ -1018,7 +1024,10 @@ Verification runs
 -----------------
 
 The self-checking testbench at the top level is written from this specification and the
-interface. It has these runs.
+interface. It has these tests, and ``design.json`` combines them into twelve runs, since
+sign-off takes at most twelve (``test=exceptions,halt``, ``test=interleave,slots`` and
+``test=overlap,hold`` run two tests one after the other, and the three reset-crossing tests at
+4.0 ns run together).
 
 .. list-table::
    :header-rows: 1
@@ -1055,6 +1064,18 @@ interface. It has these runs.
      - Overlapping operands in both directions, with hits and misses on the second page.
    * - ``test=random``
      - Random operations, mappings, keys and stalls against the reference model.
+   * - ``test=reset_pulse``
+     - 480 register transfers, each crossed by an ``rst_n`` pulse of exactly 4 ``clk`` cycles whose
+       fall is swept in 1/64-cycle steps of ``hclk`` across the address and data phase, with a new
+       clock phase for each. Runs at ``hclk`` 4.0, 4.1 and 8.0 ns, and at 4.1 and 8.0 ns half the
+       pulses fall where no ``hclk`` edge samples the domain in reset.
+   * - ``test=reset_write``
+     - 144 SCRATCH and CONTROL (PURGE, CLEAR_COUNTERS) writes with their address phase up to 4
+       ``hclk`` cycles either side of an ``rst_n`` fall, pulses of 4 to 12 cycles, and the registers
+       read again after the sweep. A write that ended with ERROR must have left no effect.
+   * - ``test=reset_pair``
+     - 256 pairs of ``rst_n`` pulses from 1 ns to 12 ``hclk`` cycles apart, with a read across the
+       first and a write after it.
 
 All twelve runs pass in ``make sim``. The sign-off bench check (``signoff run signoff/xmv.toml
 --only lock,design,bench``) passed 16 of 16 bench items, and its lock and design checks passed

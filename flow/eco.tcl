@@ -109,6 +109,77 @@ puts [format "eco: clock pin slew %.1f ps at the slow corner" $clock_pin_slew]
 if {$clock_pin_slew > $::env(ECO_CLOCK_SLEW)} {
     repair_clock_slew $::env(ECO_CLOCK_SLEW) {} 0
 }
+
+# A gated clock with a few registers far apart can be one leaf on the largest buffer, which no
+# sizing helps (in R11, three registers 130 um apart behind the skid gates read 129 ps at the
+# slow corner). Such a leaf is split at the widest gap between its sinks along the longer side,
+# the far part on a copy of the driver fed from the same net, each driver at its part's centre.
+proc eco_split_leaf {block net count} {
+    set inst [[cts_driver $net] getInst]
+    set input [[$inst findITerm A] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $along $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $along] - [lindex $sorted [expr {$i - 1}] $along]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_split_$count]
+    set new [odb::dbNet_create $block clknet_eco_split_$count]
+    $new setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $new
+    foreach sink [lrange $sorted $cut end] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $new
+    }
+    foreach driver [list $inst $copy] part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] \
+            target [list $net $new] {
+        set sx 0.0
+        set sy 0.0
+        foreach sink $part {
+            set sx [expr {$sx + [lindex $sink 1]}]
+            set sy [expr {$sy + [lindex $sink 2]}]
+        }
+        cts_place $driver $target [expr {round($sx / [llength $part])}] [expr {round($sy / [llength $part])}]
+    }
+    puts [format "eco: leaf %s split at a gap of %.1f um, %d sinks moved to %s" [$net getName] \
+        [expr {$widest / double([$block getDefUnits])}] [expr {[llength $sorted] - $cut}] [$new getName]]
+}
+set largest [$db findMaster BUFx24_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set splits 0
+sta::find_delays
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![cts_is_leaf $net]} {
+        continue
+    }
+    set driver [cts_driver $net]
+    if {$driver eq "" || [[$driver getInst] getMaster] ne $largest || [llength [$net getITerms]] < 3} {
+        continue
+    }
+    if {[cts_sink_slew $net] > $::env(ECO_CLOCK_SLEW)} {
+        incr splits
+        eco_split_leaf $block $net $splits
+    }
+}
+puts "eco: $splits clock leaves split"
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 -skip_pin_swap -skip_gate_cloning \
     -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -match_cell_footprint
@@ -189,7 +260,42 @@ if {[dict size $touched]} {
         }
     }
     global_route -end_incremental
+
+    # The tree builder gave the clock nets non-default rules of double spacing. Read back from
+    # the database, their unchanged wires break that spacing next to rails and pins, which the
+    # router then fails to clear all over the block (R7's ECO stage stalled at 764 violations).
+    # The rules keep their widths and take the layers' own spacing for the route, and the wires
+    # of the clock nets that the repair left alone are kept aside and put back unchanged.
+    set spacings {}
+    foreach rule [$block getNonDefaultRules] {
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL"} {
+                lappend spacings $layer_rule [$layer_rule getSpacing]
+                $layer_rule setSpacing [$layer getSpacing]
+            }
+        }
+    }
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+            set copy [odb::dbWire_create $block]
+            $copy append [$net getWire]
+            dict set kept [$net getName] $copy
+        }
+    }
+    puts "eco: wires of [dict size $kept] clock nets kept aside"
     detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter 8 -verbose 1
+    puts "eco: [drt::detailed_route_num_drvs] routing violations"
+    foreach {layer_rule spacing} $spacings {
+        $layer_rule setSpacing $spacing
+    }
+    dict for {name copy} $kept {
+        $copy attach [$block findNet $name]
+    }
 }
 
 # no signal net leaves the stage without its wires

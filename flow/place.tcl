@@ -12,6 +12,9 @@ set_dont_touch [get_nets scan_si_low]
 repair_tie_fanout [lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]
 repair_tie_fanout [lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]
 
+# store port registers beside their pins
+source flow/store_region.tcl
+
 # global placement
 global_placement -timing_driven -routability_driven -skip_io -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)

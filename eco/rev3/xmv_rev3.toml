@@ -88,7 +88,7 @@ reason = "request and acknowledge of the four-phase register handshake (u_ahb_sl
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg"]
-reason = "the clk-domain reset (u_reset_sync.rst), seen by the AHB-Lite slave through its own two-flop synchronizer"
+reason = "the clk-domain reset (u_reset_sync.rst), taken by the AHB-Lite slave through its own two-flop synchronizer; a reset shorter than an hclk cycle can pass unseen, which revision 4 mends (Hulun-XMV specification, Layout revisions)"
 
 [[crossing]]
 scheme = "qualified"
