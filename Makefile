@@ -109,7 +109,7 @@ route: $(R)/route.odb
 
 # ECO on the routed database: repair at extracted parasitics, incremental detailed route, filler
 # cells, and the final database, netlist and constraints
-ECO_SETTINGS = ROUTE_CORES FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW \
+ECO_SETTINGS = ROUTE_CORES FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW CTS_SLEW_TARGET \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 $(B)/eco.stamp: $(R)/route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl $(SDC_FUNC) FORCE
 	$(call content_stamp,$(ECO_SETTINGS))

@@ -113,7 +113,10 @@ if {$clock_pin_slew > $::env(ECO_CLOCK_SLEW)} {
 # A gated clock with a few registers far apart can be one leaf on the largest buffer, which no
 # sizing helps (in R11, three registers 130 um apart behind the skid gates read 129 ps at the
 # slow corner). Such a leaf is split at the widest gap between its sinks along the longer side,
-# the far part on a copy of the driver fed from the same net, each driver at its part's centre.
+# the far part on a copy of the driver fed from the same net, each driver at its part's centre,
+# if that gap is over 10 um. Its slew is the wire's and changes little between corners (R6's
+# skid leaves read 80.1 ps at SS and 75.3 ps at TT), so the split starts at the TT target read
+# at the slow corner.
 proc eco_split_leaf {block net count} {
     set inst [[cts_driver $net] getInst]
     set input [[$inst findITerm A] getNet]
@@ -140,6 +143,9 @@ proc eco_split_leaf {block net count} {
             set cut $i
         }
     }
+    if {$widest < 10 * [$block getDefUnits]} {
+        return 0
+    }
     set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_split_$count]
     set new [odb::dbNet_create $block clknet_eco_split_$count]
     $new setSigType CLOCK
@@ -162,6 +168,7 @@ proc eco_split_leaf {block net count} {
     }
     puts [format "eco: leaf %s split at a gap of %.1f um, %d sinks moved to %s" [$net getName] \
         [expr {$widest / double([$block getDefUnits])}] [expr {[llength $sorted] - $cut}] [$new getName]]
+    return 1
 }
 set largest [$db findMaster BUFx24_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set splits 0
@@ -174,9 +181,8 @@ foreach net [$block getNets] {
     if {$driver eq "" || [[$driver getInst] getMaster] ne $largest || [llength [$net getITerms]] < 3} {
         continue
     }
-    if {[cts_sink_slew $net] > $::env(ECO_CLOCK_SLEW)} {
+    if {[cts_sink_slew $net] > $::env(CTS_SLEW_TARGET) && [eco_split_leaf $block $net [expr {$splits + 1}]]} {
         incr splits
-        eco_split_leaf $block $net $splits
     }
 }
 puts "eco: $splits clock leaves split"
