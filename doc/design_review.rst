@@ -296,9 +296,11 @@ sign-off run record.
      - flow/eco.tcl, run by ``make eco`` and ``make signoff``.
      - R6 and R7 (ECO stage run record)
      - Closed. On R7 the stage mended its one slew miss by a Vt swap that keeps the wires,
-       needed no detailed route, and left no net without wires. An ECO that adds or moves a
-       cell still needs a detailed route of the whole block, which stalled at 764 violations
-       in R7's first ECO stage, and stays listed as a weakness.
+       needed no detailed route, and left no net without wires. R7's first ECO stage, which
+       added cells, stalled at 764 violations in the router. Since R11 the stage routes with
+       the clock nets' rules at the layers' spacing and keeps the other clock wires aside, and
+       on R11 it split three clock leaves and routed the 19 nets that changed with no violation
+       (revision 4 run record).
    * - F5
      - The pending row for the size check's ``cells`` setting listed no miss.
      - low

@@ -8,10 +8,12 @@ walker on its north edge, the cache fabric on its west edge and the store path o
 edge, and it has an AHB-Lite register port and the scan pins on its south edge. The ports,
 handshakes, registers and reset behaviour are specified in Hulun-XMV interface.
 
-The block is signed off at release 1.0, run R7, whose whole sign-off run in both modes at SS,
-TT and FF ended SIGNOFF PASS with an empty pending list (Sign-off runs, Whole run on R7). The
-clocks and budgets below are those that the block was closed with, and the figures come from
-R7 where no other run is named.
+The block to integrate is release 1.2, revision 4, run R11, whose whole sign-off run in both
+modes at SS, TT and FF ended SIGNOFF PASS with an empty pending list (Sign-off runs, Release 1.2).
+Its outline, pins, clocks and budgets are those of release 1.0 (run R7), with which these notes
+were first written. A figure names the run that made it, and the figures that a chip needs to
+time and feed the block (clock arrivals, port slacks, power, drop, scan chains, views) come from
+R11.
 
 
 Clocks
@@ -59,8 +61,8 @@ because no chain mixes the domains and the shift constraints keep them asynchron
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. ``make clock-report`` gives the insertion delay of each tree at SS, TT and FF on the final
-database, and Hulun-XMV specification, Measured figures, gives R7's mean arrival at each
-corner: 390, 282 and 222 ps on ``clk`` and 127, 88 and 67 ps on ``hclk`` at SS, TT and FF.
+database, and sign-off gives R11's mean arrival at each corner: 430, 313 and 248 ps on ``clk``
+and 159, 112 and 86 ps on ``hclk`` at SS, TT and FF (R7: 390, 282 and 222, and 127, 88 and 67).
 
 The kit's Liberty for both SRAM macros is a single typical model (tt, 25 C), which is why the
 macros are derated twice as much as the cells. Every timing figure on a path through a macro is
@@ -102,9 +104,10 @@ register contents and counters. A transfer whose address phase falls on the firs
 after the release is taken.
 
 The testbench run ``test=resets`` asserts each reset alone in mid-traffic and makes an access in
-the first cycle after each ends. In the four-state reset simulation (``make fourstate``, run in
-R7's ``make signoff``), each of the 10 control outputs (29 bits) is known once its reset has
-acted, over 1,000 ``clk`` and 245 ``hclk`` cycles.
+the first cycle after each ends, and three further runs cross register transfers with short
+``rst_n`` pulses at many phases of the two clocks. In the four-state reset simulation (``make
+fourstate``, run in R11's ``make signoff``), each of the 10 control outputs (29 bits) is known
+once its reset has acted, over 1,000 ``clk`` and 245 ``hclk`` cycles.
 
 
 Port budgets
@@ -165,8 +168,12 @@ budget. Its path from the pin to the first flop of the reset synchronizer is bou
 without clock latency, with no hold check.
 
 What each budget leaves inside the block is derived in Hulun-XMV specification, Port budgets. In
-R7, every port path meets its budget for setup and for hold, in both modes at SS, TT and FF with
-sign-off's extracted parasitics. The ``st_ready`` paths, which select the next value of each
+R11, every port path meets its budget for setup and for hold, in both modes at SS, TT and FF with
+sign-off's extracted parasitics. The worst setup path of the block lies between registers, from
+``u_byte_xbar.coarse_info[11]_reg`` to ``beat_data[144]_reg`` at SS (4.9 ps to spare), and the
+worst hold path starts at the input ``fab_rd_data[132]`` at FF (2.8 ps), so a chip that times
+the block flat has little hold margin on the fabric data inputs. The rest of this paragraph
+gives R7's figures. The ``st_ready`` paths, which select the next value of each
 ``st_*`` register bit, are the worst setup paths between registers at TT and FF, with 114.4 and
 158.1 ps to spare, and the ``st_data`` outputs the worst of all at TT and FF (108.5 and
 156.4 ps). The worst hold paths of the whole block start at inputs: ``op_len[6]`` at SS
@@ -388,8 +395,9 @@ The plan estimated 72 to 92 mW at the typical corner, of which 52 mW came from t
 the specification's 2 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x128``. Sign-off adds
 that specified power to each macro's own Liberty power, which already counts a read or write in
 every cycle, so its figure for the macros is conservative and the drop with it. On the bench's
-workload at TT it measured 130.0 mW for R7, of which 108.6 mW is in the macros, and a static
-drop of 1.50% (10.5 mV) on VDD and 1.17% (8.2 mV) on VSS from the feed straps. The chip's own
+workload at TT it measured 129.6 mW for R11, of which 108.7 mW is in the macros and 2.7 mW is
+leakage, and a static drop of 1.47% (10.3 mV) on VDD and 1.17% (8.2 mV) on VSS from the feed
+straps (R7: 130.0 mW, 1.50% and 1.17%). The chip's own
 drop down to the feed straps may therefore take up to 1.5% of the supply.
 
 Signals use M2 to M7 and the block's power mesh uses M8 and M9 over the whole block, so the chip
@@ -412,25 +420,25 @@ low in ``func``.
 
    * - Chains
      - Clock
-     - Flops (R7)
+     - Flops (R11)
      - ``scan_out`` delivers
-   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
+   * - 0, 2, 5, 8, 10, 13
      - ``clk``
      - 780
      - the bits shifted in
-   * - 2, 5, 7, 10, 13, 15
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
      - ``clk``
      - 781
      - the bits shifted in, inverted
    * - 16
      - ``hclk``
-     - 89
-     - the bits shifted in, inverted
+     - 90
+     - the bits shifted in
 
-The chains hold all 12,575 flops of R7's final netlist, 12,486 of them on ``clk``. The scan flops
+The chains hold all 12,580 flops of R11's final netlist, 12,490 of them on ``clk``. The scan flops
 (SDFH) have only an inverted output, and a chain of odd length therefore delivers its input
 inverted. An inverter that the flow places on a link would invert it once more. The scan flush
-takes each chain's polarity from the netlist for that reason, and in R7 the polarity follows
+takes each chain's polarity from the netlist for that reason, and in R11 the polarity follows
 the length.
 
 Stitching cuts the ``clk`` flops into sixteen stripes of equal count from west to east. The
@@ -438,7 +446,7 @@ lengths therefore change only with the number of flops, while the flops of each 
 with the placement. ``build/flow/scan_chains.rpt`` lists each chain's flops in shift order for
 the build at hand. The clock-tree stage writes it when it reorders each chain by clock leaf.
 
-In R7, ``make scan-flush`` shifted 512 bits through each chain of the final netlist, 1,293 shift
+In R11, ``make scan-flush`` shifted 512 bits through each chain of the final netlist, 1,293 shift
 cycles in all, and all 17 chains delivered them correctly.
 
 A ``rst_n`` reset must follow any scan session, because the SRAM macros are not in the chains
@@ -466,54 +474,55 @@ The results go to ``build/flow/results`` and the views to ``build/flow/views``.
    * - ASAP7 platform copy without the withdrawn macro
      - ``make platform``
      - ``build/platform/asap7``
-     - under a minute (R7)
+     - under a minute (R11)
    * - synthesis
      - ``make synth``
      - ``synth.v``
-     - 3 minutes (R7)
+     - 1.2 minutes (R11; R7: 3)
    * - floorplan, pins, power grid and scan flops
      - ``make floorplan``
      - ``floorplan.odb``
-     - 2.5 minutes at 8 threads (R7)
+     - 1.1 minutes at 8 threads (R11; R7: 2.5)
    * - placement and scan stitching
      - ``make place``
      - ``place.odb``
-     - 4 minutes at 8 threads (R7)
+     - 1.6 minutes at 8 threads (R11; R7: 4)
    * - clock trees, chain reorder and repair
      - ``make cts``
      - ``cts.odb``, ``scan_chains.rpt``
-     - 14.5 minutes at 8 threads, 13 of them in the repair (R7)
+     - 8.7 minutes at 8 threads (R11; R7: 14.5)
    * - global route and repair
      - ``make grt``
      - ``grt.odb``
-     - 20 minutes at 8 threads (R7)
+     - 11.7 minutes at 8 threads (R11; R7: 20)
    * - detailed route
      - ``make route``
      - ``route.odb``
-     - 1 hour 56 minutes at 14 threads and 34.9 GB (R7)
+     - 46 minutes at 14 threads and 34.7 GB (R11; R7: 1 hour 56 minutes)
    * - ECO stage: extraction, repair, filler cells
      - ``make eco``
      - ``final.odb``, ``final.v``, ``final.def``, ``final.sdc``
-     - 5 minutes at 14 threads, with no cell to route again (R7). An ECO that adds or moves a
-       cell routes the whole block again, 20 minutes an iteration (R7, ECO stage run record).
+     - 11.6 minutes at 14 threads with the extraction, three clock leaves split and 19 nets
+       routed again (R11). The router passes over the whole block for any change.
    * - GDS
      - ``make gds``
      - ``final.gds``
-     - 20 seconds (R7)
+     - 15 seconds (R11)
    * - hand-off views
      - ``make views``
      - GDS, LEF, Liberty, netlist, SPEF and SDC (Hand-off views)
-     - 6.5 minutes for the three corners (R7)
+     - 4.5 minutes for the three corners (R11)
    * - sign-off and the project's own checks
      - ``make signoff``
      - ``build/signoff/xmv``, ``runs/signoff.csv``
-     - sign-off run 24 minutes at 12 jobs, own checks 23 minutes beside the release run (R7)
+     - sign-off run 17 minutes at 12 jobs, own checks 13 minutes beside the release run (R11)
 
 ``make signoff`` builds all stages up to the GDS, then runs sign-off and the project's checks
 (scan flush, four-state reset, Vt mix, withdrawn macro, floorplan and chains, clock report,
-views and their check). R7 was built by ``make signoff`` from an empty build folder, the ECO
-stage and what follows it once more after that stage changed (Sign-off runs, Whole run on R7).
-Its stages took about 3 hours 10 minutes from synthesis to the end of the sign-off run.
+views and their check). R11 was built from an empty build folder, then again from the placement
+and from the ECO stage once those steps changed, and ``make signoff`` then found every stage
+current (Sign-off runs, Release 1.2). Its stages took about 1 hour 40 minutes from synthesis to
+the end of the sign-off run, counting each stage once.
 
 The thread count (``NUM_CORES``, 8) is a setting of the placement and clock-tree stages, because
 their results repeat only at a fixed count. A target started with another count, such as
@@ -528,21 +537,14 @@ The hand-off views describe the block as it stands in the final database. ``make
 them into the ``views`` folder of the build from the final database and its GDS, and writes
 them again whenever the database, the views script or the constraints change. ``make
 check-views`` then holds the timing models and the abstract against the final database itself.
-The views described here were written by the current scripts from the final database of R7,
-release 1.0, in 6.5 minutes.
-
-Revision 2 (release 1.1) has the same set in ``build/rev2/views``, written from its own final
-database. The module keeps its name ``xmv``, so the files keep theirs, and its ports, pins,
-outline and clock tree are those of release 1.0 (the sign-off ``frozen`` check of R8). A chip
-that takes revision 2 swaps the folder and nothing else. Software tells the two apart by the ID
-register (Hulun-XMV interface, Registers).
-
-Revision 3 (to be release 1.2) has the same set in ``build/rev3/views``, from its own final
-database, with ports, pins, outline and clock tree again unchanged (the sign-off ``frozen``
-check of R10d), and one file more: ``xmv_spares.txt`` lists every spare cell with its island,
-kind, cell, place and drc window, for the metal-only fixes that later take them (Hulun-XMV
-specification, Revision 3). The views of revision 3 have not been written by ``make views``
-yet; they come with its ``make signoff``.
+The views described here were written by the current scripts from the final database of R11,
+revision 4 (release 1.2), in 4.5 minutes. Its module keeps the name ``xmv``, and its ports, pins and outline are
+those of the earlier releases. Its placement and clock trees are new, so a chip that takes
+revision 4 swaps the folder and times the block again with its models. Software tells
+the layouts apart by the ID register (Hulun-XMV interface, Registers). The views of releases 1.0
+and 1.1 come from ``make views`` at commit ba464b0, which writes those of revision 2 into
+``build/rev2/views`` and those of revision 3, with its listing of spare cells, into
+``build/rev3/views``.
 
 .. list-table::
    :header-rows: 1
@@ -730,8 +732,9 @@ each for its own reason.
      - 45 to 61 ps slow, fail
      - 30 to 40 ps slow, fail
 
-The abstract written by the current scripts passes on R7 (1,225 signal pins, 90 supply straps)
-and on R5, and ``make check-views-selftest`` failed on every bad input of R7's views, each for
-its own reason. The views first built for R5 fail every arc
+On R11 the timing models pass at SS, TT and FF and the abstract passes (1,225 signal pins, 90
+supply straps), and ``make check-views-selftest`` failed on every bad input of R11's views, each
+for its own reason; the table's differences were not tabled for R11. The abstract written by the
+current scripts passes on R7 and on R5 as well. The views first built for R5 fail every arc
 at every corner, because their models count the port drivers in, and their abstract fails
 because it covers every pin.

@@ -1204,9 +1204,9 @@ bench check, which gave the same values.
      - ``test=workload``
    * - standard cells
      - about 48,000
-     - 51,056 at ``QUEUE_DEPTH`` 8, with 12,575 flops and 67 clock gates, after the store port
-       change (49,263 at RTL freeze and 48,452 at the first synthesis)
-     - ``make synth``, R5 and R7
+     - 51,469 at ``QUEUE_DEPTH`` 8, with 12,580 flops and 67 clock gates, in revision 4 (51,056
+       after the store port change, 49,263 at RTL freeze and 48,452 at the first synthesis)
+     - ``make synth``, R11 (R5 and R7 before)
    * - SRAM macros
      - 20
      - 20
@@ -1239,22 +1239,24 @@ bench check, which gave the same values.
      - placement P5, ``make maps`` (the congestion run record)
    * - clock tree, ``clk``
      - port registers within 50 ps of the mean arrival
-     - mean arrival 390, 282 and 222 ps at SS, TT and FF, port registers within 39.1, 33.3
-       and 31.4 ps of it, and clock slew up to 49.7 ps at TT on the register clock pins
-     - R7, sign-off clocks
+     - mean arrival 430, 313 and 248 ps at SS, TT and FF, port registers within 38.7, 35.0
+       and 32.0 ps of it, and clock slew up to 47.6 ps at TT on the register clock pins (R7:
+       390, 282 and 222 ps, 39.1, 33.3 and 31.4 ps, 49.7 ps)
+     - R11, sign-off clocks
    * - static IR drop, VDD and VSS
      - at most 3% (21 mV)
-     - 1.50% (10.5 mV) on VDD, 1.17% (8.2 mV) on VSS
-     - R7, sign-off ir
+     - 1.47% (10.3 mV) on VDD, 1.17% (8.2 mV) on VSS (R7: 1.50% and 1.17%)
+     - R11, sign-off ir
    * - worst setup and hold slack, each mode and corner
      - 0 or more
-     - setup +5.4 ps at SS in ``func``, +108.5 at TT and +156.4 at FF, and +423.9 ps or more
-       in ``shift``. Hold +22.9, +20.1 and +12.6 ps at SS, TT and FF in both modes.
-     - R7, sign-off slack
+     - setup +4.9 ps at SS in ``func``, +145.9 at TT and +196.2 at FF, and +392.4 ps or more
+       in ``shift``. Hold +7.9, +10.7 and +2.8 ps at SS, TT and FF in both modes (R7: setup
+       +5.4, +108.5 and +156.4 ps, hold +22.9, +20.1 and +12.6 ps).
+     - R11, sign-off slack
    * - scan chain lengths
      - balanced within a domain
-     - 780 or 781 flops on each of the 16 ``clk`` chains, 89 on the ``hclk`` chain
-     - R7, ``make check-floorplan``
+     - 780 or 781 flops on each of the 16 ``clk`` chains, 90 on the ``hclk`` chain
+     - R11, ``make check-floorplan``
 
 
 Layout revisions

@@ -183,6 +183,17 @@ violations.
      - 0
      - 0
      - 22,335 (R10d; its revision 2: 22,190)
+   * - R11
+     - commits 52df4fc (RTL of revision 4), 15ce9c1 and b37ce50 (store port fence, ECO stage)
+     - revision 4 from an empty build folder to GDS, again from placement with the store port
+       fence and from the ECO stage with the leaf split, ``make signoff`` and the release run
+       (release 1.2)
+     - +4.9 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 22,117 (global route; 22,119 in the final database)
 
 The classes that R5's whole sign-off run left open, by run (each class's record gives the
 tool's lines, the diagnosis and the fix):

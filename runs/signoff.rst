@@ -688,3 +688,84 @@ Not checked on R9: R8's build folder was no longer there, so R9's final DEF was 
 with R8's. R9's ECO placed the three cells at R8's places, rerouted the same seven nets and gave
 R8's slacks and ``frozen`` figures, but that the seven nets took R8's exact wires was not
 checked.
+
+
+Release 1.2 (R11)
+-----------------
+
+R11 is revision 4, built from the RTL (the revision 4 run record). ``make signoff`` in R11's
+build folder found every stage current and ran ``signoff run signoff/xmv.toml --record -j 12``
+from 08:46 to 09:03, 17 minutes, with an empty pending list. It ended::
+
+   SIGNOFF PASS xmv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``faults`` passed with both planted faults caught by the bench: the ID register's revision field
+at 0x03 (``tests/cases/id_constant_fault.patch``) and the slave raising its request after it has
+seen the reset report (``tests/cases/reset_report_fault.patch``). ``crossings`` passed with the
+reset report and the slave's answer listed as a synchronized handshake, and ``rst_reg`` no longer
+crosses. The figures went to runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R11
+     - R7
+   * - ``slack``, setup at SS, TT, FF in ``func``
+     - +4.9, +145.9, +196.2 ps
+     - +5.4, +108.5, +156.4 ps
+   * - ``slack``, setup in ``shift``
+     - +392.4, +567.7, +664.0 ps
+     - +423.9, +583.4, +673.2 ps
+   * - ``slack``, hold at SS, TT, FF
+     - +7.9, +10.7, +2.8 ps
+     - +22.9, +20.1, +12.6 ps
+   * - ``clocks``, slew at TT, port registers from the mean at SS, TT, FF
+     - 47.6 ps; 38.7, 35.0, 32.0 ps
+     - 49.7 ps; 39.1, 33.3, 31.4 ps
+   * - ``ir``, VDD and VSS
+     - 1.47%, 1.17%
+     - 1.50%, 1.17%
+   * - ``power`` at TT
+     - 129.6 mW (108.7 in the macros, 2.7 leakage)
+     - 130.0 mW
+   * - ``drc``, default seed
+     - pass, 78,788 markers in stock classes
+     - pass, 77,539
+   * - ``size``
+     - 51,469 cells
+     - 51,056
+   * - ``coverage``, lines and branches
+     - 99.9%, 99.2%
+     - 99.8%, 98.8%
+
+The worst setup path at SS runs from ``u_byte_xbar.coarse_info[11]_reg`` to
+``beat_data[144]_reg``, and the worst hold path at FF from ``fab_rd_data[132]`` to
+``u_line_buffer.fabric_data[132]_reg``, one of the two that the ECO stage gave a hold buffer::
+
+   Startpoint: fab_rd_data[132] (input port clocked by clk)
+   Endpoint: u_line_buffer.fabric_data[132]_reg
+                                           0.0028   slack (MET)
+
+``size`` was also run, with the locked limits' 48,000 cells, on the configurations of the
+earlier layouts in a worktree of commit ba464b0 (``--only size``, each with its own
+``--out``): ``xmv`` 51,056, ``xmv_rev2`` 51,175 and ``xmv_rev3`` 51,097 synthesized cells, each
+a pass against the 72,000 that it allows.
+
+``make signoff``'s own checks on R11 all passed, from 09:03 to 09:16: the scan flush through all
+17 chains (1,293 shift cycles), the four-state reset simulation (10 control outputs, 29 bits,
+known), the Vt mix (8.7% SLVT), the withdrawn macro on every netlist, the floorplan and chains
+(780 or 781 flops on each ``clk`` chain, 90 on ``hclk``), the clock report at each corner, the
+hand-off views (4.5 minutes) and their check, and the self-test of each, every one failing on
+its bad inputs as it must. The target ended ``make signoff: signoff and every own check ran``.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/xmv.toml --release --out build/signoff/release -j 8`` on R11's build, beside
+the own checks, from 09:03 to 09:22, ended::
+
+   SIGNOFF PASS xmv: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``record`` passed, 26 of 26 items: the release run's figures lie within 2% of those that the
+whole run wrote to runs/signoff.csv.
