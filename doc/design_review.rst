@@ -377,7 +377,7 @@ final database, and its record is the revision 2 ECO run record.
      - high
      - The frozen design stays in the tree unchanged. The RTL and bench changes are patches in
        ``eco/rev2/`` applied to a copy in ``build/rev2``, and the ECO has its own script, build
-       folder and sign-off configuration ``signoff/xmv_rev2.toml``.
+       folder and sign-off configuration ``eco/rev2/xmv_rev2.toml``.
      - one ``make signoff`` from an empty build folder on one commit, signing off both
        configurations
      - Closed with run R9: one ``make signoff`` from an empty build folder on commit 7d74d83
@@ -449,7 +449,7 @@ the revision 3 ECO run record.
      - high
      - The spare flop is an ``SDFHx1`` with clock, scan enable, scan input and D tied low. The
        floorplan and scan check accepts a tied ``spare_*`` flop outside the chains and fails a
-       working one; the spare flops stand under ``except`` in ``signoff/xmv_rev3.toml``; the
+       working one; the spare flops stand under ``except`` in ``eco/rev3/xmv_rev3.toml``; the
        specification says how a fix splices the flop into a chain of its own domain and
        clocks it.
      - the one-island trial of the sign-off checks (R10a), ``make check-floorplan-rev3`` and

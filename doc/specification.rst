@@ -1328,7 +1328,7 @@ gates in the D cone of ``ack_rdata[0]`` and ``ack_rdata[1]``.
    * - results
      - final database, netlist and GDS in ``build/rev2/results``
    * - sign-off configuration
-     - ``signoff/xmv_rev2.toml``, name ``xmv_rev2``
+     - ``eco/rev2/xmv_rev2.toml``, name ``xmv_rev2``
 
 The ECO script starts from the frozen design's final database and first removes the filler
 cells. The database is filled, so with every start cell fixed the new cells would find no free
@@ -1344,7 +1344,7 @@ puts the start's filler cells back under their own names wherever no new cell st
 rest, and writes the final database, netlist and GDS. Both run at a pinned thread count, so that
 the route repeats from run to run.
 
-``signoff/xmv_rev2.toml`` includes the same locked limits as ``xmv``. Its design is the patched
+``eco/rev2/xmv_rev2.toml`` includes the same locked limits as ``xmv``. Its design is the patched
 copy, and its ``files.synth`` is the patched synthesis. The ``equiv`` check therefore proves the
 ECO netlist against the changed RTL, and the ``rtl`` check proves it against the patched RTL
 itself. The bench and gatesim checks run the patched bench, which expects 0x584D5602, on the
@@ -1391,7 +1391,7 @@ and revision 4 replaces it.
    * - ECO script
      - in ``eco/rev3/``, run on revision 2's final database
    * - sign-off configuration
-     - ``signoff/xmv_rev3.toml``, name ``xmv_rev3``
+     - ``eco/rev3/xmv_rev3.toml``, name ``xmv_rev3``
    * - spare cells
      - ``spare_<island>_<kind>_<n>`` (for example ``spare_i12_nand2_0``), and the island's tie
        cell ``spare_<island>_tie``
@@ -1700,7 +1700,7 @@ from the RTL, carries no spare cells.
 Sign-off of revision 3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/xmv_rev3.toml`` includes the same locked limits as ``xmv``. Its design is the patched
+``eco/rev3/xmv_rev3.toml`` includes the same locked limits as ``xmv``. Its design is the patched
 copy, and its ``files.synth`` is the patched synthesis, so ``equiv`` proves the ECO netlist
 against the changed RTL, as for revision 2. The bench and gatesim checks run the patched bench,
 which expects 0x584D5603.
